@@ -85,37 +85,37 @@ odd words in stream SRAM B. The stream word address wraps from 511 to 0.
 All ports are on the west edge except the instruction buses. The ports of the
 top level are listed in the following table.
 
-=====================  ======  =====  ==========  ==========================================
-Port                   Dir     Width  Clock       Function
-=====================  ======  =====  ==========  ==========================================
-``clk``                in      1      (clock)     core clock, 1.125 GHz
-``rst_n``              in      1      async       core reset, active low
-``pclk``               in      1      (clock)     APB clock, 100 MHz
-``presetn``            in      1      async       APB reset, active low
-``paddr``              in      12     ``pclk``    APB4 address (bits 1:0 ignored)
-``psel``               in      1      ``pclk``    APB4 select
-``penable``            in      1      ``pclk``    APB4 enable
-``pwrite``             in      1      ``pclk``    APB4 write
-``pwdata``             in      32     ``pclk``    APB4 write data
-``pstrb``              in      4      ``pclk``    APB4 byte strobes
-``pprot``              in      3      ``pclk``    APB4 protection (ignored)
-``prdata``             out     32     ``pclk``    APB4 read data
-``pready``             out     1      ``pclk``    APB4 ready
-``pslverr``            out     1      ``pclk``    APB4 error
-``load_valid``         in      1      ``clk``     load stream valid
-``load_data``          in      64     ``clk``     load stream word
-``load_ready``         out     1      ``clk``     load stream ready
-``cycle_start``        in      1      ``clk``     cycle-start strobe, one cycle high
-``instK_data``         out     256    ``clk``     instruction of slice K (K = 0 to 7)
-``instK_valid``        out     1      ``clk``     instruction of slice K is valid
-``test_clk``           in      1      (clock)     test clock, 400 MHz
-``test_mode``          in      1      static      1 in scan shift and capture
-``scan_enable``        in      1      ``test_clk`` 1 for shift, 0 for capture
-``mbist_mode``         in      1      static      1 in memory BIST
-``scan_in``            in      8      shift       scan chain inputs
-``scan_out``           out     8      shift       scan chain outputs, low outside test mode
-``shift_phase``        out     1      ``test_clk`` divider phase, low outside test mode
-=====================  ======  =====  ==========  ==========================================
+=====================  ======  =====  ============  ==========================================
+Port                   Dir     Width  Clock         Function
+=====================  ======  =====  ============  ==========================================
+``clk``                in      1      (clock)       core clock, 1.125 GHz
+``rst_n``              in      1      async         core reset, active low
+``pclk``               in      1      (clock)       APB clock, 100 MHz
+``presetn``            in      1      async         APB reset, active low
+``paddr``              in      12     ``pclk``      APB4 address (bits 1:0 ignored)
+``psel``               in      1      ``pclk``      APB4 select
+``penable``            in      1      ``pclk``      APB4 enable
+``pwrite``             in      1      ``pclk``      APB4 write
+``pwdata``             in      32     ``pclk``      APB4 write data
+``pstrb``              in      4      ``pclk``      APB4 byte strobes
+``pprot``              in      3      ``pclk``      APB4 protection (ignored)
+``prdata``             out     32     ``pclk``      APB4 read data
+``pready``             out     1      ``pclk``      APB4 ready
+``pslverr``            out     1      ``pclk``      APB4 error
+``load_valid``         in      1      ``clk``       load stream valid
+``load_data``          in      64     ``clk``       load stream word
+``load_ready``         out     1      ``clk``       load stream ready
+``cycle_start``        in      1      ``clk``       cycle-start strobe, one cycle high
+``instK_data``         out     256    ``clk``       instruction of slice K (K = 0 to 7)
+``instK_valid``        out     1      ``clk``       instruction of slice K is valid
+``test_clk``           in      1      (clock)       test clock, 400 MHz
+``test_mode``          in      1      static        1 in scan shift and capture
+``scan_enable``        in      1      ``test_clk``  1 for shift, 0 for capture
+``mbist_mode``         in      1      static        1 in memory BIST
+``scan_in``            in      8      shift         scan chain inputs
+``scan_out``           out     8      shift         scan chain outputs, low outside test mode
+``shift_phase``        out     1      ``test_clk``  divider phase, low outside test mode
+=====================  ======  =====  ============  ==========================================
 
 Buses ``inst0`` to ``inst3`` leave the north edge and ``inst4`` to ``inst7``
 the south edge, in slice order from west to east.
@@ -212,7 +212,8 @@ Bits       Name       Meaning
 Other header bits are ignored. The loader writes data word ``i`` at
 ``address + i``, wrapping within the memory (512 words for the stream, 256
 for a codebook). Data words of a record whose memory is 5 to 7 are taken and
-dropped. A record with a count of 0 is the header alone.
+dropped, under the same back-pressure as other records of that slice. A
+record with a count of 0 is the header alone.
 
 4.2 Back-pressure and ordering
 ------------------------------
@@ -310,8 +311,11 @@ handshake stay in reset until both domains have left reset, and the core
 end stays in reset until the ``pclk`` end has been reset and has reported
 its release back through a synchronizer. A reset pulse of either kind, even
 one shorter than a ``pclk`` period, therefore ends any access in progress
-with ``pslverr`` and no effect, and no access is performed after the reset
-ends unless it starts after the reset. While either domain is in reset,
+with ``pslverr``, and no access is performed after the reset ends unless it
+starts after the reset. A core reset ends the access before the core end
+performs it, so the access has no effect. An APB reset alone that arrives
+after the core end has performed a write leaves that write in place, so
+software must treat a write ended by an APB reset as done or not done. While either domain is in reset,
 ``pready`` and ``pslverr`` are high in every access phase. An access that
 starts in the first ``pclk`` cycle after both resets end completes normally.
 
@@ -344,6 +348,15 @@ and closes the gates again. When ``scan_enable`` rises, it raises the
 internal scan enable, selects the shift clocks and reopens the gates so that
 group 0 shifts first. In scan shift, each shift cycle moves every chain by
 one bit.
+
+The edge counts at a change are fixed. After ``scan_enable`` falls, the
+shift cycle in progress and every shift cycle that begins at one of the next
+three rising edges of ``test_clk`` are completed, then no group shifts until
+``scan_enable`` rises. The common capture edge follows 8 or 9 ``test_clk``
+cycles after the change. After ``scan_enable`` rises, shifting resumes at the
+first rising edge of ``shift_clk0`` that is at least six rising edges of
+``test_clk`` after the change. The tester counts the extra shift cycles in
+its load and unload.
 
 8.3 Scan chains
 ---------------

@@ -1,0 +1,165 @@
+.. ===========================================================================
+.. design_review.rst : failing cases found in review and their fixes
+.. ===========================================================================
+
+========================
+Soria-ISEQ design review
+========================
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. They worked concrete cases through the plan
+and reported only faults that they could show. Rows R1 to R10 come from the
+review of the architecture plan, and rows R11 to R15 from a second review of
+the revised plan. The design specification already includes every fix. The
+failing cases are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With refills of aligned 128-bit pairs decided on the registered
+       occupancy and a two-cycle refill, a stream of 96-bit steps (header,
+       one literal, three long indices) stalls every fifth cycle at 320 bits.
+       Literal-heavy mixes reach 72%, and 288 bits gives 67%. The short steps
+       of the workload never show it.
+     - serious
+     - SRAM A and SRAM B are read separately, each when 64 bits will be free
+       after this cycle's step, counting reads in flight. The enables are
+       precomputed per nibble and picked by the pointer select.
+       ``BUFFER_BITS`` is 320 or 384.
+     - bench runs ``test=lengths`` and ``test=literals``, each printing
+       ``issue_rate_pct``
+   * - R2
+     - A strobe arrives mid-stream and the first step is four literals.
+       Fetching the head again from the SRAMs puts the first instruction at
+       the pins after 12 to 13 cycles.
+     - serious
+     - A head register is written by the loader with the first stream words
+       and copied into the buffer on every strobe. Fetch resumes at the next
+       word.
+     - bench run ``test=strobes``, printing ``strobe_latency_cycles``
+   * - R3
+     - The bench goals read the workload run alone, whose short steps never
+       stall and whose strobes never come mid-stream, so R1 and R2 would pass
+       sign-off. Instructions per cycle would also read below 100% on a
+       correct design with steps over 128 bits.
+     - serious
+     - ``issue_rate_pct`` is the cycles allowed over the cycles taken. The
+       limits hold the minimum rate over all runs at 100% or more and the
+       worst strobe latency at 12 cycles or fewer.
+     - ``signoff`` bench check, reading both figures from every run
+   * - R4
+     - After an odd number of APB accesses both handshake toggles are 1. A
+       core reset alone clears the acknowledge, so the next write completes
+       at once and is lost, or the core replays the last access on release.
+       An APB reset alone makes the core perform a phantom access.
+     - serious
+     - Each reset is synchronized into the other domain, and both ends of the
+       handshake stay in reset while either domain is in reset. An access in
+       that time ends at once with ``pslverr`` and has no effect.
+     - bench run ``test=resets``
+   * - R5
+     - With the test clock stopped, the inverted shift clocks of groups 2 and
+       3 are high. Switching the group multiplexers to the capture clock
+       gives those groups an edge while ``scan_enable`` is still spreading.
+       After capture the first shift edge can belong to group 2 with the
+       lockup latch from group 1 closed, so every chain unloads one stale
+       bit.
+     - serious
+     - A clock gate follows each group multiplexer. A sequencer on
+       ``test_clk`` closes all four gates with the clocks low, switches the
+       multiplexers and reopens the gates starting with group 0.
+     - scan shift, capture and unload netlist simulation through every chain
+   * - R6
+     - A slice reloaded after its stream ended issues the old head at the next
+       strobe and then fetches the new stream in mid-step. A record into a
+       streaming slice wins every SRAM cycle and stops its fetch for up to 512
+       cycles.
+     - serious
+     - The loader writes only into a disabled slice. A record for an enabled
+       slice waits with ``load_ready`` low and a status bit set. Every write
+       to a head word also writes the head register.
+     - bench run ``test=loader``
+   * - R7
+     - ``rst_n`` falls 300 ps before an edge with ``load_valid`` high. The
+       registered ``load_ready`` is still 1 at that edge, so the source
+       counts a word that the loader drops.
+     - serious
+     - Every ready output is gated by its domain's asynchronously asserted
+       reset ahead of the pin.
+     - bench run ``test=resets``
+   * - R8
+     - The SRAM Liberty charges each clock edge whether or not the macro
+       reads, 3.03 mW per SRAM with a running clock. At about 1.6 W/mm2 and
+       one feed point per bump, a sheet estimate gives 3.5% to 5.9% of drop
+       in the top, well over its share.
+     - serious
+     - Each SRAM wrapper gates the macro clock when idle, and the power
+       configuration adds the 0.17 mW idle remainder. M8 and M9 are used
+       densely, each bump feeds the grid over its pad footprint, and the
+       budget is split 0.3% to the slice and 2.1% to the top.
+     - early IR run of the top grid at functional-peak power with both bump
+       parities, recorded in the run records before closure
+   * - R9
+     - The locked cell ceilings are twice the plan's estimates, so a slice of
+       66,000 cells would pass the size check.
+     - minor
+     - No change. The setting is a ceiling against synthesis variation. The
+       size itself is held by ``BUFFER_BITS`` and by the project's own count
+       against the estimates.
+     - cell count against the estimates in the README
+   * - R10
+     - A 350 um step on a 50 um bump checkerboard puts the origin of the next
+       copy on a VSS bump.
+     - minor
+     - Straps of both rails lie under every bump site, and IR is analysed at
+       both parities (with R8).
+     - as R8
+   * - R11
+     - A four-literal step at a 60-bit offset, after steps of 28 and 32 bits,
+       hangs a 320-bit buffer when the whole step must be present before it
+       issues.
+     - serious
+     - Long steps are gathered in 128-bit portions, each of which needs only
+       its own bits present.
+     - bench run ``test=lengths`` at all 16 nibble offsets, and this exact
+       case in ``test=literals``
+   * - R12
+     - ``scan_enable`` reaches the flops before the group clocks stop. The
+       tester lowers ``scan_enable`` at 4.0 ns and group 0 receives a
+       functional edge at 5.0 ns.
+     - serious
+     - The sequencer drives the internal scan enable and changes it only
+       while every gate is closed, after equal numbers of edges.
+     - scan shift, capture and unload netlist simulation, and bench run
+       ``test=shift`` through the sequencer of the top RTL
+   * - R13
+     - The functional clock passes through the sequencer's gates, whose state
+       is undefined until ``test_clk`` has toggled.
+     - serious
+     - With ``test_mode`` low the multiplexers select ``clk`` and the gates
+       are held open by logic that needs no ``test_clk`` edge.
+     - bench run ``test=workload``, with ``test_clk`` static from power-up,
+       and the four-state simulation
+   * - R14
+     - A short core reset lets a pending APB write take effect after the
+       reset.
+     - serious
+     - The core end of the handshake stays in reset until the ``pclk`` end
+       has been reset and has reported back, and the ``pclk`` end waits for
+       the core end likewise.
+     - bench run ``test=resets``, with ``rst_n`` low for 3 ns during a
+       pending write
+   * - R15
+     - The scan ports run on a divided clock whose phase is not visible at
+       the block boundary.
+     - serious
+     - The divider is held in reset while ``test_mode`` is low, and the
+       ``shift_phase`` output shows the phase.
+     - bench run ``test=shift``, checking ``shift_phase``
