@@ -1,0 +1,174 @@
+// ============================================================================
+// iseq_apb_bridge.sv : APB4 slave with toggle handshake to the core
+// ============================================================================
+
+module iseq_apb_bridge (
+    input  logic        reset_n,
+
+    // APB end
+    input  logic        apb_clk,
+    input  logic        psel,
+    input  logic [11:2] paddr,
+    input  logic        pwrite,
+    input  logic [15:0] pwdata,
+    input  logic [1:0]  pstrb,
+    output logic [31:0] prdata,
+    output logic        pready,
+    output logic        pslverr,
+
+    // core end
+    input  logic        core_clk,
+    output logic        access_valid,
+    output logic        access_write,
+    output logic [9:0]  access_address,
+    output logic [15:0] access_write_data,
+    output logic [1:0]  access_strobe,
+    input  logic [31:0] access_read_data,
+    input  logic        access_error
+);
+
+    // APB end state
+    logic        apb_released;
+    logic        request_toggle;
+    logic        acknowledge_sync;
+    logic        waiting;
+    logic        ready_q;
+    logic        error_q;
+    logic [31:0] read_data_q;
+    logic [9:0]  held_address;
+    logic        held_write;
+    logic [15:0] held_write_data;
+    logic [1:0]  held_strobe;
+
+    // core end state
+    logic        core_released;
+    logic        request_sync;
+    logic        acknowledge_toggle;
+    logic        perform;
+    logic [31:0] response_data;
+    logic        response_error;
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    // Either reset, rst_n or presetn, holds both ends. Each end leaves reset
+    // only once the other has been reset: the APB end when the core's
+    // acknowledge reads zero, and the core end when the APB end reports its
+    // release. A short pulse therefore cannot leave a request or an
+    // acknowledge from before the reset in flight, even with one clock
+    // stopped.
+    iseq_reset_sync u_apb_end_reset_sync (
+        .clk            (apb_clk),
+        .reset_n        (reset_n),
+        .release_enable (~acknowledge_toggle),
+        .released       (apb_released)
+    );
+
+    iseq_reset_sync u_core_end_reset_sync (
+        .clk            (core_clk),
+        .reset_n        (reset_n),
+        .release_enable (apb_released),
+        .released       (core_released)
+    );
+
+    // ------------------------------------------------------------------------
+    // APB end
+    // ------------------------------------------------------------------------
+
+    // An access is handed over from its setup phase, so penable is not read.
+    // It is also started from an access phase alone, which follows a setup
+    // phase that a reset ended.
+    always_ff @(posedge apb_clk) begin
+        if (!apb_released) begin
+            request_toggle <= 1'b0;
+            waiting        <= 1'b0;
+            ready_q        <= 1'b0;
+            error_q        <= 1'b0;
+        end else if (ready_q) begin
+            ready_q <= 1'b0;
+            error_q <= 1'b0;
+        end else if (waiting) begin
+            if (acknowledge_sync == request_toggle) begin
+                waiting <= 1'b0;
+                ready_q <= 1'b1;
+                error_q <= response_error;
+            end
+        end else if (psel) begin
+            request_toggle <= ~request_toggle;
+            waiting        <= 1'b1;
+        end
+    end
+
+    // held request, stable until acknowledged
+    always_ff @(posedge apb_clk) begin
+        if (psel && !waiting && !ready_q) begin
+            held_address    <= paddr;
+            held_write      <= pwrite;
+            held_write_data <= pwdata;
+            held_strobe     <= pstrb;
+        end
+    end
+
+    // returned response
+    always_ff @(posedge apb_clk) begin
+        if (waiting && acknowledge_sync == request_toggle) begin
+            read_data_q <= response_data;
+        end
+    end
+
+    iseq_sync u_acknowledge_sync (
+        .clk      (apb_clk),
+        .data_in  (acknowledge_toggle),
+        .data_out (acknowledge_sync)
+    );
+
+    // An access meets a reset of either domain with an error at once.
+    assign pready  = ready_q | ~apb_released;
+    assign pslverr = error_q | ~apb_released;
+    assign prdata  = read_data_q;
+
+    // ------------------------------------------------------------------------
+    // core end
+    // ------------------------------------------------------------------------
+
+    iseq_sync u_request_sync (
+        .clk      (core_clk),
+        .data_in  (request_toggle),
+        .data_out (request_sync)
+    );
+
+    always_ff @(posedge core_clk) begin
+        if (!core_released) begin
+            acknowledge_toggle <= 1'b0;
+            perform            <= 1'b0;
+        end else begin
+            perform <= (request_sync != acknowledge_toggle) & ~perform;
+            if (perform) begin
+                acknowledge_toggle <= ~acknowledge_toggle;
+            end
+        end
+    end
+
+    // request taken over from the APB end
+    always_ff @(posedge core_clk) begin
+        if (request_sync != acknowledge_toggle && !perform) begin
+            access_address    <= held_address;
+            access_write      <= held_write;
+            access_write_data <= held_write_data;
+            access_strobe     <= held_strobe;
+        end
+    end
+
+    // response held for the APB end
+    always_ff @(posedge core_clk) begin
+        if (perform) begin
+            response_data  <= access_read_data;
+            response_error <= access_error;
+        end
+    end
+
+    // A reset that arrives within the cycle stops the access at its edge.
+    assign access_valid = perform & core_released;
+
+endmodule
