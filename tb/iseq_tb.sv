@@ -1,0 +1,1154 @@
+// ============================================================================
+// iseq_tb.sv : self-checking top-level testbench of Soria-ISEQ
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module iseq_tb;
+
+  import iseq_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic [11:0]  paddr;
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [31:0]  pwdata;
+  logic [3:0]   pstrb;
+  logic [2:0]   pprot;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         load_valid;
+  logic [63:0]  load_data;
+  logic         load_ready;
+  logic         cycle_start;
+  logic [255:0] inst_data [SLICES];
+  logic [7:0]   inst_valid;
+  logic         test_clk;
+  logic         test_mode;
+  logic         scan_enable;
+  logic         mbist_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         shift_phase;
+
+  iseq_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .paddr       (paddr),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .pwdata      (pwdata),
+    .pstrb       (pstrb),
+    .pprot       (pprot),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .load_valid  (load_valid),
+    .load_data   (load_data),
+    .load_ready  (load_ready),
+    .cycle_start (cycle_start),
+    .inst0_data  (inst_data[0]),
+    .inst0_valid (inst_valid[0]),
+    .inst1_data  (inst_data[1]),
+    .inst1_valid (inst_valid[1]),
+    .inst2_data  (inst_data[2]),
+    .inst2_valid (inst_valid[2]),
+    .inst3_data  (inst_data[3]),
+    .inst3_valid (inst_valid[3]),
+    .inst4_data  (inst_data[4]),
+    .inst4_valid (inst_valid[4]),
+    .inst5_data  (inst_data[5]),
+    .inst5_valid (inst_valid[5]),
+    .inst6_data  (inst_data[6]),
+    .inst6_valid (inst_valid[6]),
+    .inst7_data  (inst_data[7]),
+    .inst7_valid (inst_valid[7]),
+    .test_clk    (test_clk),
+    .test_mode   (test_mode),
+    .scan_enable (scan_enable),
+    .mbist_mode  (mbist_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .shift_phase (shift_phase)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string       test_name;
+  logic        armed;
+  int unsigned edges;
+  int unsigned apb_edges;
+  int unsigned core_release_apb_edge;
+  int          watchdog_us;
+
+  // Sampling points, just ahead of each rising edge
+  logic        clock_sample;
+  logic        apb_sample;
+  logic        test_sample;
+
+  // Register contents as written
+  logic [7:0]  enable_register;
+  logic [15:0] steps_register [SLICES];
+
+  // Checker controls
+  logic [7:0]  enabled;
+  logic [7:0]  stop;
+  int unsigned stream_base   [SLICES];
+  int unsigned stream_period [SLICES];
+  int unsigned stream_steps  [SLICES];
+
+  // Checker results
+  logic [7:0]  busy;
+  int          remaining     [SLICES];
+  int          worst_rate    [SLICES];
+  int          worst_latency [SLICES];
+  logic [31:0] opening_gaps  [SLICES];
+
+  // Load stream source
+  int          load_next;
+  int          load_end;
+  int          load_transfers;
+  logic        load_taken;
+  logic        load_bubbles;
+
+  // Reset and mode history, in samples
+  int          core_reset_apb_samples;
+  int          apb_reset_samples;
+  int          mbist_samples;
+  int          functional_samples;
+
+  // Shift checking
+  int unsigned test_edges;
+  int unsigned test_entry_edge;
+  logic        phase_checking;
+  logic        phase_seen;
+  int          shift_cycles;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Core clock, 889 ps
+  initial begin
+    clk = 1'b0;
+    clock_sample = 1'b0;
+    #0.3;
+    forever begin
+      clk = 1'b1;
+      #0.444;
+      clk = 1'b0;
+      #0.436;
+      clock_sample = 1'b1;
+      #0.009;
+      clock_sample = 1'b0;
+    end
+  end
+
+  // APB clock, 10 ns
+  initial begin
+    pclk = 1'b0;
+    apb_sample = 1'b0;
+    #1.7;
+    forever begin
+      pclk = 1'b1;
+      #5;
+      pclk = 1'b0;
+      #4.99;
+      apb_sample = 1'b1;
+      #0.01;
+      apb_sample = 1'b0;
+    end
+  end
+
+  // Test clock, 2.5 ns, held low from power-up in the workload run
+  initial begin
+    string name;
+    test_clk = 1'b0;
+    test_sample = 1'b0;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (name != "workload") begin
+      #0.9;
+      forever begin
+        test_clk = 1'b1;
+        #1.25;
+        test_clk = 1'b0;
+        #1.24;
+        test_sample = 1'b1;
+        #0.01;
+        test_sample = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) edges++;
+  always @(posedge pclk) apb_edges++;
+  always @(posedge test_clk) test_edges++;
+
+  // ==========================================================================
+  // Slice checkers
+  // ==========================================================================
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : slice_check
+    iseq_tb_checker #(
+      .SLICE (slice)
+    ) u_checker (
+      .sample        (clock_sample),
+      .edge_number   (edges + 1),
+      .armed         (armed),
+      .rst_n         (rst_n),
+      .cycle_start   (cycle_start),
+      .enabled       (enabled[slice]),
+      .stop          (stop[slice]),
+      .stream_base   (stream_base[slice]),
+      .stream_period (stream_period[slice]),
+      .stream_steps  (stream_steps[slice]),
+      .inst_data     (inst_data[slice]),
+      .inst_valid    (inst_valid[slice]),
+      .busy          (busy[slice]),
+      .remaining     (remaining[slice]),
+      .worst_rate    (worst_rate[slice]),
+      .worst_latency (worst_latency[slice]),
+      .opening_gaps  (opening_gaps[slice])
+    );
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (test %s, edge %0d, %0t ps)", reason, test_name, edges, $time);
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    int rate;
+    int latency;
+    rate = -1;
+    latency = -1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (worst_rate[slice] >= 0 && (rate < 0 || worst_rate[slice] < rate)) rate = worst_rate[slice];
+      if (worst_latency[slice] > latency) latency = worst_latency[slice];
+    end
+    if (rate >= 0) $display("FIGURE issue_rate_pct %0d.%03d", rate / 1000, rate % 1000);
+    if (latency >= 0) $display("FIGURE strobe_latency_cycles %0d", latency);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = 200;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: no verdict after %0d us", watchdog_us));
+  end
+
+  // ==========================================================================
+  // Pin monitors
+  // ==========================================================================
+
+  always @(posedge clock_sample) begin
+    mbist_samples = mbist_mode ? mbist_samples + 1 : 0;
+    functional_samples = test_mode ? 0 : functional_samples + 1;
+    if (armed) begin
+      if (!rst_n && load_ready) fail("load_ready high during core reset");
+      if (mbist_samples > 4 && load_ready) fail("load_ready high while mbist_mode is high");
+      if (functional_samples > 64 && shift_phase) fail("shift_phase high outside test mode");
+      if (functional_samples > 64 && scan_out != 8'h00) fail($sformatf("scan_out %h outside test mode", scan_out));
+      if (load_valid && load_ready) begin
+        load_next++;
+        load_transfers++;
+        load_taken = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge apb_sample) begin
+    core_reset_apb_samples = rst_n ? 0 : core_reset_apb_samples + 1;
+    apb_reset_samples = presetn ? 0 : apb_reset_samples + 1;
+  end
+
+  // Load stream source, holding each word until it is taken
+  always @(negedge clk) begin
+    if (load_next < load_end && ((load_valid && !load_taken) || !load_bubbles || $urandom_range(3) != 0)) begin
+      load_valid = 1'b1;
+      load_data = load_memory[load_next];
+    end
+    else begin
+      load_valid = 1'b0;
+      load_data = 64'd0;
+    end
+    load_taken = 1'b0;
+  end
+
+  // Shift phase alternates in each test_clk cycle and changes only at rising edges
+  always @(negedge test_clk) begin
+    if (phase_checking) begin
+      if (shift_phase == phase_seen) fail("shift_phase did not alternate");
+      if (shift_phase) begin
+        scan_in = 8'($urandom);
+        shift_cycles++;
+      end
+    end
+    phase_seen = shift_phase;
+  end
+
+  always @(posedge test_sample) begin
+    if (phase_checking && shift_phase != phase_seen) fail("shift_phase changed between test_clk edges");
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  function automatic int group_count();
+    return int'(table_memory[0][31:0]);
+  endfunction
+
+  function automatic int group_start(input int group);
+    return int'(table_memory[1 + group][31:0]);
+  endfunction
+
+  function automatic int group_size(input int group);
+    return int'(table_memory[1 + group][63:32]);
+  endfunction
+
+  function automatic logic [63:0] stream_entry(input int stream);
+    return table_memory[1 + group_count() + stream];
+  endfunction
+
+  task automatic read_cases();
+    string stem;
+    stem = {"tests/cases/", test_name};
+    $readmemh({stem, "_table.hex"}, table_memory);
+    $readmemh({stem, "_load.hex"}, load_memory);
+    $readmemh({stem, "_expect.hex"}, expect_memory);
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  // chain leaves psel high, so that the next access follows with no idle cycle
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, input logic chain,
+                            output logic [31:0] read_data, output logic error);
+    int waited;
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    pstrb = write ? strobe : 4'h0;
+    pprot = 3'($urandom);
+    @(negedge pclk);
+    penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge apb_sample);
+      if (armed && apb_reset_samples > 0 && pready && !pslverr) fail("APB access completed without pslverr during APB reset");
+      if (armed && (apb_reset_samples > 1 || core_reset_apb_samples > 2) && !(pready && pslverr)) begin
+        fail("pready and pslverr must be high in an access phase during reset");
+      end
+      if (pready) break;
+      waited++;
+      if (waited > 64) fail($sformatf("no pready within 64 pclk cycles at address %h", address));
+    end
+    read_data = prdata;
+    error = pslverr;
+    if (!chain) begin
+      @(negedge pclk);
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+  endtask
+
+  task automatic mirror_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [11:0] steps;
+    if (address[11:2] == ADDRESS_ENABLE[11:2] && strobe[0]) enable_register = data[7:0];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      steps = steps_address(slice);
+      if (address[11:2] == steps[11:2]) begin
+        if (strobe[0]) steps_register[slice][7:0] = data[7:0];
+        if (strobe[1]) steps_register[slice][15:8] = data[15:8];
+      end
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF, input logic error_wanted = 1'b0);
+    logic [31:0] ignored;
+    logic        error;
+    apb_access(1'b1, address, data, strobe, 1'b0, ignored, error);
+    if (error != error_wanted) fail($sformatf("write of %h to %h: pslverr %0d, wanted %0d", data, address, error, error_wanted));
+    if (!error) mirror_write(address, data, strobe);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input logic error_wanted = 1'b0);
+    logic error;
+    apb_access(1'b0, address, 32'd0, 4'h0, 1'b0, data, error);
+    if (error != error_wanted) fail($sformatf("read of %h: pslverr %0d, wanted %0d", address, error, error_wanted));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] wanted, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (wanted & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, wanted, mask));
+  endtask
+
+  // The release of a core reset takes two pclk edges to reach the APB side,
+  // so an access whose setup phase is sampled at the third edge after rst_n
+  // rises is the first that must complete normally.
+  task automatic wait_core_release();
+    while (apb_edges < core_release_apb_edge + 2) @(posedge pclk);
+  endtask
+
+  task automatic apb_expect_after_reset(input logic [11:0] address, input logic [31:0] wanted);
+    wait_core_release();
+    apb_expect(address, wanted);
+  endtask
+
+  // A write straight after the reset either takes effect or ends with
+  // pslverr and leaves the reset value.
+  task automatic apb_write_after_reset(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic        error;
+    apb_access(1'b1, address, data, 4'hF, 1'b0, ignored, error);
+    $display("NOTE write at the first pclk edge after rst_n rose %s", error ? "refused" : "taken");
+    if (error) begin
+      apb_expect_after_reset(address, 32'd0);
+      apb_write(address, data);
+    end
+    else begin
+      mirror_write(address, data, 4'hF);
+      apb_expect(address, data);
+    end
+  endtask
+
+  task automatic check_status(input logic [31:0] wanted, input logic [31:0] mask);
+    apb_expect(ADDRESS_STATUS, wanted, mask);
+  endtask
+
+  task automatic check_registers();
+    apb_expect(ADDRESS_ID, ID_VALUE);
+    apb_expect(ADDRESS_ENABLE, {24'd0, enable_register});
+    for (int slice = 0; slice < SLICES; slice++) begin
+      apb_expect(steps_address(slice), {16'd0, steps_register[slice]});
+    end
+  endtask
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  task automatic core_edges(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic load_group(input int group, input logic wait_done = 1'b1);
+    @(posedge clk);
+    load_next = group_start(group);
+    load_end = group_start(group) + group_size(group);
+    if (wait_done) wait_load();
+  endtask
+
+  task automatic wait_load();
+    int waited;
+    waited = 0;
+    while (load_next != load_end) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) fail($sformatf("load stream stuck at word %0d of %0d", load_next, load_end));
+    end
+    core_edges(16);
+  endtask
+
+  task automatic set_steps(input int slice, input int stream, input int count = -1);
+    logic [63:0] entry;
+    entry = stream_entry(stream);
+    if (int'(entry[31:24]) != slice) fail($sformatf("stream %0d belongs to slice %0d, not %0d", stream, entry[31:24], slice));
+    if (count < 0) count = int'(entry[63:48]);
+    if (count > int'(entry[63:48])) fail($sformatf("stream %0d has only %0d steps", stream, entry[63:48]));
+    apb_write(steps_address(slice), 32'(count));
+    stream_base[slice] = int'(entry[23:0]);
+    stream_period[slice] = int'(entry[47:32]);
+    stream_steps[slice] = count;
+  endtask
+
+  // A cleared bit stops its slice at once, so its checker forbids valid from
+  // a few cycles after the write has completed.
+  task automatic set_enable(input logic [7:0] mask);
+    logic [7:0] cleared;
+    cleared = enabled & ~mask;
+    apb_write(ADDRESS_ENABLE, {24'd0, mask});
+    enabled = mask;
+    core_edges(8);
+    @(negedge clk);
+    stop = cleared;
+    @(negedge clk);
+    stop = 8'h00;
+    core_edges(8);
+  endtask
+
+  task automatic strobe(input int count = 1);
+    @(negedge clk);
+    cycle_start = 1'b1;
+    repeat (count) @(negedge clk);
+    cycle_start = 1'b0;
+  endtask
+
+  task automatic wait_idle(input logic [7:0] mask);
+    int waited;
+    waited = 0;
+    core_edges(2);
+    while ((busy & mask) != 8'h00) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) fail($sformatf("slices %b still streaming after 20000 cycles", busy & mask));
+    end
+    core_edges(24);
+  endtask
+
+  task automatic wait_remaining(input int slice, input int count);
+    int waited;
+    waited = 0;
+    while (remaining[slice] > count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) fail($sformatf("slice %0d never came within %0d steps of its end", slice, count));
+    end
+  endtask
+
+  // The core's registers return to zero and every slice stops.
+  task automatic core_reset(input real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    core_release_apb_edge = apb_edges;
+    enable_register = 8'h00;
+    enabled = 8'h00;
+    for (int slice = 0; slice < SLICES; slice++) steps_register[slice] = 16'd0;
+  endtask
+
+  // A header word waits at the port through the reset and must be taken as
+  // soon as the reset ends.
+  task automatic check_first_transfer(input int transfers_before, input int unsigned release_edge);
+    while (load_transfers == transfers_before) begin
+      @(posedge clk);
+      if (edges - release_edge > 6) fail("load_ready did not rise within 6 cycles of the end of core reset");
+    end
+    $display("NOTE first load transfer %0d cycles after rst_n rose", edges - release_edge);
+  endtask
+
+  task automatic stream_all(input int passes);
+    load_group(0);
+    for (int slice = 0; slice < SLICES; slice++) set_steps(slice, slice);
+    set_enable(8'hFF);
+    for (int pass = 0; pass < passes; pass++) begin
+      strobe();
+      wait_idle(8'hFF);
+      check_status(32'h0000_FF00, 32'h0003_FFFF);
+    end
+  endtask
+
+  // ==========================================================================
+  // Power-up
+  // ==========================================================================
+
+  task automatic initialize();
+    armed = 1'b0;
+    edges = 0;
+    apb_edges = 0;
+    core_release_apb_edge = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    paddr = 12'd0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pwdata = 32'd0;
+    pstrb = 4'h0;
+    pprot = 3'd0;
+    load_valid = 1'b0;
+    load_data = 64'd0;
+    cycle_start = 1'b0;
+    test_mode = 1'b0;
+    scan_enable = 1'b0;
+    mbist_mode = 1'b0;
+    scan_in = 8'h00;
+    enable_register = 8'h00;
+    enabled = 8'h00;
+    stop = 8'h00;
+    load_next = 0;
+    load_end = 0;
+    load_transfers = 0;
+    load_taken = 1'b0;
+    load_bubbles = 1'b0;
+    core_reset_apb_samples = 0;
+    apb_reset_samples = 0;
+    mbist_samples = 0;
+    functional_samples = 0;
+    test_edges = 0;
+    test_entry_edge = 0;
+    phase_checking = 1'b0;
+    phase_seen = 1'b0;
+    shift_cycles = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      steps_register[slice] = 16'd0;
+      stream_base[slice] = 0;
+      stream_period[slice] = 1;
+      stream_steps[slice] = 0;
+    end
+  endtask
+
+  // Judge nothing until the reset has acted for a few cycles.
+  task automatic power_up();
+    core_edges(3);
+    armed = 1'b1;
+    #30;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Sustained peak: every slice issues four codebook indices each cycle, and
+  // each stream wraps from word 511 to word 0. test_clk never toggles.
+  task automatic run_workload();
+    power_up();
+    apb_expect(ADDRESS_ID, ID_VALUE);
+    load_group(0);
+    for (int slice = 0; slice < SLICES; slice++) set_steps(slice, slice);
+    set_enable(8'hFF);
+    strobe();
+
+    // Power is taken while every slice streams
+    core_edges(20);
+    $display("FIGURE peak_start_ns %0.3f", $realtime);
+    core_edges(380);
+    check_status(32'h0000_00FF, 32'h0003_FFFF);
+    while (busy == 8'hFF) @(posedge clk);
+    $display("FIGURE peak_end_ns %0.3f", $realtime);
+    wait_idle(8'hFF);
+    check_status(32'h0000_FF00, 32'h0003_FFFF);
+  endtask
+
+  // Every step length in sustained blocks at every nibble offset
+  task automatic run_lengths();
+    power_up();
+    stream_all(1);
+  endtask
+
+  // Literal-heavy mixes, twice, so that the second pass starts with repeats
+  // after a stream whose segments are not zero.
+  task automatic run_literals();
+    power_up();
+    stream_all(2);
+
+    // Slice 0 starts with 28 and 32-bit steps, then a 264-bit step at bit 60
+    $display("NOTE slice 0 issued its 32-bit step %0d cycles and its 264-bit step %0d cycles after the one before",
+             opening_gaps[0][15:8], opening_gaps[0][23:16]);
+    if (opening_gaps[0][23:16] > 8'd3) begin
+      fail($sformatf("the 264-bit step at bit 60 issued %0d cycles after the one before, allowed 3", opening_gaps[0][23:16]));
+    end
+  endtask
+
+  // Every class, segment and word span at every buffer position
+  task automatic run_positions();
+    power_up();
+    stream_all(1);
+  endtask
+
+  task automatic run_strobes();
+    power_up();
+    load_group(0);
+    for (int slice = 0; slice < SLICES; slice++) set_steps(slice, slice);
+    set_enable(8'h7F);
+
+    // Mid-stream, during the refill after a strobe, and back to back
+    strobe();
+    core_edges(25);
+    strobe();
+    core_edges(3);
+    strobe(3);
+    core_edges(40);
+
+    // A new step count waits for the next strobe
+    set_steps(0, 0, 5);
+    wait_idle(8'h7F);
+
+    // After the end of every stream
+    strobe();
+    wait_idle(8'h7F);
+
+    // Near the end of a stream, at a different distance each time
+    for (int slice = 0; slice < 7; slice++) set_steps(slice, slice, 10 + 2 * slice);
+    strobe();
+    for (int round = 0; round < 7; round++) begin
+      wait_remaining(round, round % 5);
+      strobe();
+    end
+    wait_idle(8'h7F);
+
+    // Step counts of zero and one
+    set_steps(3, 3, 0);
+    set_steps(4, 4, 1);
+    strobe();
+    wait_idle(8'h7F);
+
+    // Clearing an enable stops the slice, and it stays idle until a strobe
+    for (int slice = 0; slice < 7; slice++) set_steps(slice, slice);
+    strobe();
+    core_edges(30);
+    set_enable(8'h7B);
+    core_edges(20);
+    set_enable(8'h7F);
+    core_edges(40);
+
+    // Slice 7 has ignored every strobe so far
+    set_enable(8'hFF);
+    set_steps(7, 7);
+    strobe();
+    wait_idle(8'hFF);
+    check_status(32'h0000_FF00, 32'h0003_FFFF);
+  endtask
+
+  task automatic run_loader();
+    int          taken_before;
+    logic [31:0] status;
+    power_up();
+    load_bubbles = 1'b1;
+
+    // Records of count 0, memories 5 to 7, and wrapping addresses
+    load_group(0);
+    for (int slice = 0; slice < 4; slice++) set_steps(slice, slice);
+    set_enable(8'h0F);
+    strobe();
+    wait_idle(8'h0F);
+
+    // A record for an enabled slice waits after its header
+    taken_before = load_transfers;
+    load_group(1, 1'b0);
+    core_edges(60);
+    if (load_transfers != taken_before + 1) fail($sformatf("%0d words taken for an enabled slice, expected the header alone", load_transfers - taken_before));
+    check_status(32'h0003_0000, 32'h0003_0000);
+    if (load_transfers != taken_before + 1) fail("a data word was taken while the slice was enabled");
+
+    // Disabling the slice lets it complete
+    set_enable(8'h0E);
+    wait_load();
+    check_status(32'h0000_0000, 32'h0003_0000);
+
+    // The reloaded head is used at the next strobe, while slice 2 loads
+    set_steps(0, 4);
+    set_enable(8'h0B);
+    strobe();
+    load_group(3);
+    wait_idle(8'h0B);
+
+    // A single rewritten head word of slice 1
+    set_enable(8'h09);
+    load_group(2);
+    set_steps(1, 5);
+    set_steps(2, 6);
+    set_enable(8'h0F);
+    strobe();
+    wait_idle(8'h0F);
+    apb_read(ADDRESS_STATUS, status);
+    if (status[15:8] != 8'h0F || status[7:0] != 8'h00) fail($sformatf("STATUS %h after the last streams", status));
+  endtask
+
+  task automatic run_resets();
+    int          taken_before;
+    int unsigned release_edge;
+    logic [31:0] data;
+
+    // A header waits at the port through the power-up reset
+    load_next = group_start(0);
+    load_end = group_start(0) + group_size(0);
+    core_edges(3);
+    armed = 1'b1;
+    #30;
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_edge = edges;
+    fork
+      check_first_transfer(0, release_edge);
+      begin
+        @(negedge pclk);
+        presetn = 1'b1;
+        repeat (2) @(posedge pclk);
+        apb_expect(ADDRESS_ID, ID_VALUE);
+      end
+    join
+    wait_load();
+    for (int slice = 0; slice < SLICES; slice++) set_steps(slice, slice);
+    set_enable(8'hFF);
+    strobe();
+    core_edges(30);
+
+    // APB reset alone in the access phase of a read, while slices stream
+    fork
+      apb_read(ADDRESS_ID, data, 1'b1);
+      begin
+        wait (penable);
+        #3;
+        presetn = 1'b0;
+        #12;
+        presetn = 1'b1;
+      end
+    join
+    repeat (2) @(posedge pclk);
+    apb_write(steps_address(3), 32'h0033);
+    apb_expect(steps_address(3), 32'h0033);
+
+    // APB reset alone in the setup phase of a write
+    fork
+      apb_write(steps_address(4), 32'hA5A5, 4'hF, 1'b1);
+      begin
+        wait (psel);
+        #1;
+        presetn = 1'b0;
+        #16;
+        presetn = 1'b1;
+      end
+    join
+    repeat (2) @(posedge pclk);
+    apb_expect(steps_address(4), {16'd0, steps_register[4]});
+
+    // Core reset alone while streaming, then a header and an APB access at once
+    @(posedge clk);
+    #0.3;
+    taken_before = load_transfers;
+    fork
+      core_reset(10.0);
+      begin
+        #1;
+        load_next = group_start(1);
+        load_end = group_start(1) + group_size(1);
+      end
+    join
+    release_edge = edges;
+    fork
+      check_first_transfer(taken_before, release_edge);
+      apb_expect_after_reset(ADDRESS_ENABLE, 32'd0);
+    join
+    wait_load();
+    check_registers();
+    check_status(32'h0000_0000, 32'h0003_FFFF);
+
+    // Memories and head registers survive the reset; slice 5 holds group 1
+    for (int slice = 0; slice < SLICES; slice++) set_steps(slice, slice == 5 ? 8 : slice);
+    set_enable(8'hFF);
+    strobe();
+    core_edges(40);
+
+    // Core reset 300 ps taken_before an edge, inside a record for slice 5
+    set_enable(8'h03);
+    taken_before = load_transfers;
+    load_group(1, 1'b0);
+    while (load_transfers < taken_before + 20) @(posedge clk);
+    @(posedge clk);
+    #0.589;
+    if (!load_valid) fail("the load word is not waiting at the reset");
+    taken_before = load_transfers;
+    fork
+      core_reset(5.0);
+      begin
+        #1;
+        if (load_transfers != taken_before) fail("a load word was taken at the edge after rst_n fell");
+        load_next = group_start(1);
+      end
+    join
+    release_edge = edges;
+    fork
+      check_first_transfer(taken_before, release_edge);
+      apb_write_after_reset(steps_address(5), 32'd60);
+    join
+    wait_load();
+    set_steps(5, 8);
+    set_enable(8'h20);
+    strobe();
+    wait_idle(8'h20);
+
+    // Core reset pulses of 3 ns during pending writes
+    fork
+      apb_write(steps_address(6), 32'h1234, 4'hF, 1'b1);
+      begin
+        wait (penable);
+        #2;
+        core_reset(3.0);
+      end
+    join
+    apb_expect_after_reset(steps_address(6), 32'd0);
+    fork
+      apb_write(ADDRESS_ENABLE, 32'hFF, 4'hF, 1'b1);
+      begin
+        wait (penable);
+        #12;
+        core_reset(3.0);
+      end
+    join
+    apb_expect_after_reset(ADDRESS_ENABLE, 32'd0);
+
+    // The next write is not lost, and a reset does not replay it
+    apb_write(steps_address(6), 32'h0BEE);
+    apb_expect(steps_address(6), 32'h0BEE);
+    core_edges(4);
+    core_reset(3.0);
+    apb_expect_after_reset(steps_address(6), 32'd0);
+    check_registers();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [3:0]  strobe_bits;
+    logic        error;
+    logic [11:0] unmapped [12];
+    unmapped = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h060, 12'h064, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFF8, 12'hFFC};
+    power_up();
+
+    // Reset values
+    apb_expect(ADDRESS_ID, ID_VALUE);
+    apb_expect(ADDRESS_ENABLE, 32'd0);
+    apb_expect(ADDRESS_STATUS, 32'd0);
+    apb_expect(ADDRESS_MBIST_CTRL, 32'd0);
+    apb_expect(ADDRESS_MBIST_FAIL0, 32'd0);
+    apb_expect(ADDRESS_MBIST_FAIL1, 32'd0);
+    for (int slice = 0; slice < SLICES; slice++) apb_expect(steps_address(slice), 32'd0);
+
+    // Byte strobes and bits outside the fields
+    apb_write(ADDRESS_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(ADDRESS_ENABLE, 32'h0000_00FF);
+    apb_write(ADDRESS_ENABLE, 32'h0000_00A5, 4'h0);
+    apb_expect(ADDRESS_ENABLE, 32'h0000_00FF);
+    apb_write(ADDRESS_ENABLE, 32'h0000_005A, 4'h1);
+    apb_expect(ADDRESS_ENABLE, 32'h0000_005A);
+    apb_write(ADDRESS_ENABLE, 32'h0000_00C3, 4'hE);
+    apb_expect(ADDRESS_ENABLE, 32'h0000_005A);
+    apb_write(ADDRESS_ENABLE, 32'd0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int background = 0; background < 2; background++) begin
+        apb_write(steps_address(slice), background == 0 ? 32'hFFFF_FFFF : 32'd0);
+        for (strobe_bits = 4'h1; strobe_bits != 4'h4; strobe_bits = strobe_bits << 1) begin
+          value = $urandom;
+          apb_write(steps_address(slice), value, strobe_bits);
+          apb_expect(steps_address(slice), {16'd0, steps_register[slice]});
+        end
+      end
+    end
+    apb_write(steps_address(5), 32'hFFFF_FFFF, 4'hC);
+    apb_expect(steps_address(5), {16'd0, steps_register[5]});
+    apb_write(steps_address(7), 32'hFFFF_FFFF);
+    apb_expect(steps_address(7), 32'h0000_FFFF);
+
+    // Address bits 1:0 are ignored
+    apb_write(steps_address(2) | 12'h003, 32'h1357);
+    apb_expect(steps_address(2) | 12'h001, 32'h1357);
+
+    // Read-only registers
+    apb_write(ADDRESS_ID, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_write(ADDRESS_STATUS, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_write(ADDRESS_MBIST_FAIL0, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_write(ADDRESS_MBIST_FAIL1, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_expect(ADDRESS_STATUS, 32'd0);
+    apb_expect(ADDRESS_MBIST_FAIL0, 32'd0);
+    apb_expect(ADDRESS_MBIST_FAIL1, 32'd0);
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      apb_read(unmapped[index], data, 1'b1);
+      if (data != 32'd0) fail($sformatf("unmapped address %h reads %h", unmapped[index], data));
+      apb_write(unmapped[index], 32'hFFFF_FFFF, 4'hF, 1'b1);
+    end
+    check_registers();
+
+    // MBIST start has no effect while mbist_mode is low
+    apb_write(ADDRESS_MBIST_CTRL, 32'd1);
+    apb_expect(ADDRESS_MBIST_CTRL, 32'd0);
+    core_edges(40);
+    apb_expect(ADDRESS_STATUS, 32'd0);
+
+    // Back-to-back accesses
+    apb_access(1'b1, steps_address(0), 32'h1111, 4'hF, 1'b1, data, error);
+    if (error) fail("back-to-back write ended with pslverr");
+    mirror_write(steps_address(0), 32'h1111, 4'hF);
+    apb_access(1'b0, steps_address(0), 32'd0, 4'h0, 1'b1, data, error);
+    if (error || data != 32'h1111) fail($sformatf("back-to-back read gave %h", data));
+    apb_access(1'b1, steps_address(1), 32'h2222, 4'hF, 1'b1, data, error);
+    mirror_write(steps_address(1), 32'h2222, 4'hF);
+    apb_access(1'b0, ADDRESS_ID, 32'd0, 4'h0, 1'b0, data, error);
+    if (error || data != ID_VALUE) fail($sformatf("back-to-back read of ID gave %h", data));
+    check_registers();
+  endtask
+
+  task automatic check_bist_pass();
+    logic [31:0] status;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    apb_read(ADDRESS_STATUS, status);
+    apb_read(ADDRESS_MBIST_FAIL0, fail0);
+    apb_read(ADDRESS_MBIST_FAIL1, fail1);
+    if (status[26:24] != 3'b010 || fail0 != 32'd0 || fail1 != 32'd0) begin
+      fail($sformatf("memory BIST: STATUS %h, MBIST_FAIL1 %h, MBIST_FAIL0 %h, expected done and no fail bit", status, fail1, fail0));
+    end
+  endtask
+
+  // A run is 10,240 memory cycles and a few of pipeline, so it must still be
+  // busy shortly before that and done shortly after.
+  task automatic wait_bist(input int unsigned start_edge);
+    while (edges < start_edge + 10240 - 200) @(posedge clk);
+    check_status(32'h0100_0000, 32'h0700_0000);
+    while (edges < start_edge + 10240 + 200) @(posedge clk);
+    check_bist_pass();
+  endtask
+
+  task automatic run_mbist();
+    int unsigned start_edge;
+    power_up();
+
+    // BIST starts when mbist_mode rises, which reaches load_ready through a synchronizer
+    @(negedge clk);
+    mbist_mode = 1'b1;
+    core_edges(8);
+    load_next = group_start(0);
+    load_end = group_start(0) + group_size(0);
+    core_edges(100);
+    if (load_transfers != 0) fail("a load word was taken while mbist_mode is high");
+    check_status(32'h0100_0000, 32'h0700_0000);
+    apb_expect(ADDRESS_MBIST_CTRL, 32'd0);
+
+    // A start write restarts it; an APB reset alone must not repeat the write
+    core_edges(1000);
+    apb_write(ADDRESS_MBIST_CTRL, 32'd1);
+    start_edge = edges;
+    core_edges(500);
+    @(negedge pclk);
+    presetn = 1'b0;
+    #20;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    check_status(32'h0100_0000, 32'h0700_0000);
+    wait_bist(start_edge);
+    apb_expect(ADDRESS_MBIST_CTRL, 32'd0);
+
+    // Memories load and stream again after BIST
+    @(negedge clk);
+    mbist_mode = 1'b0;
+    wait_load();
+    for (int slice = 0; slice < SLICES; slice++) set_steps(slice, slice);
+    set_enable(8'hFF);
+    strobe();
+    wait_idle(8'hFF);
+    check_status(32'h0200_FF00, 32'h0703_FFFF);
+  endtask
+
+  // test_clk cycles from the edge that samples test_mode high to the first
+  // cycle with shift_phase high
+  task automatic enter_test_mode(output int offset);
+    @(negedge test_clk);
+    test_mode = 1'b1;
+    test_entry_edge = test_edges + 1;
+    do begin
+      @(negedge test_clk);
+      if (test_edges - test_entry_edge > 16) fail("shift_phase did not rise within 16 test_clk cycles of test_mode");
+    end while (!shift_phase);
+    offset = int'(test_edges - test_entry_edge);
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge test_clk);
+    scan_enable = 1'b0;
+    repeat (16) @(posedge test_clk);
+    @(negedge test_clk);
+    test_mode = 1'b0;
+    repeat (32) @(posedge test_clk);
+  endtask
+
+  task automatic shift(input int cycles, input logic windowed);
+    @(negedge test_clk);
+    scan_enable = 1'b1;
+    repeat (16) @(posedge test_clk);
+    shift_cycles = 0;
+    @(posedge test_clk);
+    phase_checking = 1'b1;
+    while (shift_cycles < cycles / 2) @(posedge test_clk);
+    if (windowed) $display("FIGURE shift_window_start_ns %0.3f", $realtime);
+    while (shift_cycles < cycles) @(posedge test_clk);
+    if (windowed) $display("FIGURE shift_window_end_ns %0.3f", $realtime);
+    phase_checking = 1'b0;
+  endtask
+
+  // The chains hold about 1,900 flops each, so from half way on every flop
+  // sees random data and power is taken there. The divider phase must follow
+  // from the edge at which test_mode is sampled high, whatever the parity of
+  // that edge.
+  task automatic run_shift();
+    int cycles;
+    int first;
+    int second;
+    if (!$value$plusargs("shift_cycles=%d", cycles)) cycles = 4000;
+    power_up();
+    repeat (20) @(posedge test_clk);
+
+    // Shift mode, with the waits that the tester keeps after each change
+    enter_test_mode(first);
+    repeat (16) @(posedge test_clk);
+    shift(cycles, 1'b1);
+    leave_test_mode();
+    $display("NOTE %0d shift cycles, shift_phase first high %0d test_clk cycles after test_mode", cycles, first);
+
+    // Again from an edge of the other parity
+    if ((test_edges + 1) % 2 == test_entry_edge % 2) @(posedge test_clk);
+    enter_test_mode(second);
+    if (second != first) fail($sformatf("shift_phase first high %0d cycles after test_mode, and %0d the time before", second, first));
+    repeat (16) @(posedge test_clk);
+    shift(64, 1'b0);
+    leave_test_mode();
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    initialize();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (test_name != "registers" && test_name != "shift") read_cases();
+    case (test_name)
+      "workload":  run_workload();
+      "lengths":   run_lengths();
+      "literals":  run_literals();
+      "positions": run_positions();
+      "strobes":   run_strobes();
+      "loader":    run_loader();
+      "resets":    run_resets();
+      "registers": run_registers();
+      "mbist":     run_mbist();
+      "shift":     run_shift();
+      default:     fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
