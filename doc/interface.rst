@@ -299,9 +299,9 @@ as a header word.
 7.2 APB reset
 -------------
 
-``presetn`` is asserted asynchronously and released after two ``pclk``
-edges. It resets the APB bridge and nothing in the core domain except the
-core end of the handshake. Streaming and loading continue.
+``presetn`` is asserted asynchronously. It resets the APB bridge and
+nothing in the core domain except the core end of the handshake. Streaming
+and loading continue.
 
 7.3 Handshake across resets
 ---------------------------
@@ -315,9 +315,14 @@ with ``pslverr``, and no access is performed after the reset ends unless it
 starts after the reset. A core reset ends the access before the core end
 performs it, so the access has no effect. An APB reset alone that arrives
 after the core end has performed a write leaves that write in place, so
-software must treat a write ended by an APB reset as done or not done. While either domain is in reset,
-``pready`` and ``pslverr`` are high in every access phase. An access that
-starts in the first ``pclk`` cycle after both resets end completes normally.
+software must treat a write ended by an APB reset as done or not done.
+
+The ``pclk`` end leaves reset at the third ``pclk`` edge after both resets
+have ended, provided that the core end has been reset by then. Until it
+leaves reset, ``pready`` and ``pslverr`` are high in every access phase, so
+an access in that time ends at once with an error and no effect. An access
+that starts in the first ``pclk`` cycle after the ``pclk`` end leaves reset
+completes normally.
 
 8 Test control
 ==============

@@ -5,24 +5,21 @@
 module iseq_reset_sync (
     input  logic clk,
     input  logic reset_n,
-    input  logic release_enable,
     output logic released
 );
 
     logic first_stage;
     logic second_stage;
 
-    // These two flops are the only asynchronous resets in the design. They
+    // These flops are the only asynchronous resets in the design. They
     // hold a reset pulse shorter than a clock period until two edges have
-    // passed, which a synchronous reset would miss. Once set, the first
-    // stage holds until the next reset, so release_enable is read only
-    // while the domain is in reset.
+    // passed, which a synchronous reset would miss.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             first_stage  <= 1'b0;
             second_stage <= 1'b0;
         end else begin
-            first_stage  <= first_stage | release_enable;
+            first_stage  <= 1'b1;
             second_stage <= first_stage;
         end
     end

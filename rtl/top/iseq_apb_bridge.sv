@@ -28,6 +28,8 @@ module iseq_apb_bridge (
 );
 
     // APB end state
+    logic        apb_reset_released;
+    logic        apb_release_q;
     logic        apb_released;
     logic        request_toggle;
     logic        acknowledge_sync;
@@ -41,6 +43,10 @@ module iseq_apb_bridge (
     logic [1:0]  held_strobe;
 
     // core end state
+    logic        core_reset_released;
+    logic        release_sync;
+    logic        apb_reset_seen;
+    logic        core_release_q;
     logic        core_released;
     logic        request_sync;
     logic        acknowledge_toggle;
@@ -54,23 +60,58 @@ module iseq_apb_bridge (
 
     // Either reset, rst_n or presetn, holds both ends. Each end leaves reset
     // only once the other has been reset: the APB end when the core's
-    // acknowledge reads zero, and the core end when the APB end reports its
-    // release. A short pulse therefore cannot leave a request or an
-    // acknowledge from before the reset in flight, even with one clock
-    // stopped.
+    // acknowledge reads zero, and the core end when it has seen the APB end
+    // go through reset and come out again. A short pulse therefore cannot
+    // leave a request or an acknowledge from before the reset in flight, even
+    // with one clock stopped.
     iseq_reset_sync u_apb_end_reset_sync (
-        .clk            (apb_clk),
-        .reset_n        (reset_n),
-        .release_enable (~acknowledge_toggle),
-        .released       (apb_released)
+        .clk      (apb_clk),
+        .reset_n  (reset_n),
+        .released (apb_reset_released)
     );
 
     iseq_reset_sync u_core_end_reset_sync (
-        .clk            (core_clk),
-        .reset_n        (reset_n),
-        .release_enable (apb_released),
-        .released       (core_released)
+        .clk      (core_clk),
+        .reset_n  (reset_n),
+        .released (core_reset_released)
     );
+
+    // APB end release
+    always_ff @(posedge apb_clk) begin
+        if (!apb_reset_released) begin
+            apb_release_q <= 1'b0;
+        end else if (!acknowledge_sync) begin
+            apb_release_q <= 1'b1;
+        end
+    end
+
+    assign apb_released = apb_release_q & apb_reset_released;
+
+    // core end release
+    iseq_sync u_release_sync (
+        .clk      (core_clk),
+        .data_in  (apb_release_q),
+        .data_out (release_sync)
+    );
+
+    // The APB end's release flop falls only at its next pclk edge, up to a
+    // pclk period after the reset. The core end therefore waits until it
+    // has seen that flop low before it takes a high level as the release.
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_released) begin
+            apb_reset_seen <= 1'b0;
+            core_release_q <= 1'b0;
+        end else begin
+            if (!release_sync) begin
+                apb_reset_seen <= 1'b1;
+            end
+            if (apb_reset_seen && release_sync) begin
+                core_release_q <= 1'b1;
+            end
+        end
+    end
+
+    assign core_released = core_release_q & core_reset_released;
 
     // ------------------------------------------------------------------------
     // APB end

@@ -94,7 +94,6 @@ module iseq_top (
     iseq_reset_sync u_core_reset_sync (
         .clk            (group_clk[0]),
         .reset_n        (rst_n),
-        .release_enable (1'b1),
         .released       (core_released)
     );
 
