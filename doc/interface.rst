@@ -112,8 +112,8 @@ Port                   Dir     Width  Clock         Function
 ``test_mode``          in      1      static        1 in scan shift and capture
 ``scan_enable``        in      1      ``test_clk``  1 for shift, 0 for capture
 ``mbist_mode``         in      1      static        1 in memory BIST
-``scan_in``            in      8      shift         scan chain inputs
-``scan_out``           out     8      shift         scan chain outputs, low outside test mode
+``scan_in``            in      8      test clocks   scan chain inputs
+``scan_out``           out     8      test clocks   scan chain outputs, low outside test mode
 ``shift_phase``        out     1      ``test_clk``  divider phase, low outside test mode
 =====================  ======  =====  ============  ==========================================
 
@@ -123,8 +123,8 @@ the south edge, in slice order from west to east.
 2.2 Modes
 ---------
 
-The static pins select one of four modes. The mode pins must not change while
-the core runs.
+The static pins select one of four modes. The mode pins must not change
+while a slice streams or a load record is in progress.
 
 =========  =============  ===============  ==============  ======================
 Mode       ``test_mode``  ``scan_enable``  ``mbist_mode``  Clock of every group
@@ -150,7 +150,8 @@ core clock domain and back through a handshake, so ``pready`` rises a few
 ``pclk`` cycles after ``penable``. The number of wait states is not fixed.
 ``pprot`` is ignored. Writes honour ``pstrb`` per byte. An access to an
 unmapped address, or a write to a read-only register, completes with
-``pslverr`` high and has no effect, and such a read returns zero.
+``pslverr`` high and has no effect, and such a read returns zero. Bits
+outside the listed fields read as zero and ignore writes.
 
 3.2 Register map
 ----------------
@@ -222,7 +223,8 @@ The loader writes only into a disabled slice. While the target slice's
 ``ENABLE`` bit is set, ``load_ready`` is low for the record's data words and
 ``STATUS.load_wait`` is high. A header word is always accepted when the loader
 is idle. ``load_ready`` is also low during core reset, and while
-``mbist_mode`` is high.
+``mbist_mode`` is high. Because ``mbist_mode`` passes a synchronizer,
+``load_ready`` falls within four ``clk`` cycles after it rises.
 
 A slice sees its load writes and its enable through equal pipeline delays,
 so a write never meets a stream fetch on one SRAM. A write to stream word
@@ -248,16 +250,19 @@ edge that samples ``cycle_start`` high to the edge at which the bench
 samples the first new ``instK_valid`` high. At most four instructions of the
 old stream can appear at the pins after the strobe's sampling edge. Strobes
 may come back to back, in the middle of a stream, during a refill and after
-the end of a stream.
+the end of a stream. Of strobes back to back, the latency counts from the
+last.
 
 5.2 End of a stream
 -------------------
 
 After ``STEPS_K`` instructions the slice stops, ``STATUS.done`` bit K rises,
 and ``instK_valid`` stays low until the next strobe. A step count of zero
-issues nothing. Clearing bit K of ``ENABLE`` stops slice K at once: its
-instructions not yet in the output register are dropped, and it issues
-nothing until a strobe arrives while it is enabled again.
+issues nothing. Clearing bit K of ``ENABLE`` stops slice K: its
+instructions not yet in its output register are dropped, no instruction of
+slice K appears from the eighth ``clk`` cycle after the APB write completes,
+and it issues nothing until a strobe arrives while it is enabled again.
+Disabling a slice clears its active bit and leaves its done bit.
 
 5.3 Instruction bus
 -------------------
@@ -273,13 +278,13 @@ Memory BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 r0) on all 48 macros in parallel, once with each of four data backgrounds,
 where 0 stands for the background and 1 for its inverse. The backgrounds
 are 0x0000000000000000, 0x5555555555555555, 0x3333333333333333 and
-0x0F0F0F0F0F0F0F0F. A run takes 10,240 memory cycles and a few cycles of
-pipeline. It starts when ``mbist_mode`` rises and again on each write of 1 to
+0x0F0F0F0F0F0F0F0F. A run takes 10,240 memory cycles and at most 200
+cycles of pipeline. It starts when ``mbist_mode`` rises and again on each write of 1 to
 ``MBIST_CTRL.start`` while ``mbist_mode`` is high. Starting clears every fail
 bit. A memory's fail bit is set, and stays set, when any read returns other
 than the expected pattern. While ``mbist_mode`` is high the slices neither
-fetch nor take load writes, and streaming contents are lost, so the memories
-must be loaded again before streaming.
+fetch nor take load writes, each slice behaves as disabled, and streaming
+contents are lost, so the memories must be loaded again before streaming.
 
 7 Resets
 ========
@@ -321,8 +326,8 @@ The ``pclk`` end leaves reset at the third ``pclk`` edge after both resets
 have ended, provided that the core end has been reset by then. Until it
 leaves reset, ``pready`` and ``pslverr`` are high in every access phase, so
 an access in that time ends at once with an error and no effect. An access
-that starts in the first ``pclk`` cycle after the ``pclk`` end leaves reset
-completes normally.
+whose setup phase is sampled at that third edge or later completes
+normally.
 
 8 Test control
 ==============
@@ -375,8 +380,10 @@ holds each bit inverted or true according to its position in the order.
 9 Slice partition ports
 =======================
 
-Every slice input and output is registered at the slice edge. The slice's
-ports are given in the following table. ``rst`` is synchronous and active
+Every functional slice input and output, the reset included, is registered
+at the slice edge. ``test_mode`` and ``scan_enable`` are static within a mode
+and hold the SRAM clocks and enables off directly. The slice's ports are
+given in the following table. ``rst`` is synchronous and active
 high.
 
 =====================  ======  =====  ==================================================

@@ -92,7 +92,10 @@ throughput on literal-heavy streams and on steps longer than 128 bits.
 The depth is a whole number of 64-bit words, so it is either 320 or 384 (96
 nibble positions). After the first synthesis it is set to the value that
 brings the slice nearest the cell estimate of section 1.2, and throughput
-must be full at both.
+must be full at both. Synthesis of the slice gave 19,230 cells at 320 bits
+and 21,936 at 384 (OpenROAD-flow-scripts synthesis at the slow corner, LVT
+and SLVT cells, recorded in the project's run records), so ``BUFFER_BITS`` is
+384.
 
 2.3 Long steps
 --------------
@@ -109,22 +112,31 @@ portion (bits 60 to 187) issues at once and frees slot 0 for word 5.
 ----------------
 
 The pointer loop is the critical path of the slice. The next pointer must be
-known every cycle, from a header at any of the 80 nibble positions (96 at 384
-bits) and the length of that step. At every nibble position, and from the
-registered buffer and its word valid bits alone, the P stage precomputes the
-length of a step starting there, the next pointer, whether the step's first
-portion is present, and which stream words may be read if the pointer lands
-there. The loop itself is then the one-hot pointer register and one 80-to-1
-one-hot select into it. The same select picks the refill enables.
+known every cycle, from a header at any of the nibble positions (80 at 320
+bits, 96 at 384) and the length of that step. Each nibble is decoded once. At
+every position the P stage derives, from the registered buffer alone, the
+nibbles the first portion of a step starting there takes (as a one-hot
+advance), whether it frees one or two word slots, and whether the step is
+longer than 128 bits. Each bit of the one-hot pointer is then the OR of the
+positions that can step onto it, so the loop has no select over all
+positions. One-hot selects give only the freed slots, which drive the refill
+enables, and the long-step flag. Later portions of a long step read the
+header from the window register.
 
 2.5 Refill
 ----------
 
-SRAM A and SRAM B are read separately. Each reads its next word when 64 bits
-of the buffer will be free after this cycle's step, counting reads in flight
-as used. Consecutive words always lie in different SRAMs, so up to 128 bits
-arrive per cycle. A read in flight when a strobe arrives is discarded, so that
-it cannot overwrite the head copy.
+SRAM A and SRAM B are read separately. The strobe fills every slot, and each
+slot that a step frees is read again in the same cycle with the word
+``BUFFER_BITS/64`` ahead, from SRAM A or B by its parity. No slot is ever free
+beforehand, which is the rule "read when 64 bits will be free, counting reads
+in flight" in its simplest form. Consecutive words always lie in different
+SRAMs, so up to 128 bits arrive per cycle. In cycle t the buffer holds at
+least ``BUFFER_BITS`` - 60 bits past the pointer of cycle t-1, and the
+portions of cycles t-1 and t end at most 256 bits past it, so no portion
+waits for data and the slice has no presence check. The margin is 4 bits at
+320 and 68 bits at 384. A read in flight when a strobe arrives is discarded,
+so that it cannot overwrite the head copy.
 
 2.6 Head register
 -----------------

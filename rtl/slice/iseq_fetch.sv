@@ -49,7 +49,6 @@ module iseq_fetch #(
     logic [63:0]            buffer [SLOTS];
     logic [63:0]            head   [SLOTS];
     logic [BUFFER_BITS-1:0] buffer_bits;
-    logic [2:0]             fetch_slot;
     logic                   fetch_parity;
     logic                   pending_a;
     logic                   pending_b;
@@ -61,11 +60,11 @@ module iseq_fetch #(
     end
 
     // pointer loop
-    // The pointer advances in every cycle with steps left, because its data
-    // is always present. Each SRAM reads as soon as a slot will be free, so
-    // the data present in a cycle reaches at least SLOTS * 64 - 60 bits past
-    // the pointer of the cycle before. With 5 slots or more that covers the
-    // two portions of up to 128 bits taken from there.
+    // No step portion waits for data, so the pointer advances in every cycle
+    // with steps left. The data present in a cycle reaches at least
+    // SLOTS * 64 - 60 bits past the pointer of the cycle before, which covers
+    // the two portions of up to 128 bits taken since then when SLOTS is 5 or
+    // more.
     logic [6:0] position;
     logic [1:0] portion;
     logic       step_last;
@@ -90,65 +89,29 @@ module iseq_fetch #(
     assign step_done = go & step_last;
 
     // refill reads
-    // Each SRAM reads its next word when a slot will be free after this
-    // cycle's step, counting reads in flight as used. Word f goes to slot
-    // f mod SLOTS, and words f and f+1 always lie in different SRAMs. The
-    // slots freed by the step arrive late, so they pass only the last gate.
-    logic [2:0] free_slots;
-    logic       free_one;
-    logic       free_two;
-    logic       free_single;
-    logic       read_first;
-    logic       read_second;
+    // The strobe fills every slot, and each slot that a step frees is read
+    // again in the same cycle with the word SLOTS words ahead, so no slot is
+    // ever empty. Words f and f+1 always lie in different SRAMs.
+    logic [2:0] current_slot;
+    logic [2:0] following_slot;
     logic [2:0] slot_a;
     logic [2:0] slot_b;
 
-    assign free_one    = free_slots != 3'd0;
-    assign free_two    = free_slots >= 3'd2;
-    assign free_single = free_slots == 3'd1;
-
-    assign read_a = (go & (fetch_parity ? free_two : free_one))
-                  | (frees_one & (~fetch_parity | free_single))
-                  | (frees_two & fetch_parity);
-    assign read_b = (go & (fetch_parity ? free_one : free_two))
-                  | (frees_one & (fetch_parity | free_single))
-                  | (frees_two & ~fetch_parity);
-
-    assign read_first  = fetch_parity ? read_b : read_a;
-    assign read_second = fetch_parity ? read_a : read_b;
-    assign slot_a      = fetch_parity ? next_slot(fetch_slot) : fetch_slot;
-    assign slot_b      = fetch_parity ? fetch_slot : next_slot(fetch_slot);
+    assign current_slot   = position[6:4];
+    assign following_slot = next_slot(current_slot);
+    assign read_a         = fetch_parity ? frees_two : frees_one;
+    assign read_b         = fetch_parity ? frees_one : frees_two;
+    assign slot_a         = fetch_parity ? following_slot : current_slot;
+    assign slot_b         = fetch_parity ? current_slot : following_slot;
 
     // fetch state
-    // Reads take min(free slots, 2), so the free count after them is
-    // known from the slots freed by the step alone.
-    logic [2:0] free_less_one;
-    logic [2:0] free_less_two;
-
-    assign free_less_one = (free_slots >= 3'd1) ? free_slots - 3'd1 : 3'd0;
-    assign free_less_two = (free_slots >= 3'd2) ? free_slots - 3'd2 : 3'd0;
-
     always_ff @(posedge clk) begin
         if (restart) begin
-            free_slots   <= '0;
-            fetch_slot   <= '0;
             fetch_parity <= FIRST_PARITY;
             address_a    <= FIRST_ADDRESS_A;
             address_b    <= FIRST_ADDRESS_B;
         end else begin
-            if (go) begin
-                free_slots <= frees_two ? free_slots
-                            : frees_one ? free_less_one
-                            : free_less_two;
-            end
-
-            if (read_second) begin
-                fetch_slot <= next_slot(next_slot(fetch_slot));
-            end else if (read_first) begin
-                fetch_slot <= next_slot(fetch_slot);
-            end
-
-            if (read_first && !read_second) begin
+            if (frees_one && !frees_two) begin
                 fetch_parity <= ~fetch_parity;
             end
 
@@ -171,10 +134,6 @@ module iseq_fetch #(
     end
 
     // buffer and head slots
-    logic [2:0] current_slot;
-
-    assign current_slot = position[6:4];
-
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         logic arrive_a;
         logic arrive_b;

@@ -101,7 +101,7 @@ module iseq_pointer
                      : (literals == 3'd1) ? 6'd18 + 6'(index_nibbles)
                      : 6'd2 + 6'(index_nibbles);
 
-        // nibbles taken, one-hot
+        // nibbles taken, one-hot, with a 2-nibble header and 16 per literal
         always_comb begin
             position_moves[i] = '0;
             position_moves[i][PORTION_NIBBLES] = literals >= 3'd2;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module iseq_slice #(
-    parameter int BUFFER_BITS = 320
+    parameter int BUFFER_BITS = 384
 ) (
     input  logic         clk,
     input  logic         rst,
@@ -44,6 +44,14 @@ module iseq_slice #(
     // Input registers
     // ========================================================================
 
+    // The reset arrives from a spine register and reaches every flop of the
+    // slice, so it is registered here like every other input.
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        reset <= rst;
+    end
+
     logic        cycle_start_q;
     logic        cfg_enable_q;
     logic [15:0] cfg_step_count_q;
@@ -61,7 +69,7 @@ module iseq_slice #(
     logic        bist_clear_q;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset) begin
             cycle_start_q <= 1'b0;
             cfg_enable_q  <= 1'b0;
             load_valid_q  <= 1'b0;
@@ -108,7 +116,7 @@ module iseq_slice #(
     assign go      = (steps_left != 16'd0) & ~flush;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset) begin
             steps_left <= '0;
         end else if (restart) begin
             steps_left <= cfg_step_count_q;
@@ -121,7 +129,7 @@ module iseq_slice #(
 
     // status
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset) begin
             stat_active <= 1'b0;
             stat_done   <= 1'b0;
         end else if (restart) begin
@@ -174,7 +182,7 @@ module iseq_slice #(
         .BUFFER_BITS (BUFFER_BITS)
     ) u_fetch (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (reset),
         .restart        (restart),
         .go             (go),
         .final_step     (steps_left == 16'd1),
@@ -207,7 +215,7 @@ module iseq_slice #(
 
     iseq_aligner u_aligner (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (reset),
         .flush          (flush),
         .window         (window),
         .window_valid   (window_valid),
@@ -231,7 +239,7 @@ module iseq_slice #(
 
     iseq_decoder u_decoder (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (reset),
         .restart          (restart),
         .flush            (flush),
         .codeword_valid   (codeword_valid),
@@ -253,7 +261,7 @@ module iseq_slice #(
 
     iseq_sram u_stream_a (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (reset),
         .test_mode       (test_mode),
         .scan_enable     (scan_enable),
         .enable          (read_a | write_a),
@@ -274,7 +282,7 @@ module iseq_slice #(
 
     iseq_sram u_stream_b (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (reset),
         .test_mode       (test_mode),
         .scan_enable     (scan_enable),
         .enable          (read_b | write_b),
@@ -295,7 +303,7 @@ module iseq_slice #(
 
     iseq_sram u_codebook0 (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (reset),
         .test_mode       (test_mode),
         .scan_enable     (scan_enable),
         .enable          (codebook_read[0] | codebook_write[0]),
@@ -316,7 +324,7 @@ module iseq_slice #(
 
     iseq_sram u_codebook1 (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (reset),
         .test_mode       (test_mode),
         .scan_enable     (scan_enable),
         .enable          (codebook_read[1] | codebook_write[1]),
@@ -337,7 +345,7 @@ module iseq_slice #(
 
     iseq_sram u_codebook2 (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (reset),
         .test_mode       (test_mode),
         .scan_enable     (scan_enable),
         .enable          (codebook_read[2] | codebook_write[2]),
@@ -358,7 +366,7 @@ module iseq_slice #(
 
     iseq_sram u_codebook3 (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (reset),
         .test_mode       (test_mode),
         .scan_enable     (scan_enable),
         .enable          (codebook_read[3] | codebook_write[3]),
