@@ -1065,8 +1065,9 @@ module iseq_tb;
 
   // test_clk cycles from the edge that samples test_mode high to the first
   // cycle with shift_phase high
-  task automatic enter_test_mode(output int offset);
-    @(negedge test_clk);
+  // parity picks the parity of that edge, or any when negative
+  task automatic enter_test_mode(input int parity, output int offset);
+    do @(negedge test_clk); while (parity >= 0 && (test_edges + 1) % 2 != parity);
     test_mode = 1'b1;
     test_entry_edge = test_edges + 1;
     do begin
@@ -1112,15 +1113,14 @@ module iseq_tb;
     repeat (20) @(posedge test_clk);
 
     // Shift mode, with the waits that the tester keeps after each change
-    enter_test_mode(first);
+    enter_test_mode(-1, first);
     repeat (16) @(posedge test_clk);
     shift(cycles, 1'b1);
     leave_test_mode();
     $display("NOTE %0d shift cycles, shift_phase first high %0d test_clk cycles after test_mode", cycles, first);
 
     // Again from an edge of the other parity
-    if ((test_edges + 1) % 2 == test_entry_edge % 2) @(posedge test_clk);
-    enter_test_mode(second);
+    enter_test_mode(1 - test_entry_edge % 2, second);
     if (second != first) fail($sformatf("shift_phase first high %0d cycles after test_mode, and %0d the time before", second, first));
     repeat (16) @(posedge test_clk);
     shift(64, 1'b0);
