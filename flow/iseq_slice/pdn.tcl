@@ -1,0 +1,72 @@
+# ============================================================================
+# pdn.tcl : slice power grid with M6 supply pins
+# ============================================================================
+
+set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/iseq_slice/settings.tcl
+
+read_db $build_dir/3_scan.odb
+read_sdc $::env(SDC_FILE)
+apply_platform_settings
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# The slice keeps only 0.3% of static drop, and most of it lies in the via
+# stacks from the M2 rails up to M5, so the M5 straps stand at a third of the
+# platform's pitch and the M6 straps at half. The M6 straps are the slice's
+# supply pins, which the top joins on M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 1.80 -offset 0.300
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.70 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ============================================================================
+# SRAM grid
+# ============================================================================
+
+# M5 straps cross each SRAM's M4 supply pins, clear of its edges, and meet
+# the core's M6 straps above it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe  -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.80 -offset 1.000
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Standard cells are not placed yet, so only the grid, the SRAMs and the taps
+# are held here.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+puts "Unconnected supply pins: $unconnected"
+
+write_db $build_dir/4_pdn.odb

@@ -1,0 +1,77 @@
+# ============================================================================
+# pdn.tcl : top power grid from the bump straps to the slices
+# ============================================================================
+
+set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/iseq_top/settings.tcl
+source $flow_dir/iseq_top/views.tcl
+
+read_db $build_dir/3_scan.odb
+read_sdc $::env(SDC_FILE)
+apply_platform_settings
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# The bumps of both rails land on M9 at a 50 um checkerboard whose phase
+# differs between copies of the block. M8 and M9 therefore carry a VDD and a
+# VSS strap every 5.4 um, so that any 16 um bump pad covers straps of its
+# rail, and at 1.6 um they fill 59% of both layers. The M7 straps meet the
+# slices' M6 pins at every crossing and the rails of the top's own rows
+# through a stack.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 1.000
+add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.40 -offset 1.000
+add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.40 -offset 1.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The deck wants 0.114 um between M8-M9 cuts, which pdngen's default
+# arrays do not keep.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Slice grid
+# ============================================================================
+
+# pdngen's M6-M7 cuts stand 34 nm apart and the deck wants 45, so the
+# arrays are spread to a 78 nm pitch.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Standard cells are not placed yet, so only the grid, the slices and the
+# taps are held here.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+puts "Unconnected supply pins: $unconnected"
+
+write_db $build_dir/4_pdn.odb

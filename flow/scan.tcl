@@ -1,0 +1,59 @@
+# ============================================================================
+# scan.tcl : swap every flop for its scan twin
+# ============================================================================
+
+# OpenROAD's scan_replace fails on ASAP7, so each DFFHQNx<n> becomes an
+# SDFHx<n> of the same flavour here. D, CLK and QN keep their nets, SE joins
+# the scan enable port and SI stays open until the chains are stitched.
+
+set flow_dir  [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/$::env(DESIGN)/settings.tcl
+
+read_db $build_dir/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+apply_platform_settings
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set enable_port [$block findBTerm $scan_enable_port]
+set enable_net  [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+  set enable_net [odb::dbNet_create $block $scan_enable_port]
+  $enable_port connect $enable_net
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  set name [$inst getName]
+  set nets [dict create]
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $enable_net
+  incr swapped
+}
+
+puts "Scan flops: $swapped swapped"
+
+# Report
+set left [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
+puts "Plain flops left: $left"
+report_design_area
+
+write_db $build_dir/3_scan.odb

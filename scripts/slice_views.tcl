@@ -1,0 +1,151 @@
+# ============================================================================
+# slice_views.tcl : slice abstract, timing views and synthesis stub
+# ============================================================================
+
+# Run as: VIEW=abstract|slow|fast DATABASE=FILE SDC_FILE=FILE OUTPUT_DIR=DIR
+#         openroad -exit scripts/slice_views.tcl
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set view         $::env(VIEW)
+set output_dir   $::env(OUTPUT_DIR)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+
+suppress_message STA 1212
+
+# One corner a session, because with several loaded every view takes the
+# slow corner's clock to output.
+set process [dict get {abstract {} slow SS fast FF} $view]
+if {$process ne ""} {
+  foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty $lib_dir/fakeram_256x64.lib
+}
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# ============================================================================
+# Timing view
+# ============================================================================
+
+if {$process ne ""} {
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  write_timing_model -library_name iseq_slice_$view -cell_name iseq_slice \
+    $output_dir/iseq_slice_$view.lib
+  puts "Timing view $output_dir/iseq_slice_$view.lib"
+  exit
+}
+
+# ============================================================================
+# Abstract
+# ============================================================================
+
+# Every layer up to M6 is obstructed over the core, because the slice will
+# route there. On M6 the supply straps stay open, so that the top's vias
+# land on them without touching the obstruction.
+set abstract $output_dir/iseq_slice.lef
+write_abstract_lef -bloat_occupied_layers $abstract.bloated
+
+set spacing [expr {round(0.032 * $dbu)}]
+set straps  {}
+foreach net {VDD VSS} {
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend straps [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+      }
+    }
+  }
+}
+if {[llength $straps] == 0} {
+  error "the slice has no M6 supply pins"
+}
+set straps [lsort -integer -index 0 $straps]
+
+set channel [open $abstract.bloated]
+set text    [read $channel]
+close $channel
+set start [string first "\n  OBS" $text]
+set pins  [string range $text 0 $start]
+set obstructions [string range $text [expr {$start + 1}] end]
+if {$start < 0 || ![regexp {LAYER M6 ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $obstructions whole x0 y0 x1 y1]} {
+  error "no M6 obstruction in $abstract.bloated"
+}
+foreach layer {M1 M2 M3 M4 M5} {
+  if {![regexp "LAYER $layer ;\\s+RECT" $obstructions]} {
+    error "no $layer obstruction in $abstract.bloated"
+  }
+}
+
+# Slivers between a VDD and a VSS strap stay open too.
+set rects  {}
+set sliver [expr {round(0.1 * $dbu)}]
+set bottom [expr {round($y0 * $dbu)}]
+foreach strap $straps {
+  lassign $strap strap_bottom strap_top
+  if {$strap_bottom - $bottom >= $sliver} {
+    lappend rects [format "     RECT  %s %.3f %s %.3f ;" $x0 [expr {$bottom / double($dbu)}] \
+      $x1 [expr {$strap_bottom / double($dbu)}]]
+  }
+  set bottom [expr {max($bottom, $strap_top)}]
+}
+if {$bottom < round($y1 * $dbu)} {
+  lappend rects [format "     RECT  %s %.3f %s %s ;" $x0 [expr {$bottom / double($dbu)}] $x1 $y1]
+}
+set text $pins[string map [list $whole "LAYER M6 ;\n[join $rects \n]"] $obstructions]
+
+set channel [open $abstract w]
+puts -nonewline $channel $text
+close $channel
+file delete $abstract.bloated
+puts "Abstract $abstract: [llength $straps] supply straps open on M6"
+
+# ============================================================================
+# Stub
+# ============================================================================
+
+# The top is synthesized against the slice's ports alone, so that the
+# netlist carries no parameter of the slice's RTL.
+set ports [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  regexp {^([^\[]+)(?:\[(\d+)\])?$} [$bterm getName] -> base bit
+  set direction [dict get {INPUT input OUTPUT output INOUT inout} [$bterm getIoType]]
+  set msb [expr {$bit eq "" ? -1 : $bit}]
+  if {[dict exists $ports $base]} {
+    set msb [expr {max($msb, [lindex [dict get $ports $base] 1])}]
+  }
+  dict set ports $base [list $direction $msb]
+}
+
+set stub [open $output_dir/iseq_slice.v w]
+puts $stub "// Port-only view of iseq_slice for synthesis of the top."
+puts $stub "// Generated by scripts/slice_views.tcl from [file tail $::env(DATABASE)].\n"
+puts $stub "module iseq_slice ([join [dict keys $ports] {, }]);"
+dict for {name port} $ports {
+  lassign $port direction msb
+  if {$msb < 0} {
+    puts $stub "  $direction $name;"
+  } else {
+    puts $stub "  $direction \[$msb:0\] $name;"
+  }
+}
+puts $stub "endmodule"
+close $stub
+puts "Stub $output_dir/iseq_slice.v: [dict size $ports] ports"
