@@ -29,10 +29,11 @@ failing cases are listed in the following table.
        Literal-heavy mixes reach 72%, and 288 bits gives 67%. The short steps
        of the workload never show it.
      - serious
-     - SRAM A and SRAM B are read separately, each when 64 bits will be free
-       after this cycle's step, counting reads in flight. The enables are
-       precomputed per nibble and picked by the pointer select.
-       ``BUFFER_BITS`` is 320 or 384.
+     - SRAM A and SRAM B are read separately. Each slot that a step frees is
+       read again in the same cycle, which is the rule "read when 64 bits
+       will be free, counting reads in flight" with no slot ever free
+       beforehand. The freed slots are derived per nibble and picked by a
+       one-hot select at the pointer. ``BUFFER_BITS`` is 384.
      - bench runs ``test=lengths`` and ``test=literals``, each printing
        ``issue_rate_pct``
    * - R2

@@ -382,15 +382,16 @@ scan ports are on the spine edge, and ``inst_*`` on the opposite edge.
 
 The top outline is derived from the slice outline in the following table.
 
-=========  ========================================================================  ==========
-Direction  Parts                                                                     Size (um)
-=========  ========================================================================  ==========
-Width      4 slices of 80 um, 3 channels between slices and 2 edge channels of 6 um   350
-Height     2 slices of 160 um, the 16 um spine and 2 edge channels of 10 um           356
-=========  ========================================================================  ==========
+=========  ===========================================================================  ==========
+Direction  Parts                                                                        Size (um)
+=========  ===========================================================================  ==========
+Width      4 slices of 80.19 um, 3 channels of 6.21 um, west 7.34 um and east 7.51 um   354.24
+Height     2 slices of 160.38 um, the 16.2 um spine and 2 edge channels of 9.99 um      356.94
+=========  ===========================================================================  ==========
 
-The die is therefore about 350 x 356 um (0.125 mm2). Its final size follows
-the slice outline fixed after the first synthesis.
+The die is therefore 354.24 x 356.94 um (0.126 mm2), as the floorplan of the
+placed top sets it. Every edge-channel row is at least 5.94 um long, so it
+meets both a VDD and a VSS M7 strap.
 
 5.4 Top regions and pins
 ------------------------
