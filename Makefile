@@ -28,7 +28,28 @@ LAYOUT_LEFS  := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_
                 $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef
 
 .PHONY: all
-all: slice
+all: slice top
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage is redone when its inputs' content changes, not their dates, so a
+# fresh checkout over a kept build folder rebuilds nothing. Each stamp holds
+# the checksums of a stage's committed inputs and is rewritten only when they
+# change.
+STAMPS       := $(BUILD)/stamps
+stamp         = $(STAMPS)/$(1).md5
+
+define content_stamp
+$(STAMPS)/$(1).md5: FORCE
+	@mkdir -p $(STAMPS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
 
 # ============================================================================
 # Slice partition
@@ -37,7 +58,7 @@ all: slice
 SLICE_DIR    := $(BUILD)/iseq_slice
 SLICE_RTL    ?= rtl/common/iseq_clock_gate.sv rtl/common/iseq_sram.sv $(sort $(wildcard rtl/slice/*.sv))
 SLICE_SDC    ?= constraints/iseq_slice/flow.sdc
-SLICE_FLOW   := flow/platform.tcl flow/iseq_slice/settings.tcl
+SLICE_FLOW   := flow/platform.tcl flow/iseq_slice/settings.tcl $(wildcard constraints/iseq_slice/*.sdc)
 
 .PHONY: slice slice-synth slice-floorplan slice-scan slice-pdn slice-global-place slice-place slice-image
 slice:              slice-place slice-image
@@ -49,8 +70,19 @@ slice-global-place: $(SLICE_DIR)/5_global_place.odb
 slice-place:        $(SLICE_DIR)/6_place.odb
 slice-image:        $(SLICE_DIR)/6_place.png
 
-$(SLICE_DIR)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) flow/iseq_slice/config.mk
+# ORFS tracks only the sources, so its results are cleared to apply a
+# changed configuration too.
+$(eval $(call content_stamp,slice_synth,$(SLICE_RTL) $(SLICE_FLOW) flow/iseq_slice/config.mk))
+$(eval $(call content_stamp,slice_floorplan,flow/iseq_slice/floorplan.tcl $(SLICE_FLOW)))
+$(eval $(call content_stamp,slice_scan,flow/scan.tcl $(SLICE_FLOW)))
+$(eval $(call content_stamp,slice_pdn,flow/iseq_slice/pdn.tcl $(SLICE_FLOW)))
+$(eval $(call content_stamp,slice_global_place,flow/global_place.tcl flow/scan_stitch.tcl $(SLICE_FLOW)))
+$(eval $(call content_stamp,slice_place,flow/place.tcl $(SLICE_FLOW)))
+$(eval $(call content_stamp,slice_image,scripts/layout_image.py))
+
+$(SLICE_DIR)/1_synth.v: $(call stamp,slice_synth)
 	@mkdir -p $(SLICE_DIR)/synth
+	rm -f $(SLICE_DIR)/synth/1_*
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/iseq_slice/config.mk) \
 	  VERILOG_FILES="$(abspath $(SLICE_RTL))" SDC_FILE=$(abspath $(SLICE_SDC)) \
 	  DONT_USE_CELLS="$(DONT_USE)" \
@@ -60,22 +92,22 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) flow/iseq_slice/config.mk
 	cp $(SLICE_DIR)/synth/1_2_yosys.v $@
 	cp $(SLICE_DIR)/synth/synth_stat.txt $(SLICE_DIR)/1_synth.rpt
 
-$(SLICE_DIR)/2_floorplan.odb: flow/iseq_slice/floorplan.tcl $(SLICE_DIR)/1_synth.v $(SLICE_SDC) $(SLICE_FLOW)
-	$(call openroad_stage,iseq_slice,$<,$(SLICE_SDC))
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/1_synth.v $(call stamp,slice_floorplan)
+	$(call openroad_stage,iseq_slice,flow/iseq_slice/floorplan.tcl,$(SLICE_SDC))
 
-$(SLICE_DIR)/3_scan.odb: flow/scan.tcl $(SLICE_DIR)/2_floorplan.odb $(SLICE_FLOW)
-	$(call openroad_stage,iseq_slice,$<,$(SLICE_SDC))
+$(SLICE_DIR)/3_scan.odb: $(SLICE_DIR)/2_floorplan.odb $(call stamp,slice_scan)
+	$(call openroad_stage,iseq_slice,flow/scan.tcl,$(SLICE_SDC))
 
-$(SLICE_DIR)/4_pdn.odb: flow/iseq_slice/pdn.tcl $(SLICE_DIR)/3_scan.odb $(SLICE_FLOW)
-	$(call openroad_stage,iseq_slice,$<,$(SLICE_SDC))
+$(SLICE_DIR)/4_pdn.odb: $(SLICE_DIR)/3_scan.odb $(call stamp,slice_pdn)
+	$(call openroad_stage,iseq_slice,flow/iseq_slice/pdn.tcl,$(SLICE_SDC))
 
-$(SLICE_DIR)/5_global_place.odb: flow/global_place.tcl $(SLICE_DIR)/4_pdn.odb flow/scan_stitch.tcl $(SLICE_FLOW)
-	$(call openroad_stage,iseq_slice,$<,$(SLICE_SDC))
+$(SLICE_DIR)/5_global_place.odb: $(SLICE_DIR)/4_pdn.odb $(call stamp,slice_global_place)
+	$(call openroad_stage,iseq_slice,flow/global_place.tcl,$(SLICE_SDC))
 
-$(SLICE_DIR)/6_place.odb: flow/place.tcl $(SLICE_DIR)/5_global_place.odb $(SLICE_FLOW)
-	$(call openroad_stage,iseq_slice,$<,$(SLICE_SDC))
+$(SLICE_DIR)/6_place.odb: $(SLICE_DIR)/5_global_place.odb $(call stamp,slice_place)
+	$(call openroad_stage,iseq_slice,flow/place.tcl,$(SLICE_SDC))
 
-$(SLICE_DIR)/6_place.png: $(SLICE_DIR)/6_place.odb scripts/layout_image.py
+$(SLICE_DIR)/6_place.png: $(SLICE_DIR)/6_place.odb $(call stamp,slice_image)
 	klayout -zz -r scripts/layout_image.py -rd def=$(SLICE_DIR)/6_place.def -rd png=$@ \
 	  -rd lefs="$(LAYOUT_LEFS)" -rd width=600
 
@@ -84,7 +116,7 @@ SLICE_LOGS   := $(foreach stage,2_floorplan 3_scan 4_pdn 5_global_place,$(SLICE_
 
 .PHONY: slice-gate
 slice-gate: $(SLICE_DIR)/5_global_place.odb
-	DESIGN=iseq_slice DATABASE=$< SDC_FILE=$(SLICE_SDC) LOGS="$(SLICE_LOGS)" \
+	DATABASE=$< SDC_FILE=$(SLICE_SDC) LOGS="$(SLICE_LOGS)" \
 	  $(OPENROAD) scripts/check_gate.tcl 2>&1 | tee $(SLICE_DIR)/gate.log
 
 # Floorplan and scan targets on the globally placed slice
@@ -113,7 +145,7 @@ TOP_DIR      := $(BUILD)/iseq_top
 VIEWS_DIR    := $(BUILD)/iseq_slice_views
 TOP_RTL      ?= $(filter-out %/iseq_sram.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC      ?= constraints/iseq_top/flow.sdc
-TOP_FLOW     := flow/platform.tcl flow/iseq_top/settings.tcl flow/iseq_top/views.tcl
+TOP_FLOW     := flow/platform.tcl flow/iseq_top/settings.tcl flow/iseq_top/views.tcl $(wildcard constraints/iseq_top/*.sdc)
 
 # Slice views, written from the placed slice until it is routed
 SLICE_SOURCE ?= $(SLICE_DIR)/6_place.odb
@@ -130,19 +162,28 @@ top-global-place: $(TOP_DIR)/5_global_place.odb
 top-place:        $(TOP_DIR)/6_place.odb
 top-image:        $(TOP_DIR)/6_place.png
 
-$(VIEWS_DIR)/iseq_slice.lef $(VIEWS_DIR)/iseq_slice.v &: $(SLICE_SOURCE) scripts/slice_views.tcl
+$(eval $(call content_stamp,top_views,scripts/slice_views.tcl flow/iseq_top/slice_views.sdc flow/platform.tcl))
+$(eval $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_FLOW) flow/iseq_top/config.mk))
+$(eval $(call content_stamp,top_floorplan,flow/iseq_top/floorplan.tcl $(TOP_FLOW)))
+$(eval $(call content_stamp,top_scan,flow/iseq_top/scan.tcl flow/iseq_top/groups.tcl $(TOP_FLOW)))
+$(eval $(call content_stamp,top_pdn,flow/iseq_top/pdn.tcl $(TOP_FLOW)))
+$(eval $(call content_stamp,top_global_place,flow/iseq_top/global_place.tcl flow/iseq_top/scan_stitch.tcl flow/iseq_top/groups.tcl $(TOP_FLOW)))
+$(eval $(call content_stamp,top_place,flow/iseq_top/place.tcl $(TOP_FLOW)))
+
+$(VIEWS_DIR)/iseq_slice.lef $(VIEWS_DIR)/iseq_slice.v &: $(SLICE_SOURCE) $(call stamp,top_views)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=abstract DATABASE=$< OUTPUT_DIR=$(VIEWS_DIR) \
 	  $(OPENROAD) scripts/slice_views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 
 # One corner a session
-$(VIEWS_DIR)/iseq_slice_%.lib: $(SLICE_SOURCE) scripts/slice_views.tcl flow/iseq_top/slice_views.sdc
+$(VIEWS_DIR)/iseq_slice_%.lib: $(SLICE_SOURCE) $(call stamp,top_views)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=$* DATABASE=$< SDC_FILE=flow/iseq_top/slice_views.sdc OUTPUT_DIR=$(VIEWS_DIR) \
 	  $(OPENROAD) scripts/slice_views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log
 
-$(TOP_DIR)/1_synth.v: $(TOP_RTL) $(VIEWS_DIR)/iseq_slice.v $(TOP_SDC) flow/iseq_top/config.mk
+$(TOP_DIR)/1_synth.v: $(VIEWS_DIR)/iseq_slice.v $(call stamp,top_synth)
 	@mkdir -p $(TOP_DIR)/synth
+	rm -f $(TOP_DIR)/synth/1_*
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/iseq_top/config.mk) \
 	  VERILOG_FILES="$(abspath $(TOP_RTL) $(VIEWS_DIR)/iseq_slice.v)" SDC_FILE=$(abspath $(TOP_SDC)) \
 	  DONT_USE_CELLS="$(DONT_USE)" \
@@ -152,22 +193,32 @@ $(TOP_DIR)/1_synth.v: $(TOP_RTL) $(VIEWS_DIR)/iseq_slice.v $(TOP_SDC) flow/iseq_
 	cp $(TOP_DIR)/synth/1_2_yosys.v $@
 	cp $(TOP_DIR)/synth/synth_stat.txt $(TOP_DIR)/1_synth.rpt
 
-$(TOP_DIR)/2_floorplan.odb: flow/iseq_top/floorplan.tcl $(TOP_DIR)/1_synth.v $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW)
-	$(call openroad_stage,iseq_top,$<,$(TOP_SDC))
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(SLICE_VIEWS) $(call stamp,top_floorplan)
+	$(call openroad_stage,iseq_top,flow/iseq_top/floorplan.tcl,$(TOP_SDC))
 
-$(TOP_DIR)/3_scan.odb: flow/iseq_top/scan.tcl $(TOP_DIR)/2_floorplan.odb flow/iseq_top/groups.tcl $(TOP_FLOW)
-	$(call openroad_stage,iseq_top,$<,$(TOP_SDC))
+$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/2_floorplan.odb $(call stamp,top_scan)
+	$(call openroad_stage,iseq_top,flow/iseq_top/scan.tcl,$(TOP_SDC))
 
-$(TOP_DIR)/4_pdn.odb: flow/iseq_top/pdn.tcl $(TOP_DIR)/3_scan.odb $(TOP_FLOW)
-	$(call openroad_stage,iseq_top,$<,$(TOP_SDC))
+$(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/3_scan.odb $(call stamp,top_pdn)
+	$(call openroad_stage,iseq_top,flow/iseq_top/pdn.tcl,$(TOP_SDC))
 
-$(TOP_DIR)/5_global_place.odb: flow/iseq_top/global_place.tcl $(TOP_DIR)/4_pdn.odb \
-                               flow/iseq_top/scan_stitch.tcl flow/iseq_top/groups.tcl $(TOP_FLOW)
-	$(call openroad_stage,iseq_top,$<,$(TOP_SDC))
+$(TOP_DIR)/5_global_place.odb: $(TOP_DIR)/4_pdn.odb $(call stamp,top_global_place)
+	$(call openroad_stage,iseq_top,flow/iseq_top/global_place.tcl,$(TOP_SDC))
 
-$(TOP_DIR)/6_place.odb: flow/iseq_top/place.tcl $(TOP_DIR)/5_global_place.odb $(TOP_FLOW)
-	$(call openroad_stage,iseq_top,$<,$(TOP_SDC))
+$(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_global_place.odb $(call stamp,top_place)
+	$(call openroad_stage,iseq_top,flow/iseq_top/place.tcl,$(TOP_SDC))
 
-$(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.odb scripts/layout_image.py
+$(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.odb $(call stamp,slice_image)
 	klayout -zz -r scripts/layout_image.py -rd def=$(TOP_DIR)/6_place.def -rd png=$@ \
 	  -rd lefs="$(LAYOUT_LEFS) $(VIEWS_DIR)/iseq_slice.lef" -rd width=600
+
+# ============================================================================
+# Later stages, checks and CI
+# ============================================================================
+
+-include flow/finish.mk
+
+# Landing checks; .ci/run calls this
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -2,7 +2,7 @@
 # check_gate.tcl : landing gate on the globally placed database
 # ============================================================================
 
-# Run as: DESIGN=NAME DATABASE=FILE SDC_FILE=FILE LOGS="FILE ..."
+# Run as: DATABASE=FILE SDC_FILE=FILE LOGS="FILE ..."
 #         openroad -exit scripts/check_gate.tcl
 # Exits 1 on an unconstrained endpoint, a constraint that matches nothing
 # (here or in the stage logs), an illegal or overlapping macro, or an
@@ -42,17 +42,13 @@ with_output_to_variable sdc_output {
 puts -nonewline $sdc_output
 
 # Warnings of a constraint that matches nothing, here and in each stage
+set pattern {\[(?:WARNING|ERROR) STA-\d+\][^\n]*(?:not found|no match|no valid objects)[^\n]*|\[ERROR STA-\d+\][^\n]*}
 set unmatched {}
-set pattern {\[(?:WARNING|ERROR) STA-\d+\][^\n]*(?:not found|no match)[^\n]*|\[ERROR STA-\d+\][^\n]*}
-foreach {source text} [list "read_sdc" $sdc_output] {
-  foreach line [regexp -all -inline $pattern $text] {
-    lappend unmatched "$source: $line"
-  }
+foreach line [regexp -all -inline $pattern $sdc_output] {
+  lappend unmatched "read_sdc: $line"
 }
-foreach log [split [string trim [expr {[info exists ::env(LOGS)] ? $::env(LOGS) : ""}]]] {
-  if {$log eq ""} {
-    continue
-  }
+set logs [expr {[info exists ::env(LOGS)] ? $::env(LOGS) : ""}]
+foreach log $logs {
   if {![file readable $log]} {
     lappend unmatched "$log: missing"
     continue
@@ -97,6 +93,9 @@ proc overlap {a b} {
   expr {min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)}
 }
 
+# check_placement would judge the standard cells too, which are legal only
+# after detailed placement, so each SRAM is held here: fixed, inside the
+# core, on the manufacturing grid, apart from the others and clear of rows.
 set problems {}
 foreach inst $macros {
   set name [$inst getName]

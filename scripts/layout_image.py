@@ -9,15 +9,13 @@ import pya
 
 width = int(globals().get("width", "800"))
 
-# Layer styles: frame, fill, dither pattern
+# Layer styles: frame, fill, dither pattern (0 solid, 1 hollow)
 styles = {
-    "OUTLINE":       ("#9a9a9a", "#d8d8d8", 1),
-    "PLACEMENT_BLK": ("#e08000", "#e08000", 5),
-    "M4":            ("#2e8b57", "#2e8b57", 0),
-    "M5":            ("#1f5fbf", "#1f5fbf", 0),
-    "M6":            ("#c0392b", "#c0392b", 0),
     "M5.PIN":        ("#000000", "#000000", 0),
-    "M6.PIN":        ("#c0392b", "#c0392b", 0),
+    "M4.OBS":        ("#3d5a80", "#a9bcd9", 0),
+    "OUTLINE":       ("#8c8c8c", "#d9d9d9", 1),
+    "PLACEMENT_BLK": ("#e08000", "#e08000", 1),
+    "M6":            ("#d98c84", "#d98c84", 1),
 }
 
 options = pya.LoadLayoutOptions()

@@ -10,9 +10,10 @@ export DESIGN_NICKNAME     = iseq_slice
 export PLATFORM            = asap7
 
 # Sources
-export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+export VERILOG_FILES      ?= $(PROJECT_DIR)/rtl/common/iseq_clock_gate.sv \
+                             $(PROJECT_DIR)/rtl/common/iseq_sram.sv \
                              $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv))
-export SDC_FILE           ?= $(PROJECT_DIR)/constraints/iseq_slice/iseq_slice.sdc
+export SDC_FILE           ?= $(PROJECT_DIR)/constraints/iseq_slice/flow.sdc
 export SYNTH_HDL_FRONTEND  = slang
 
 # Macros
@@ -28,4 +29,7 @@ export ASAP7_USE_VT        = LVT SLVT
 # so adders go through the generic mapping and ABC instead.
 export ADDER_MAP_FILE      =
 export SYNTH_ARGS          = -noabc
+
+# ABC maps for the logic of one stage, the period less flop overhead,
+# uncertainty and derates.
 export ABC_CLOCK_PERIOD_IN_PS = 750
