@@ -68,8 +68,8 @@ reason = "request and response words are held until the synchronized toggle that
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.u_apb_end_reset_sync.second_stage"]
-reason = "the APB end reports its release from reset through the core end's reset synchronizer"
+from   = ["u_apb_bridge.apb_release_q"]
+reason = "the APB end reports its release from reset to the core end through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

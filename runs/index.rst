@@ -1,0 +1,37 @@
+.. ===========================================================================
+.. index.rst : table of implementation runs
+.. ===========================================================================
+
+==========================
+Soria-ISEQ run records
+==========================
+
+Every implementation run that decided something is listed in the following
+table, failed ones too, with a record of its own where one was written.
+Slack is at the SS corner in func mode, with 5% derates and 26.7 ps setup
+uncertainty, scan flops and clock gates in. Clocks are ideal at placement,
+so hold before the clock tree is indicative only. SRAM figures rest on the
+kit's typical-only model and are estimates. Overflow at placement is the
+global placer's density overflow, not routing overflow.
+
+===  =====  ====================  =====  ======  ======  =======  ========  ===  ========  ======
+Run  Level  Source                Stage  WNS ps  TNS ns  Hold ps  Overflow  DRC  Area um2  Cells
+===  =====  ====================  =====  ======  ======  =======  ========  ===  ========  ======
+S1   slice  RTL before d60ded8    place  -190.4  -195.6  -2.2     0.099     --   7,317     24,891
+S2   slice  RTL before d60ded8    place  +4.3    0       -3.2     0.099     --   7,279     25,012
+S3   slice  RTL before 0c3f0d7    place  -9.3    -0.45   -2.2     0.099     --   6,873     21,530
+S4   slice  RTL before 0c3f0d7    place  +10.9   0       -2.3     0.098     --   6,839     21,109
+S5   slice  0c3f0d7               place  +8.0    0       -2.2     0.0997    --   7,055     22,793
+T1   top    857b7cd, scratch SDC  place  +64.5   0       -1.5     0 (GR)    --   1,510     8,129
+===  =====  ====================  =====  ======  ======  =======  ========  ===  ========  ======
+
+Area is OpenROAD's design area after placement. The slice's includes its
+six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
+um2 with the slices. Cells count the level's own placed cells, taps, end caps
+and fill excluded. DRC is not run before routing.
+
+Records:
+
+* S1 and S2: scan enable buffered as chain
+* S3 to S5: slice placed at 384 bits (with the slice grid pitch)
+* T1: top placed on slice views

@@ -1,0 +1,101 @@
+# Soria-ISEQ
+
+Soria-ISEQ is the compressed instruction-stream sequencer of an emulation
+processor chip. Eight slice partitions each stream one processor cluster's
+program: a 32-kbit index stream held in two interleaved 256x64 SRAMs is read
+128 bits a cycle into a circular buffer, an aligner extracts four bit-aligned
+codewords per step, and four codebook SRAMs expand them into a 256-bit
+instruction each cycle. The top level holds the APB4 registers, a loader fed
+by a 64-bit load stream, the cycle-start strobe broadcast, a register stage on
+all 2,056 instruction bus bits, memory BIST for all 48 SRAMs and
+staggered-shift scan control. The target is ASAP7 at 1.125 GHz, SS 0.63 V
+100 C, about 190,000 placed cells.
+
+![Placed slice partition](doc/images/slice_placed.png)
+
+The placed slice (run S5): stream SRAMs A and B at the south (spine) end,
+codebook SRAMs stacked above them on the west and east edges, the pointer,
+aligner and decoders in the centre column and the output registers along the
+north edge. The picture is made by `scripts/layout_image.py` from the placed
+database.
+
+## Status
+
+**Not signed off.** Both levels are placed at 1.125 GHz within the placement
+milestone; the clock tree, routing, GDS and the whole `signoff` run are the
+next work. Figures below come from commit 0c3f0d7 (slice) and 857b7cd (top)
+unless a row says otherwise; runs/ holds the records.
+
+Closed:
+
+- Specification (doc/), reference model (model/), RTL of both levels (rtl/),
+  self-checking bench (tb/) with ten runs.
+- `signoff run --only lock,design,bench` passes at both levels.
+- Constraints for func, mbist, shift and capture at both levels
+  (constraints/), with `signoff --early` passing sdc, constrained and
+  exceptions on the placed slice.
+- Flow from synthesis to placement at both levels (flow/, Makefile), with the
+  floorplan, scan swap, eight balanced chains, power grid and timing repair.
+
+Open (each stays open until a whole sign-off run passes it):
+
+- Clock tree, routing, GDS, LVS, DRC, IR drop and power at both levels.
+- Mutants at the top: 25 of 30 caught in the first draw (the bar is 26).
+- Coverage, gate-level simulation, equivalence, crossings on the final
+  netlist.
+- The project's own sign-off scripts: scan flush through every chain on the
+  final netlists, four-state simulation, flat timing, shift-group offsets.
+- signoff/pending lists every miss that a run has shown.
+
+## Targets
+
+The requirements' targets against what has been measured are given below.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +64.5 ps (ideal clocks) | S5, T1 |
+| Core clock at sign-off | 0 ps, every mode, SS and FF | not run | |
+| Cells in all | about 190,000 | 190,473 placed (8 x 22,793 + 8,129) | S5, T1 |
+| Slice cells | about 22,000 | 22,209 at synthesis | S5 |
+| Top's own cells | about 12,500 | 7,412 at synthesis, 8,129 placed | T1 |
+| SRAM macros | 48 | 48 (6 per slice) | S5 |
+| Issue rate, every streaming run | at least 100% | 100% in all ten runs | bench, 0c3f0d7 |
+| Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | bench, 0c3f0d7 |
+| Buffer depth | 288 to 384 bits | 384 | S5 |
+| Slice starting utilization | 56% | 55.93% at the floorplan | S5 |
+| Slice aspect | near 1:2 | 81.2 x 162.5 um | S5 |
+| Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 |
+| SLVT share | at most 35% of cells | slice 9.3%, top 4.2% | S5, T1 |
+| Hold buffers | at most 10% of cell area | not run (no clock tree yet) | |
+| Static IR drop | 0.3% slice, 2.1% top | slice 0.17% (placement estimate, default activity) | S5 |
+| Shift-group offsets | 1.25 ns, within 150 ps | not run | |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the floorplan check | S5 |
+
+## Building and testing
+
+The project needs the machine's `signoff` command (the sign-off), OpenROAD
+with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator,
+KLayout and Python 3.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the landing checks, as `.ci/run` runs them (the test command) |
+| `make` | both levels through placement, with pictures |
+| `make slice-place`, `make top-place` | one level through placement |
+| `python3 model/iseq_model.py --self-test` | the reference model's own test |
+| `python3 model/iseq_cases.py --check` | the bench's case files against a fresh generation |
+
+A stage reruns only when the content of its inputs changes. Build results
+go to `build/`, which is never committed.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | design specification, interface specification, review table, integration notes |
+| rtl/ | SystemVerilog of the slice, the top and the shared wrappers |
+| tb/, model/, tests/ | bench, reference model, generated case files |
+| constraints/ | SDC by level and mode |
+| flow/, scripts/ | flow stages and the project's own checks |
+| designs/, signoff/ | sign-off configuration and the specification's limits |
+| runs/ | run table and records |
