@@ -23,6 +23,8 @@ S3   slice  RTL before 0c3f0d7    place  -9.3    -0.45   -2.2     0.099     --  
 S4   slice  RTL before 0c3f0d7    place  +10.9   0       -2.3     0.098     --   6,839     21,109
 S5   slice  0c3f0d7               place  +8.0    0       -2.2     0.0997    --   7,055     22,793
 T1   top    857b7cd, scratch SDC  place  +64.5   0       -1.5     0 (GR)    --   1,510     8,129
+T2   top    26c9133, flow.sdc     place  -222.0  -269.0  -6.4     --        --   1,527     8,202
+T3   top    flow.sdc fixed        place  +5.4    0       -6.7     --        --   1,512     8,140
 ===  =====  ====================  =====  ======  ======  =======  ========  ===  ========  ======
 
 Area is OpenROAD's design area after placement. The slice's includes its
@@ -35,3 +37,4 @@ Records:
 * S1 and S2: scan enable buffered as chain
 * S3 to S5: slice placed at 384 bits (with the slice grid pitch)
 * T1: top placed on slice views
+* T2 and T3: test_mode timed at the core clock

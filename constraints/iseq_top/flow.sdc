@@ -39,12 +39,18 @@ set reset_bound 888.89
 source $constraints/resets.sdc
 
 # Test pins
-# The static mode pins and scan_out take the west edge's core budget, and
-# scan_enable and shift_phase the tester's on test_clk.
+# scan_out takes the west edge's core budget, and scan_enable and
+# shift_phase the tester's on test_clk.
 set core_clock [at_mean_arrival clk]
 set test_clock [at_mean_arrival test_clk]
+
+# The mode pins are static and every sign-off mode holds them by case
+# analysis. Timed here at the core clock, test_mode reached every SE pin
+# through the group scan enables within 445 ps and made repair chain their
+# buffers, so the flow leaves their paths untimed.
 set_input_delay  {*}$core_clock -max 445.0  [get_ports {test_mode mbist_mode}]
 set_input_delay  {*}$core_clock -min 0.0    [get_ports {test_mode mbist_mode}]
+set_false_path -from [get_ports {test_mode mbist_mode}]
 set_output_delay {*}$core_clock -max 445.0  [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0.0    [get_ports scan_out]
 set_input_delay  {*}$test_clock -max 2000.0 [get_ports scan_enable]
