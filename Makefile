@@ -149,7 +149,8 @@ TOP_FLOW     := flow/platform.tcl flow/iseq_top/settings.tcl flow/iseq_top/views
 
 # Slice views, written from the placed slice until it is routed
 SLICE_SOURCE ?= $(SLICE_DIR)/6_place.odb
-SLICE_VIEWS  := $(VIEWS_DIR)/iseq_slice.lef $(VIEWS_DIR)/iseq_slice_slow.lib $(VIEWS_DIR)/iseq_slice_fast.lib
+SLICE_VIEWS  := $(VIEWS_DIR)/iseq_slice.lef $(VIEWS_DIR)/iseq_slice_slow.lib $(VIEWS_DIR)/iseq_slice_typical.lib \
+                $(VIEWS_DIR)/iseq_slice_fast.lib
 
 .PHONY: top top-views top-synth top-floorplan top-scan top-pdn top-global-place top-place top-image
 top:              top-place top-image

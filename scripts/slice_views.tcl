@@ -2,7 +2,7 @@
 # slice_views.tcl : slice abstract, timing views and synthesis stub
 # ============================================================================
 
-# Run as: VIEW=abstract|slow|fast DATABASE=FILE SDC_FILE=FILE OUTPUT_DIR=DIR
+# Run as: VIEW=abstract|slow|typical|fast DATABASE=FILE SDC_FILE=FILE OUTPUT_DIR=DIR
 #         openroad -exit scripts/slice_views.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -20,7 +20,7 @@ suppress_message STA 1212
 
 # One corner a session, because with several loaded every view takes the
 # slow corner's clock to output.
-set process [dict get {abstract {} slow SS fast FF} $view]
+set process [dict get {abstract {} slow SS typical TT fast FF} $view]
 if {$process ne ""} {
   foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz

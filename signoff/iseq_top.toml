@@ -12,6 +12,14 @@ design  = "designs/iseq_top.json"
 [[macro]]
 name = "fakeram_256x64"
 
+# The slice partition, hardened once and placed eight times. Its views come
+# from the slice's own flow; until it is routed they are written from its
+# placed database.
+[[macro]]
+name = "iseq_slice"
+lef  = "build/iseq_slice_views/iseq_slice.lef"
+lib  = { slow = "build/iseq_slice_views/iseq_slice_slow.lib", typical = "build/iseq_slice_views/iseq_slice_typical.lib", fast = "build/iseq_slice_views/iseq_slice_fast.lib" }
+
 [[inserted]]
 ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_enable = 0, test_mode = 0 }
