@@ -37,8 +37,9 @@ signoff_check() {
     check "$name" signoff run "$@" --out "$OUT/$name" -j "$CORES"
 }
 
-# model
+# model and the RTL's four-state run
 check model_self_test python3 model/iseq_model.py --self-test
+check four_state make check-four-state
 
 # bench and mutants at both levels
 signoff_check top_function   signoff/iseq_top.toml   --only lock,design,bench,mutants
