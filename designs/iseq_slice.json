@@ -50,7 +50,7 @@
       "tests/cases/*.hex"
     ],
     "instance": "dut.u_slice0",
-    "seconds": 23,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
       "+test=lengths",
@@ -61,7 +61,8 @@
       "+test=resets",
       "+test=registers",
       "+test=mbist",
-      "+test=shift"
+      "+test=shift",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -66,7 +66,7 @@
     "data": [
       "tests/cases/*.hex"
     ],
-    "seconds": 23,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
       "+test=lengths",
@@ -77,13 +77,15 @@
       "+test=resets",
       "+test=registers",
       "+test=mbist",
-      "+test=shift"
+      "+test=shift",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/iseq_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "iseq_slice"
   ],
   "platform": "asap7",
   "flow": null,

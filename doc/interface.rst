@@ -123,8 +123,10 @@ the south edge, in slice order from west to east.
 2.2 Modes
 ---------
 
-The static pins select one of four modes. The mode pins must not change
-while a slice streams or a load record is in progress.
+The static pins select one of four modes. ``test_mode`` and ``mbist_mode``
+must not change while a slice streams or a load record is in progress. In
+the test modes only the clock edges of section 8 are specified, not the
+values at the functional outputs.
 
 =========  =============  ===============  ==============  ======================
 Mode       ``test_mode``  ``scan_enable``  ``mbist_mode``  Clock of every group
@@ -344,6 +346,8 @@ their inverses. The four shift groups therefore shift at 0, 1.25, 2.5 and
 3.75 ns of each 5 ns shift cycle. ``capture_clk`` is ``shift_clk0``.
 ``shift_phase`` is high in the ``test_clk`` cycle that follows each rising
 edge of ``shift_clk0``, so the tester reads the shift phase from the pin.
+In the test modes ``instK_data`` and ``instK_valid`` change only at rising
+edges of the clock of shift group K mod 4, and at the common capture edge.
 
 8.2 Shift and capture switching
 -------------------------------
@@ -362,10 +366,11 @@ one bit.
 The edge counts at a change are fixed. After ``scan_enable`` falls, the
 shift cycle in progress and every shift cycle that begins at one of the next
 three rising edges of ``test_clk`` are completed, then no group shifts until
-``scan_enable`` rises. The common capture edge follows 8 or 9 ``test_clk``
-cycles after the change. After ``scan_enable`` rises, shifting resumes at the
-first rising edge of ``shift_clk0`` that is at least six rising edges of
-``test_clk`` after the change. The tester counts the extra shift cycles in
+``scan_enable`` rises. Counting rising edges of ``test_clk`` from the first
+after the change, the common capture edge is the eighth or the ninth,
+whichever is a rising edge of ``capture_clk``. After ``scan_enable`` rises,
+shifting resumes at the first rising edge of ``shift_clk0`` that is the sixth
+or a later rising edge of ``test_clk`` after the change. The tester counts the extra shift cycles in
 its load and unload.
 
 8.3 Scan chains

@@ -261,13 +261,16 @@ def literals():
 
 
 def positions():
-    """Group 0 loads every slice; stream K runs on slice K.
+    """Group 0 loads every slice; stream K runs on slice K. Group 1 then
+    reloads every stream, and stream 8 + K runs on slice K.
 
     The buffer decodes a step at any of its nibble positions, 80 at 320 bits
-    and 96 at 384. Each stream is exactly 512 words of steps, chosen so that
-    every class in every segment, and every count of 64-bit words spanned,
-    starts at every position. A stream of 512 words lands 8192 nibbles further
-    on at each wrap, so five laps cover both depths.
+    and 96 at 384. Each stream is exactly 512 words of steps. In group 0 they
+    are chosen so that every class in every segment, and every count of 64-bit
+    words spanned, starts at every position. A stream of 512 words lands 8192
+    nibbles further on at each wrap, so five laps cover both depths. In group
+    1 they are chosen so that a step of every pointer advance starts at every
+    position within three laps.
     """
     case = Case("positions", 18)
     words = []
@@ -282,6 +285,18 @@ def positions():
     case.group(words)
     for slice_index in range(model.SLICES):
         case.stream(slice_index, 5 * period[slice_index], period=period[slice_index])
+
+    words = []
+    period = []
+    for slice_index in range(model.SLICES):
+        stream = model.Stream()
+        for classes in covering_moves(case.random, (80, 96), laps=3):
+            case.append(stream, case.step(classes, 16, 16))
+        words += case.stream_records(slice_index, stream.words())
+        period.append(len(stream.steps))
+    case.group(words)
+    for slice_index in range(model.SLICES):
+        case.stream(slice_index, 3 * period[slice_index], period=period[slice_index])
     return case
 
 
@@ -412,6 +427,32 @@ def mbist():
     return case
 
 
+def capture():
+    """Group 0 loads every slice; stream K runs on slice K.
+
+    Each stream opens with five steps of one literal and three repeats, 72
+    bits each, so that at least four lie wholly in the head register at either
+    buffer depth. The instructions that a strobe issues from the head then
+    differ from one another without any SRAM read.
+    """
+    case = Case("capture", 19)
+    words = []
+    for slice_index in range(model.SLICES):
+        words += case.codebook_records(slice_index, 16, 16)
+        stream = model.Stream()
+        for index in range(5):
+            classes = [REPEAT] * model.SEGMENTS
+            classes[index % model.SEGMENTS] = LITERAL
+            case.append(stream, case.step(classes, 16, 16))
+        while len(stream.steps) < 40:
+            case.append(stream, case.mixed_step((0.3, 0.3, 0.25, 0.15), 16, 16))
+        words += case.stream_records(slice_index, stream.words())
+    case.group(words)
+    for slice_index in range(model.SLICES):
+        case.stream(slice_index, 40)
+    return case
+
+
 # ============================================================================
 # Helpers
 # ============================================================================
@@ -498,6 +539,64 @@ def covering_classes(generator, positions, laps):
     return chosen
 
 
+def move_kind(classes):
+    """The pointer's advance on a step's first portion: the step length, or a
+    whole portion for two or more literals."""
+    if sum(kind == LITERAL for kind in classes) >= 2:
+        return "portion"
+    return model.step_length(classes)
+
+
+def covering_moves(generator, positions, laps):
+    """Class sets of steps that fill exactly one stream memory and, over the
+    laps, start a step of every pointer advance at every buffer position. The
+    first step holds no repeat, so every lap issues the same instructions.
+    """
+    lengths = model.step_lengths()
+    lap = model.STREAM_BITS // 4
+    reachable = exact_sums(lengths, model.STREAM_BITS)
+    kinds = {}
+    for header in range(1 << model.HEADER_BITS):
+        classes = model.classes_of(header)
+        kinds.setdefault(move_kind(classes), []).append(classes)
+
+    # Every step of two or more literals advances alike, so the shortest serve.
+    shortest = min(model.step_length(classes) for classes in kinds["portion"])
+    kinds["portion"] = [classes for classes in kinds["portion"] if model.step_length(classes) == shortest]
+
+    def places(nibble):
+        return {(depth, (nibble + lap * turn) % depth) for depth in positions for turn in range(laps)}
+
+    missing = {(depth, place, kind) for depth in positions for place in range(depth) for kind in kinds}
+    open_at = {(depth, place): len(kinds) for depth in positions for place in range(depth)}
+    chosen = []
+    bits = 0
+    while bits < model.STREAM_BITS:
+        best = None
+        for kind, options in kinds.items():
+            allowed = [option for option in options if chosen or REPEAT not in option]
+            if not allowed:
+                continue
+            classes = generator.choice(allowed)
+            length = model.step_length(classes)
+            if bits + length > model.STREAM_BITS or not reachable[model.STREAM_BITS - bits - length]:
+                continue
+            gain = len({place + (kind,) for place in places(bits // 4)} & missing)
+            ahead = sum(open_at[place] for place in places((bits + length) // 4))
+            score = gain + 0.15 * ahead - length / 160 + generator.random() * 1e-3
+            if best is None or score > best[0]:
+                best = (score, classes, kind)
+        _, classes, kind = best
+        for target in {place + (kind,) for place in places(bits // 4)} & missing:
+            missing.discard(target)
+            open_at[target[:2]] -= 1
+        chosen.append(classes)
+        bits += model.step_length(classes)
+    if missing:
+        raise ValueError(f"positions: {len(missing)} pointer advances are never met")
+    return chosen
+
+
 def step_offsets(stream):
     """(bit offset in its 64-bit word, length) of each step."""
     position = 0
@@ -520,7 +619,7 @@ def literal_mask(stream):
     return mask
 
 
-RUNS = (workload, lengths, literals, positions, strobes, loader, resets, mbist)
+RUNS = (workload, lengths, literals, positions, strobes, loader, resets, mbist, capture)
 
 
 def main():

@@ -138,6 +138,25 @@ module iseq_tb;
   logic        phase_seen;
   int          shift_cycles;
 
+  // Group clock edges seen at the instruction buses in test mode
+  typedef enum {
+    SWITCH_IDLE,
+    SWITCH_SHIFT,
+    SWITCH_DRAIN,
+    SWITCH_FROZEN,
+    SWITCH_RESUME
+  } switch_state_t;
+
+  logic          test_fall_sample;
+  switch_state_t switch_state;
+  int unsigned   rising_since_change;
+  int            rising_group;
+  logic          cycle_allowed;
+  logic          phase_before;
+  logic [256:0]  bus_before [SLICES];
+  logic [7:0]    bus_changed;
+  int            capture_changes;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -179,12 +198,16 @@ module iseq_tb;
     string name;
     test_clk = 1'b0;
     test_sample = 1'b0;
+    test_fall_sample = 1'b0;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     if (name != "workload") begin
       #0.9;
       forever begin
         test_clk = 1'b1;
-        #1.25;
+        #1.24;
+        test_fall_sample = 1'b1;
+        #0.01;
+        test_fall_sample = 1'b0;
         test_clk = 1'b0;
         #1.24;
         test_sample = 1'b1;
@@ -308,6 +331,77 @@ module iseq_tb;
 
   always @(posedge test_sample) begin
     if (phase_checking && shift_phase != phase_seen) fail("shift_phase changed between test_clk edges");
+  end
+
+  // ==========================================================================
+  // Instruction bus timing in test mode
+  // ==========================================================================
+
+  // The buses are sampled just ahead of every test_clk edge, so a change
+  // seen at a sample was made by the edge before it. The group of that edge
+  // follows from shift_phase: shift_clk0 rises where it rises, shift_clk2
+  // where it falls, and shift_clk1 and shift_clk3 half a test_clk period
+  // after each.
+  task automatic judge_test_edge(input logic after_fall);
+    int         group;
+    logic       capture;
+    logic [7:0] changed;
+
+    // group of the edge just passed
+    group = -1;
+    capture = 1'b0;
+    if (!after_fall) begin
+      if (!phase_before && shift_phase) group = 0;
+      if (phase_before && !shift_phase) group = 2;
+      rising_group = group;
+      rising_since_change++;
+    end
+    else if (rising_group >= 0) begin
+      group = rising_group + 1;
+    end
+    phase_before = shift_phase;
+
+    // shift cycles and the capture edge after a change of scan_enable
+    if (group == 0) begin
+      case (switch_state)
+        SWITCH_SHIFT: cycle_allowed = 1'b1;
+        SWITCH_DRAIN: begin
+          cycle_allowed = rising_since_change <= 3;
+          if (rising_since_change == 8 || rising_since_change == 9) begin
+            capture = 1'b1;
+            switch_state = SWITCH_FROZEN;
+          end
+        end
+        SWITCH_RESUME: begin
+          cycle_allowed = rising_since_change >= 6;
+          if (cycle_allowed) switch_state = SWITCH_SHIFT;
+        end
+        default: cycle_allowed = 1'b0;
+      endcase
+    end
+
+    // bus changes
+    changed = 8'h00;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if ({inst_valid[slice], inst_data[slice]} != bus_before[slice]) changed[slice] = 1'b1;
+      bus_before[slice] = {inst_valid[slice], inst_data[slice]};
+    end
+    if (switch_state == SWITCH_IDLE) return;
+    bus_changed |= changed;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!changed[slice]) continue;
+      if (capture) capture_changes++;
+      else if (group != slice % 4 || !cycle_allowed) begin
+        fail($sformatf("inst%0d changed at a test_clk %s edge %0d rising edges after scan_enable changed, where shift group %0d has no edge (%s)",
+                       slice, after_fall ? "falling" : "rising", rising_since_change, slice % 4,
+                       group < 0 ? "no group edge" : $sformatf("shift_clk%0d edge", group)));
+        return;
+      end
+    end
+  endtask
+
+  always @(posedge test_sample or posedge test_fall_sample) begin
+    judge_test_edge(test_sample);
   end
 
   // ==========================================================================
@@ -607,6 +701,13 @@ module iseq_tb;
     phase_checking = 1'b0;
     phase_seen = 1'b0;
     shift_cycles = 0;
+    switch_state = SWITCH_IDLE;
+    rising_since_change = 0;
+    rising_group = -1;
+    cycle_allowed = 1'b0;
+    phase_before = 1'b0;
+    bus_changed = 8'h00;
+    capture_changes = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
       steps_register[slice] = 16'd0;
       stream_base[slice] = 0;
@@ -672,10 +773,19 @@ module iseq_tb;
     end
   endtask
 
-  // Every class, segment and word span at every buffer position
+  // Every class, segment and word span at every buffer position, then every
+  // pointer advance at every position
   task automatic run_positions();
     power_up();
     stream_all(1);
+
+    set_enable(8'h00);
+    load_group(1);
+    for (int slice = 0; slice < SLICES; slice++) set_steps(slice, SLICES + slice);
+    set_enable(8'hFF);
+    strobe();
+    wait_idle(8'hFF);
+    check_status(32'h0000_FF00, 32'h0003_FFFF);
   endtask
 
   task automatic run_strobes();
@@ -1127,6 +1237,85 @@ module iseq_tb;
     leave_test_mode();
   endtask
 
+  // The tester drives its pins 2.0 ns after a rising edge of test_clk, so no
+  // change meets an edge. phase picks the shift_phase after that edge, or
+  // any when negative.
+  task automatic tester_edge(input int phase = -1);
+    do begin
+      @(posedge test_clk);
+      #2.0;
+    end while (phase >= 0 && shift_phase != phase);
+  endtask
+
+  task automatic set_scan_enable(input logic value, input int phase = -1);
+    tester_edge(phase);
+    scan_enable = value;
+    rising_since_change = 0;
+    switch_state = value ? SWITCH_RESUME : SWITCH_DRAIN;
+    bus_changed = 8'h00;
+    capture_changes = 0;
+  endtask
+
+  // A strobe over one shift cycle, which some shift_clk1 edge samples. The
+  // RTL has no scan multiplexers, so there shift clocks the functional logic
+  // and the slices restart from their heads.
+  task automatic test_strobe();
+    tester_edge();
+    cycle_start = 1'b1;
+    repeat (2) tester_edge();
+    cycle_start = 1'b0;
+  endtask
+
+  // In the RTL the slices are still issuing from their heads when a capture
+  // edge follows this wait.
+  task automatic shift_after_strobe(input int cycles);
+    int waited;
+    test_strobe();
+    repeat (14) @(posedge test_clk);
+    waited = 0;
+    while (bus_changed != 8'hFF) begin
+      @(posedge test_clk);
+      waited++;
+      if (waited > 2 * cycles) fail($sformatf("instruction buses %b did not change in shift mode", ~bus_changed));
+    end
+  endtask
+
+  // Shift and capture switching, judged by the times at which the buses
+  // change and never by their values, which differ between the RTL and the
+  // netlists. The slices first stream in functional mode, so that every
+  // netlist flop holds varied data, and scan_in is random.
+  task automatic run_capture();
+    int offset;
+    power_up();
+    load_group(0);
+    for (int slice = 0; slice < SLICES; slice++) set_steps(slice, slice);
+    set_enable(8'hFF);
+    strobe();
+    wait_idle(8'hFF);
+    check_status(32'h0000_FF00, 32'h0003_FFFF);
+
+    // Capture mode, then shift
+    armed = 1'b0;
+    enter_test_mode(-1, offset);
+    phase_checking = 1'b1;
+    repeat (16) @(posedge test_clk);
+    set_scan_enable(1'b1);
+    repeat (16) @(posedge test_clk);
+    shift_after_strobe(64);
+
+    // A capture from each parity of shift_phase, then shift again
+    for (int parity = 1; parity >= 0; parity--) begin
+      set_scan_enable(1'b0, parity);
+      repeat (24) @(posedge test_clk);
+      if (capture_changes == 0) fail("no instruction bus changed at the capture edge");
+      $display("NOTE capture from shift_phase %0d: %0d buses changed at the capture edge", parity, capture_changes);
+      set_scan_enable(1'b1);
+      repeat (16) @(posedge test_clk);
+      shift_after_strobe(64);
+    end
+    phase_checking = 1'b0;
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1146,6 +1335,7 @@ module iseq_tb;
       "registers": run_registers();
       "mbist":     run_mbist();
       "shift":     run_shift();
+      "capture":   run_capture();
       default:     fail({"unknown test ", test_name});
     endcase
     finish_run();
