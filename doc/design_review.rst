@@ -76,7 +76,9 @@ failing cases are listed in the following table.
      - A clock gate follows each group multiplexer. A sequencer on
        ``test_clk`` closes all four gates with the clocks low, switches the
        multiplexers and reopens the gates starting with group 0.
-     - scan shift, capture and unload netlist simulation through every chain
+     - bench run ``test=capture`` (edge order and counts at every switch),
+       and the scan shift, capture and unload netlist simulation through
+       every chain
    * - R6
      - A slice reloaded after its stream ended issues the old head at the next
        strobe and then fetches the new stream in mid-step. A record into a
@@ -138,8 +140,8 @@ failing cases are listed in the following table.
      - serious
      - The sequencer drives the internal scan enable and changes it only
        while every gate is closed, after equal numbers of edges.
-     - scan shift, capture and unload netlist simulation, and bench run
-       ``test=shift`` through the sequencer of the top RTL
+     - bench run ``test=capture``, and the scan shift, capture and unload
+       netlist simulation
    * - R13
      - The functional clock passes through the sequencer's gates, whose state
        is undefined until ``test_clk`` has toggled.
@@ -164,3 +166,10 @@ failing cases are listed in the following table.
      - The divider is held in reset while ``test_mode`` is low, and the
        ``shift_phase`` output shows the phase.
      - bench run ``test=shift``, checking ``shift_phase``
+
+The covering tests stand as follows. Every bench run named above passes on
+the RTL (``signoff run --only lock,design,bench``, both levels). The scan
+shift, capture and unload simulation passes on the slice's netlist after its
+clock tree, through all eight chains; the same simulation of the top, where
+the chains cross the shift groups and their lockup latches, is not built
+yet. The IR runs of R8 and R10 have not been run.
