@@ -23,14 +23,16 @@ database.
 
 **Not signed off.** Both levels are placed at 1.125 GHz within the placement
 milestone; the clock tree, routing, GDS and the whole `signoff` run are the
-next work. Figures below come from commit 0c3f0d7 (slice) and 857b7cd (top)
-unless a row says otherwise; runs/ holds the records.
+next work. Each figure below names its run; S and T runs are in runs/, and
+bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
+at the commit named.
 
 Closed:
 
 - Specification (doc/), reference model (model/), RTL of both levels (rtl/),
   self-checking bench (tb/) with ten runs.
-- `signoff run --only lock,design,bench` passes at both levels.
+- `signoff run --only lock,design,bench,mutants` passes at both levels, and
+  coverage passes at the top.
 - Constraints for func, mbist, shift and capture at both levels
   (constraints/), with `signoff --early` passing sdc, constrained and
   exceptions on the placed slice.
@@ -40,11 +42,11 @@ Closed:
 Open (each stays open until a whole sign-off run passes it):
 
 - Clock tree, routing, GDS, LVS, DRC, IR drop and power at both levels.
-- Mutants at the top: 25 of 30 caught in the first draw (the bar is 26).
-- Coverage, gate-level simulation, equivalence, crossings on the final
-  netlist.
-- The project's own sign-off scripts: scan flush through every chain on the
-  final netlists, four-state simulation, flat timing, shift-group offsets.
+- Gate-level simulation, equivalence, structure and crossings on the final
+  netlists.
+- The project's own scripts not yet run or built: the top's scan flush
+  across the shift groups, flat timing across the hierarchy, shift-group
+  offsets, the top's hold-buffer area.
 - signoff/pending lists every miss that a run has shown.
 
 ## Targets
@@ -53,22 +55,26 @@ The requirements' targets against what has been measured are given below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +64.5 ps (ideal clocks) | S5, T1 |
+| Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5, T3 |
 | Core clock at sign-off | 0 ps, every mode, SS and FF | not run | |
-| Cells in all | about 190,000 | 190,473 placed (8 x 22,793 + 8,129) | S5, T1 |
+| Cells in all | about 190,000 | 190,484 placed (8 x 22,793 + 8,140) | S5, T3 |
 | Slice cells | about 22,000 | 22,209 at synthesis | S5 |
-| Top's own cells | about 12,500 | 7,412 at synthesis, 8,129 placed | T1 |
+| Top's own cells | about 12,500 | 7,412 at synthesis, 8,140 placed | T1, T3 |
 | SRAM macros | 48 | 48 (6 per slice) | S5 |
-| Issue rate, every streaming run | at least 100% | 100% in all ten runs | bench, 0c3f0d7 |
-| Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | bench, 0c3f0d7 |
+| Issue rate, every streaming run | at least 100% | 100% in every run | bench, 2cfc762 |
+| Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | bench, 2cfc762 |
+| Mutants caught (sign-off bar) | 26 of 30, 14 of 20 | top 28 and 17, slice 28 and 18 | bench, 2cfc762 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | bench, 2cfc762 |
 | Buffer depth | 288 to 384 bits | 384 | S5 |
 | Slice starting utilization | 56% | 55.93% at the floorplan | S5 |
 | Slice aspect | near 1:2 | 81.2 x 162.5 um | S5 |
 | Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 |
-| SLVT share | at most 35% of cells | slice 9.3%, top 4.2% | S5, T1 |
-| Hold buffers | at most 10% of cell area | not run (no clock tree yet) | |
+| SLVT share | at most 35% of cells | slice 8.9% after its clock tree, top 4.2% | `make check-vt-mix` |
+| Hold buffers | at most 10% of cell area | slice 4.14% after its clock tree; top not run | `make check-hold-buffers-slice` |
 | Static IR drop | 0.3% slice, 2.1% top | slice 0.17% (placement estimate, default activity) | S5 |
-| Shift-group offsets | 1.25 ns, within 150 ps | not run | |
+| Shift-group offsets | 1.25 ns, within 150 ps | not run (the top has no clock tree yet) | |
+| Scan flush through every chain | all chains | slice: 8 of 8 chains after its clock tree; top not built | `make check-scan-flush-slice` |
+| No unknown control output after reset | none | none, RTL and placed netlists, test_clk at x, 0 and 1 | `make check-four-state` |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the floorplan check | S5 |
 
 ## Building and testing
@@ -84,6 +90,7 @@ KLayout and Python 3.
 | `make slice-place`, `make top-place` | one level through placement |
 | `python3 model/iseq_model.py --self-test` | the reference model's own test |
 | `python3 model/iseq_cases.py --check` | the bench's case files against a fresh generation |
+| `make checks`, `make checks-faults` | the project's own checks, and each shown failing on a bad input |
 
 A stage reruns only when the content of its inputs changes. Build results
 go to `build/`, which is never committed.
