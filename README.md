@@ -16,8 +16,12 @@ staggered-shift scan control. The target is ASAP7 at 1.125 GHz, SS 0.63 V
 The placed slice (run S5): stream SRAMs A and B at the south (spine) end,
 codebook SRAMs stacked above them on the west and east edges, the pointer,
 aligner and decoders in the centre column and the output registers along the
-north edge. The picture is made by `scripts/layout_image.py` from the placed
-database.
+north edge. The top (run T3, below) places slices 0 to 3 in the north row
+and 4 to 7 mirrored in the south row, with the spine between them and the
+bus registers in the edge channels. Both pictures are made by
+`scripts/layout_image.py` from the placed databases.
+
+![Placed top level](doc/images/top_placed.png)
 
 ## Status
 
@@ -60,6 +64,12 @@ The requirements' targets against what has been measured are given below.
 | Cells in all | about 190,000 | 190,484 placed (8 x 22,793 + 8,140) | S5, T3 |
 | Slice cells | about 22,000 | 22,209 at synthesis | S5 |
 | Top's own cells | about 12,500 | 7,412 at synthesis, 8,140 placed | T1, T3 |
+
+The top's own logic comes to 7,412 cells at synthesis against the estimate
+of 12,500, with the buffer depth set to 384 bits by the slice's count. About
+3,000 of them are the bus and pipeline registers; no logic was added to
+reach the estimate.
+
 | SRAM macros | 48 | 48 (6 per slice) | S5 |
 | Issue rate, every streaming run | at least 100% | 100% in every run | bench, 2cfc762 |
 | Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | bench, 2cfc762 |
