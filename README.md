@@ -64,12 +64,6 @@ The requirements' targets against what has been measured are given below.
 | Cells in all | about 190,000 | 190,484 placed (8 x 22,793 + 8,140) | S5, T3 |
 | Slice cells | about 22,000 | 22,209 at synthesis | S5 |
 | Top's own cells | about 12,500 | 7,412 at synthesis, 8,140 placed | T1, T3 |
-
-The top's own logic comes to 7,412 cells at synthesis against the estimate
-of 12,500, with the buffer depth set to 384 bits by the slice's count. About
-3,000 of them are the bus and pipeline registers; no logic was added to
-reach the estimate.
-
 | SRAM macros | 48 | 48 (6 per slice) | S5 |
 | Issue rate, every streaming run | at least 100% | 100% in every run | bench, 2cfc762 |
 | Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | bench, 2cfc762 |
@@ -86,6 +80,11 @@ reach the estimate.
 | Scan flush through every chain | all chains | slice: 8 of 8 chains after its clock tree; top not built | `make check-scan-flush-slice` |
 | No unknown control output after reset | none | none, RTL and placed netlists, test_clk at x, 0 and 1 | `make check-four-state` |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the floorplan check | S5 |
+
+The top's own logic comes to 7,412 cells at synthesis against the estimate
+of 12,500, with the buffer depth set to 384 bits by the slice's count. About
+3,000 of them are the bus and pipeline registers; no logic was added to
+reach the estimate.
 
 ## Building and testing
 
