@@ -126,7 +126,10 @@ the south edge, in slice order from west to east.
 The static pins select one of four modes. ``test_mode`` and ``mbist_mode``
 must not change while a slice streams or a load record is in progress. In
 the test modes only the clock edges of section 8 are specified, not the
-values at the functional outputs.
+values at the functional outputs. After a test mode the state of the core is
+unspecified. A core reset returns the slices and registers to their reset
+state, but the head registers keep whatever the scan chains left in them, so
+every stream is loaded again before the next strobe.
 
 =========  =============  ===============  ==============  ======================
 Mode       ``test_mode``  ``scan_enable``  ``mbist_mode``  Clock of every group

@@ -233,6 +233,7 @@ module iseq_tb;
       .edge_number   (edges + 1),
       .armed         (armed),
       .rst_n         (rst_n),
+      .test_mode     (test_mode),
       .cycle_start   (cycle_start),
       .enabled       (enabled[slice]),
       .stop          (stop[slice]),

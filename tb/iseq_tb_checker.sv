@@ -13,6 +13,7 @@ module iseq_tb_checker
   input  int unsigned  edge_number,
   input  logic         armed,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         cycle_start,
   input  logic         enabled,
   input  logic         stop,
@@ -62,6 +63,7 @@ module iseq_tb_checker
   logic        latency_pending;
   logic        counted;
   logic        stopped;
+  logic        scrambled;
   int          reset_samples;
 
   // Expected stream
@@ -292,6 +294,7 @@ module iseq_tb_checker
     last_activity = 0;
     counted = 1'b0;
     reset_samples = 0;
+    scrambled = 1'b0;
     busy = 1'b0;
     remaining = 0;
     worst_rate = -1;
@@ -299,16 +302,29 @@ module iseq_tb_checker
     opening_gaps = '0;
   end
 
+  // Scan flops shift in test mode, so the bus is not judged there, and the
+  // slice state stays unknown after it until a core reset clears the
+  // pipeline. The head registers keep shifted data through that reset, so a
+  // run reloads its streams before it strobes again.
   always @(posedge sample) begin
     if (armed) begin
-      if (!rst_n) begin
+      if (test_mode) begin
+        scrambled = 1'b1;
+        reset_samples = 0;
+        halt();
+      end
+      else if (!rst_n) begin
         reset_samples++;
-        if (reset_samples == 1) take_instruction();
-        else if (inst_valid) begin
+        if (reset_samples == 1 && !scrambled) take_instruction();
+        else if (reset_samples > 1 && inst_valid) begin
           $display("BENCH FAIL slice %0d: valid high at edge %0d during core reset", SLICE, edge_number);
           $finish;
         end
+        scrambled = 1'b0;
         halt();
+      end
+      else if (scrambled) begin
+        reset_samples = 0;
       end
       else begin
         reset_samples = 0;
