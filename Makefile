@@ -218,6 +218,7 @@ $(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.odb $(call stamp,slice_image)
 # ============================================================================
 
 -include flow/finish.mk
+include flow/top_finish.mk
 include flow/checks.mk
 
 # Landing checks; .ci/run calls this

@@ -5,6 +5,11 @@
 include = "signoff/iseq_slice.limits.toml"
 design  = "designs/iseq_slice.json"
 
+[files]
+synth = "build/iseq_slice/1_synth.v"
+odb   = "build/iseq_slice/9_final.odb"
+gds   = "build/iseq_slice/9_final.gds"
+
 # ============================================================================
 # Function
 # ============================================================================
