@@ -14,29 +14,34 @@ so hold before the clock tree is indicative only. SRAM figures rest on the
 kit's typical-only model and are estimates. Overflow at placement is the
 global placer's density overflow, not routing overflow.
 
-===  =====  ====================  ============  =======  ======  =======  ========  ===  ========  ======
-Run  Level  Source                Stage         WNS ps   TNS ns  Hold ps  Overflow  DRC  Area um2  Cells
-===  =====  ====================  ============  =======  ======  =======  ========  ===  ========  ======
-S1   slice  RTL before d60ded8    place         -190.4   -195.6  -2.2     0.099     --   7,317     24,891
-S2   slice  RTL before d60ded8    place         +4.3     0       -3.2     0.099     --   7,279     25,012
-S3   slice  RTL before 0c3f0d7    place         -9.3     -0.45   -2.2     0.099     --   6,873     21,530
-S4   slice  RTL before 0c3f0d7    place         +10.9    0       -2.3     0.098     --   6,839     21,109
-S5   slice  0c3f0d7               place         +8.0     0       -2.2     0.0997    --   7,055     22,793
-T1   top    857b7cd, scratch SDC  place         +64.5    0       -1.5     0 (GR)    --   1,510     8,129
-T2   top    26c9133, flow.sdc     place         -222.0   -269.0  -6.4     --        --   1,527     8,202
-T3   top    flow.sdc fixed        place         +5.4     0       -6.7     --        --   1,512     8,140
-T4   top    scratch slice views   cts, stopped  -1317.4  --      -552.8   --        --   --        --
-===  =====  ====================  ============  =======  ======  =======  ========  ===  ========  ======
+===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
+Run  Level  Source                Stage            WNS ps   TNS ns  Hold ps  Overflow    DRC  Area um2  Cells
+===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
+S1   slice  RTL before d60ded8    place            -190.4   -195.6  -2.2     0.099       --   7,317     24,891
+S2   slice  RTL before d60ded8    place            +4.3     0       -3.2     0.099       --   7,279     25,012
+S3   slice  RTL before 0c3f0d7    place            -9.3     -0.45   -2.2     0.099       --   6,873     21,530
+S4   slice  RTL before 0c3f0d7    place            +10.9    0       -2.3     0.098       --   6,839     21,109
+S5   slice  0c3f0d7               place            +8.0     0       -2.2     0.0997      --   7,055     22,793
+S6   slice  0c3f0d7               cts              +10.8    0       +12.7    --          --   --        24,644
+S6a  slice  0c3f0d7               global route     -75.0    -1.13   +8.8     1 (centre)  --   --        24,968
+S7   slice  0c3f0d7               route, sign-off  -8.1     -0.016  +10.7    0           0    7,237     --
+T1   top    857b7cd, scratch SDC  place            +64.5    0       -1.5     0 (GR)      --   1,510     8,129
+T2   top    26c9133, flow.sdc     place            -222.0   -269.0  -6.4     --          --   1,527     8,202
+T3   top    flow.sdc fixed        place            +5.4     0       -6.7     --          --   1,512     8,140
+T4   top    scratch slice views   cts, stopped     -1317.4  --      -552.8   --          --   --        --
+===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
-and fill excluded. DRC is not run before routing.
+and fill excluded. DRC is not run before routing. S7's slack and hold are sign-off's, with
+extracted parasitics and every mode and corner; the others are the flow's.
 
 Records:
 
 * S1 and S2: scan enable buffered as chain
 * S3 to S5: slice placed at 384 bits (with the slice grid pitch)
+* S6 and S7: slice clock tree, routing and first sign-off run
 * T1: top placed on slice views
 * T2 and T3: test_mode timed at the core clock
 * T4: top clock trees, stopped in repair
