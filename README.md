@@ -26,8 +26,11 @@ bus registers in the edge channels. Both pictures are made by
 ## Status
 
 **Not signed off.** Both levels are placed at 1.125 GHz within the placement
-milestone; the clock tree, routing, GDS and the whole `signoff` run are the
-next work. Each figure below names its run; S and T runs are in runs/, and
+milestone. The slice is routed with its GDS, and its first whole `signoff`
+run (S7) passed 24 checks and missed setup by 8.1 ps on three endpoints,
+slew on nine pins, and the record; an ECO on the routed slice is next. The
+top's clock trees (T4) stopped in repair, and the top has no routing or
+sign-off run yet. Each figure below names its run; S and T runs are in runs/, and
 bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
 at the commit named.
 
@@ -43,11 +46,17 @@ Closed:
 - Flow from synthesis to placement at both levels (flow/, Makefile), with the
   floorplan, scan swap, eight balanced chains, power grid and timing repair.
 
+- The slice routed with GDS: DRC, LVS, routing, equivalence, structure,
+  crossings, power and IR (0.126% against its 0.3% share) pass in sign-off
+  run S7.
+
 Open (each stays open until a whole sign-off run passes it):
 
-- Clock tree, routing, GDS, LVS, DRC, IR drop and power at both levels.
-- Gate-level simulation, equivalence, structure and crossings on the final
-  netlists.
+- Slice: setup -8.1 ps at SS in func and mbist, nine slew misses, and the
+  record (run S7; signoff/pending).
+- Top: clock trees, routing, GDS, and its whole sign-off run.
+- Gate-level simulation, equivalence, structure and crossings on the top's
+  final netlist.
 - The project's own scripts not yet run or built: the top's scan flush
   across the shift groups, flat timing across the hierarchy, shift-group
   offsets, the top's hold-buffer area.
@@ -60,7 +69,7 @@ The requirements' targets against what has been measured are given below.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5, T3 |
-| Core clock at sign-off | 0 ps, every mode, SS and FF | not run | |
+| Core clock at sign-off | 0 ps, every mode, SS and FF | slice -8.1 ps setup (func, mbist, SS; 3 endpoints), +1,859 ps in shift and capture, hold +10.7 ps; top not run | S7 |
 | Cells in all | about 190,000 | 190,484 placed (8 x 22,793 + 8,140) | S5, T3 |
 | Slice cells | about 22,000 | 22,209 at synthesis | S5 |
 | Top's own cells | about 12,500 | 7,412 at synthesis, 8,140 placed | T1, T3 |
@@ -74,8 +83,9 @@ The requirements' targets against what has been measured are given below.
 | Slice aspect | near 1:2 | 81.2 x 162.5 um | S5 |
 | Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 |
 | SLVT share | at most 35% of cells | slice 8.9% after its clock tree, top 4.2% | `make check-vt-mix` |
-| Hold buffers | at most 10% of cell area | slice 4.14% after its clock tree; top not run | `make check-hold-buffers-slice` |
-| Static IR drop | 0.3% slice, 2.1% top | slice 0.17% (placement estimate, default activity) | S5 |
+| Hold buffers | at most 10% of cell area | slice 4.14% after its clock tree; top not run | S6, `make check-hold-buffers-slice` |
+| Static IR drop | 0.3% slice, 2.1% top | slice 0.126% at the workload's power (23.6 mW); top not run | S7 |
+| DRC and LVS | clean | slice clean; top not run | S7 |
 | Shift-group offsets | 1.25 ns, within 150 ps | not run (the top has no clock tree yet) | |
 | Scan flush through every chain | all chains | slice: 8 of 8 chains after its clock tree; top not built | `make check-scan-flush-slice` |
 | No unknown control output after reset | none | none, RTL and placed netlists, test_clk at x, 0 and 1 | `make check-four-state` |
