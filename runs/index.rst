@@ -25,6 +25,7 @@ S5   slice  0c3f0d7               place            +8.0     0       -2.2     0.0
 S6   slice  0c3f0d7               cts              +10.8    0       +12.7    --          --   --        24,644
 S6a  slice  0c3f0d7               global route     -75.0    -1.13   +8.8     1 (centre)  --   --        24,968
 S7   slice  0c3f0d7               route, sign-off  -8.1     -0.016  +10.7    0           0    7,237     --
+S8   slice  0c3f0d7, margins      route, sign-off  +14.4    0       +11.4    0           0    --        25,093
 T1   top    857b7cd, scratch SDC  place            +64.5    0       -1.5     0 (GR)      --   1,510     8,129
 T2   top    26c9133, flow.sdc     place            -222.0   -269.0  -6.4     --          --   1,527     8,202
 T3   top    flow.sdc fixed        place            +5.4     0       -6.7     --          --   1,512     8,140
@@ -34,7 +35,7 @@ T4   top    scratch slice views   cts, stopped     -1317.4  --      -552.8   -- 
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
-and fill excluded. DRC is not run before routing. S7's slack and hold are sign-off's, with
+and fill excluded. DRC is not run before routing. S7's and S8's slack and hold are sign-off's, with
 extracted parasitics and every mode and corner; the others are the flow's.
 
 Records:

@@ -61,3 +61,11 @@ Cells after synthesis             22,203
 The SRAM power and timing rest on the kit's typical-only model and are
 estimates. The routing stage was being rerun when this record was written,
 so the databases in a build folder may be newer than S7.
+
+S8 reran clock tree and routing with the repair margins raised to 30 ps of
+setup and 40% of slew and capacitance, because long nets extracted about
+25% more capacitance than global route estimated. Sign-off then passed every
+design check: setup +14.4 ps in func and mbist at SS, hold +11.4 ps at FF,
+no slew, capacitance or fanout miss, IR 0.126%, power 23.67 mW, 0 router
+violations, DRC and LVS clean. Hold buffers are 1,811 cells, 4.4% of the
+cell area. Only the record stays open, for a run with ``--record``.

@@ -11,13 +11,14 @@ set clock_buffers        {BUFx12f_ASAP7_75t_L}
 set macro_clock_gate     ICGx5_ASAP7_75t_L
 
 # Repair margins
-# Extracted setup slack came out 19 ps below the global-route estimate, and
-# write-data nets to all six SRAMs 9% over the slew limit, so repair keeps
-# these margins.
+# Extracted setup slack came out 19 ps below the global-route estimate.
+# Long nets extracted with a quarter more wire capacitance than global
+# routing gave them, so a slew margin of 20% still left four pins over the
+# limit by 4%.
 set setup_margin         30.0
 set hold_margin          15.0
-set slew_margin          20
-set cap_margin           20
+set slew_margin          40
+set cap_margin           40
 set hold_buffer_limit    0.10
 
 # Global routing

@@ -26,9 +26,11 @@ bus registers in the edge channels. Both pictures are made by
 ## Status
 
 **Not signed off.** Both levels are placed at 1.125 GHz within the placement
-milestone. The slice is routed with its GDS, and its first whole `signoff`
-run (S7) passed 24 checks and missed setup by 8.1 ps on three endpoints,
-slew on nine pins, and the record; an ECO on the routed slice is next. The
+milestone. The slice is routed with its GDS. Its first whole `signoff` run
+(S7) missed setup by 8.1 ps and slew on nine pins; with larger repair
+margins the second (S8) passed every design check (setup +14.4 ps, hold
++11.4 ps, IR 0.126%), and only the record, written by a run with
+`--record`, is still open. The
 top's clock trees (T4) stopped in repair, and the top has no routing or
 sign-off run yet. Each figure below names its run; S and T runs are in runs/, and
 bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
@@ -52,8 +54,7 @@ Closed:
 
 Open (each stays open until a whole sign-off run passes it):
 
-- Slice: setup -8.1 ps at SS in func and mbist, nine slew misses, and the
-  record (run S7; signoff/pending).
+- Slice: the record (a whole run with `--record`; signoff/pending).
 - Top: clock trees, routing, GDS, and its whole sign-off run.
 - Gate-level simulation, equivalence, structure and crossings on the top's
   final netlist.
@@ -69,7 +70,7 @@ The requirements' targets against what has been measured are given below.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5, T3 |
-| Core clock at sign-off | 0 ps, every mode, SS and FF | slice -8.1 ps setup (func, mbist, SS; 3 endpoints), +1,859 ps in shift and capture, hold +10.7 ps; top not run | S7 |
+| Core clock at sign-off | 0 ps, every mode, SS and FF | slice setup +14.4 ps, hold +11.4 ps, every mode and corner; top not run | S8 |
 | Cells in all | about 190,000 | 190,484 placed (8 x 22,793 + 8,140) | S5, T3 |
 | Slice cells | about 22,000 | 22,209 at synthesis | S5 |
 | Top's own cells | about 12,500 | 7,412 at synthesis, 8,140 placed | T1, T3 |
