@@ -147,14 +147,23 @@ TOP_RTL      ?= $(filter-out %/iseq_sram.sv,$(sort $(wildcard rtl/common/*.sv)))
 TOP_SDC      ?= constraints/iseq_top/flow.sdc
 TOP_FLOW     := flow/platform.tcl flow/iseq_top/settings.tcl flow/iseq_top/views.tcl $(wildcard constraints/iseq_top/*.sdc)
 
-# Slice views, written from the placed slice until it is routed
-SLICE_SOURCE ?= $(SLICE_DIR)/6_place.odb
-SLICE_VIEWS  := $(VIEWS_DIR)/iseq_slice.lef $(VIEWS_DIR)/iseq_slice_slow.lib $(VIEWS_DIR)/iseq_slice_typical.lib \
+# Slice views
+# The abstract and the stub come from the placed slice, whose pins and
+# obstructions routing does not change. The top is placed against timing
+# views of the placed slice, and from its clock tree on it takes the views of
+# the routed slice, with the slice's own tree and extracted parasitics.
+SLICE_ABSTRACT_SOURCE ?= $(SLICE_DIR)/6_place.odb
+SLICE_TIMING_SOURCE   ?= $(SLICE_DIR)/9_final.odb
+SLICE_TIMING_SPEF     ?= $(SLICE_DIR)/9_final.spef
+PLACED_VIEWS := $(VIEWS_DIR)/iseq_slice.lef $(VIEWS_DIR)/placed/iseq_slice_slow.lib \
+                $(VIEWS_DIR)/placed/iseq_slice_fast.lib
+SLICE_LIBS   := $(VIEWS_DIR)/iseq_slice_slow.lib $(VIEWS_DIR)/iseq_slice_typical.lib \
                 $(VIEWS_DIR)/iseq_slice_fast.lib
+SLICE_VIEWS  := $(VIEWS_DIR)/iseq_slice.lef $(SLICE_LIBS)
 
 .PHONY: top top-views top-synth top-floorplan top-scan top-pdn top-global-place top-place top-image
 top:              top-place top-image
-top-views:        $(SLICE_VIEWS) $(VIEWS_DIR)/iseq_slice.v
+top-views:        $(SLICE_VIEWS) $(PLACED_VIEWS) $(VIEWS_DIR)/iseq_slice.v
 top-synth:        $(TOP_DIR)/1_synth.v
 top-floorplan:    $(TOP_DIR)/2_floorplan.odb
 top-scan:         $(TOP_DIR)/3_scan.odb
@@ -171,16 +180,21 @@ $(eval $(call content_stamp,top_pdn,flow/iseq_top/pdn.tcl $(TOP_FLOW)))
 $(eval $(call content_stamp,top_global_place,flow/iseq_top/global_place.tcl flow/iseq_top/scan_stitch.tcl flow/iseq_top/groups.tcl $(TOP_FLOW)))
 $(eval $(call content_stamp,top_place,flow/iseq_top/place.tcl $(TOP_FLOW)))
 
-$(VIEWS_DIR)/iseq_slice.lef $(VIEWS_DIR)/iseq_slice.v &: $(SLICE_SOURCE) $(call stamp,top_views)
+$(VIEWS_DIR)/iseq_slice.lef $(VIEWS_DIR)/iseq_slice.v &: $(SLICE_ABSTRACT_SOURCE) $(call stamp,top_views)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=abstract DATABASE=$< OUTPUT_DIR=$(VIEWS_DIR) \
 	  $(OPENROAD) scripts/slice_views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 
 # One corner a session
-$(VIEWS_DIR)/iseq_slice_%.lib: $(SLICE_SOURCE) $(call stamp,top_views)
+$(VIEWS_DIR)/placed/iseq_slice_%.lib: $(SLICE_ABSTRACT_SOURCE) $(call stamp,top_views)
+	@mkdir -p $(VIEWS_DIR)/placed
+	VIEW=$* DATABASE=$< SDC_FILE=flow/iseq_top/slice_views.sdc OUTPUT_DIR=$(VIEWS_DIR)/placed \
+	  $(OPENROAD) scripts/slice_views.tcl 2>&1 | tee $(VIEWS_DIR)/placed/$*.log
+
+$(SLICE_LIBS): $(VIEWS_DIR)/iseq_slice_%.lib: $(SLICE_TIMING_SOURCE) $(call stamp,top_views)
 	@mkdir -p $(VIEWS_DIR)
-	VIEW=$* DATABASE=$< SDC_FILE=flow/iseq_top/slice_views.sdc OUTPUT_DIR=$(VIEWS_DIR) \
-	  $(OPENROAD) scripts/slice_views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log
+	VIEW=$* DATABASE=$< SPEF=$(SLICE_TIMING_SPEF) SDC_FILE=flow/iseq_top/slice_views.sdc \
+	  OUTPUT_DIR=$(VIEWS_DIR) $(OPENROAD) scripts/slice_views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log
 
 $(TOP_DIR)/1_synth.v: $(VIEWS_DIR)/iseq_slice.v $(call stamp,top_synth)
 	@mkdir -p $(TOP_DIR)/synth
@@ -194,7 +208,7 @@ $(TOP_DIR)/1_synth.v: $(VIEWS_DIR)/iseq_slice.v $(call stamp,top_synth)
 	cp $(TOP_DIR)/synth/1_2_yosys.v $@
 	cp $(TOP_DIR)/synth/synth_stat.txt $(TOP_DIR)/1_synth.rpt
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(SLICE_VIEWS) $(call stamp,top_floorplan)
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PLACED_VIEWS) $(call stamp,top_floorplan)
 	$(call openroad_stage,iseq_top,flow/iseq_top/floorplan.tcl,$(TOP_SDC))
 
 $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/2_floorplan.odb $(call stamp,top_scan)
@@ -220,6 +234,7 @@ $(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.odb $(call stamp,slice_image)
 -include flow/finish.mk
 include flow/top_finish.mk
 include flow/checks.mk
+include flow/signoff.mk
 
 # Landing checks; .ci/run calls this
 .PHONY: ci

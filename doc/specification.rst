@@ -327,6 +327,15 @@ while every gate is closed, and it reopens the gates starting with group 0.
 The sequence seen by the tester is given in the interface specification,
 section 8.2.
 
+The internal scan enable changes at least one and a half ``test_clk``
+periods after the last group edge and three periods before the next one.
+Its hold is therefore checked one ``test_clk`` period earlier than the timer
+would otherwise check it, in the shift, capture and flow constraints. The
+spacing is asserted in simulation by a testbench of the test control alone.
+Timed without this, the enable's paths from the sequencer, which is clocked
+at the root of ``test_clk``, missed hold by up to 400 ps against the group
+trees, and repair gave up after 4,350 buffers.
+
 4.6 Functional clock
 --------------------
 
@@ -525,7 +534,9 @@ of the period (400 ps) from an input pin to its register and from its
 register to an output pin, so its constraints set input and output delays of
 489 ps. The top gets the rest less uncertainty, which is 462 ps from a top
 register's clock pin to a slice pin. The top's clock tree is balanced against
-each slice's internal insertion delay.
+each slice's internal insertion delay, taken from the slice's SS timing view
+as the mean of its shortest and longest clock tree paths, so that the top's
+timer sees the slice's registers at the insertion of their group.
 
 7.3 Top ports
 -------------

@@ -22,7 +22,7 @@ $(SLICE_DIR)/7_cts.odb: $(SLICE_DIR)/6_place.odb $(call stamp,slice_cts)
 $(SLICE_DIR)/8_route.odb: $(SLICE_DIR)/7_cts.odb $(call stamp,slice_route)
 	$(call openroad_stage,iseq_slice,flow/route.tcl,$(SLICE_SDC))
 
-$(SLICE_DIR)/9_final.odb $(SLICE_DIR)/9_final.def $(SLICE_DIR)/9_final.v &: \
+$(SLICE_DIR)/9_final.odb $(SLICE_DIR)/9_final.def $(SLICE_DIR)/9_final.v $(SLICE_DIR)/9_final.spef &: \
   $(SLICE_DIR)/8_route.odb $(call stamp,slice_finish)
 	$(call openroad_stage,iseq_slice,flow/finish.tcl,$(SLICE_SDC))
 
@@ -47,5 +47,5 @@ $(SLICE_DIR)/9_final.png: $(SLICE_DIR)/9_final.def $(call stamp,slice_image)
 
 # Whole sign-off run
 slice-signoff: $(SLICE_DIR)/9_final.gds $(SLICE_DIR)/9_final.odb
-	signoff run signoff/iseq_slice.toml --out $(SLICE_DIR)/signoff -j $(THREADS) \
+	signoff run signoff/iseq_slice.toml --out $(SLICE_DIR)/signoff -j $(THREADS) $(RECORD) \
 	  2>&1 | tee $(SLICE_DIR)/signoff.log

@@ -7,6 +7,9 @@ set build_dir $::env(BUILD_DIR)
 source $flow_dir/platform.tcl
 source $flow_dir/report.tcl
 source $flow_dir/$::env(DESIGN)/settings.tcl
+if {[file exists $flow_dir/$::env(DESIGN)/views.tcl]} {
+  source $flow_dir/$::env(DESIGN)/views.tcl
+}
 source $flow_dir/$::env(DESIGN)/closure.tcl
 
 read_db $build_dir/8_route.odb

@@ -1,13 +1,59 @@
 # ============================================================================
-# top_finish.mk : clock trees of the top level
+# top_finish.mk : top clock trees, routing, GDS and sign-off
 # ============================================================================
 
-TOP_CLOSURE  := flow/report.tcl flow/iseq_top/closure.tcl
+TOP_CLOSURE  := flow/platform.tcl flow/report.tcl flow/iseq_top/settings.tcl \
+                flow/iseq_top/views.tcl flow/iseq_top/closure.tcl
 
-.PHONY: top-cts
+.PHONY: top-tree top-cts top-route top-final top-signoff
 top-cts:          $(TOP_DIR)/7_cts.odb
+top-tree:         $(TOP_DIR)/7_1_tree.odb
+top-route:        $(TOP_DIR)/8_route.odb
+top-final:        $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.png
 
-$(eval $(call content_stamp,top_cts,flow/iseq_top/cts.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
+$(eval $(call content_stamp,top_tree,flow/iseq_top/cts.tcl flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
+$(eval $(call content_stamp,top_cts,flow/iseq_top/cts_repair.tcl flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
+$(eval $(call content_stamp,top_route,flow/route.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
+$(eval $(call content_stamp,top_finish,flow/finish.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 
-$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place.odb $(call stamp,top_cts)
+$(TOP_DIR)/7_1_tree.odb: $(TOP_DIR)/6_place.odb $(SLICE_LIBS) $(call stamp,top_tree)
 	$(call openroad_stage,iseq_top,flow/iseq_top/cts.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_1_tree.odb $(call stamp,top_cts)
+	$(call openroad_stage,iseq_top,flow/iseq_top/cts_repair.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/7_cts.odb $(call stamp,top_route)
+	$(call openroad_stage,iseq_top,flow/route.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/9_final.odb $(TOP_DIR)/9_final.def $(TOP_DIR)/9_final.v $(TOP_DIR)/9_final.spef &: \
+  $(TOP_DIR)/8_route.odb $(call stamp,top_finish)
+	$(call openroad_stage,iseq_top,flow/finish.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/klayout.lyt: $(LAYOUT_LEFS) $(VIEWS_DIR)/iseq_slice.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(LAYOUT_LEFS) $(VIEWS_DIR)/iseq_slice.lef --reference-dir $(TOP_DIR)
+
+# Each slice instance takes the routed slice's own layout.
+$(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DIR)/9_final.gds
+	GDS_ALLOW_EMPTY="fakeram_.*" klayout -zz -rd design_name=iseq_top \
+	  -rd in_def=$< -rd in_files="$(SLICE_GDS) $(SLICE_DIR)/9_final.gds" -rd seal_file="" \
+	  -rd layer_map="" -rd tech_file=$(TOP_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/9_final_gds.log
+
+$(TOP_DIR)/9_final.png: $(TOP_DIR)/9_final.def $(call stamp,slice_image)
+	klayout -zz -r scripts/layout_image.py -rd def=$< -rd png=$@ \
+	  -rd lefs="$(LAYOUT_LEFS) $(VIEWS_DIR)/iseq_slice.lef" -rd width=400
+
+# Whole sign-off run, on the routed slice's views
+top-signoff: $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.odb $(SLICE_VIEWS) top-bumps
+	signoff run signoff/iseq_top.toml --out $(TOP_DIR)/signoff -j $(THREADS) $(RECORD) \
+	  2>&1 | tee $(TOP_DIR)/signoff.log
+
+# Bump feed points of the top grid for IR, one file a parity. The committed
+# copies in signoff/ must equal these.
+.PHONY: top-bumps
+top-bumps: $(TOP_DIR)/bumps_even.toml $(TOP_DIR)/bumps_odd.toml
+
+$(TOP_DIR)/bumps_%.toml: $(TOP_DIR)/4_pdn.odb scripts/bump_sources.tcl
+	DATABASE=$< PARITY=$* OUTPUT=$@ $(OPENROAD) scripts/bump_sources.tcl

@@ -41,8 +41,8 @@ signoff_check() {
 check model_self_test python3 model/iseq_model.py --self-test
 check four_state make check-four-state
 
-# bench and mutants at both levels
-signoff_check top_function   signoff/iseq_top.toml   --only lock,design,bench,mutants
+# bench, coverage and mutants at both levels
+signoff_check top_function   signoff/iseq_top.toml   --only lock,design,bench,coverage,mutants
 signoff_check slice_function signoff/iseq_slice.toml --only lock,design,bench
 
 # slice flow through global placement, with its gate

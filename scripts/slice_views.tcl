@@ -2,7 +2,7 @@
 # slice_views.tcl : slice abstract, timing views and synthesis stub
 # ============================================================================
 
-# Run as: VIEW=abstract|slow|typical|fast DATABASE=FILE SDC_FILE=FILE OUTPUT_DIR=DIR
+# Run as: VIEW=abstract|slow|typical|fast DATABASE=FILE SDC_FILE=FILE [SPEF=FILE] OUTPUT_DIR=DIR
 #         openroad -exit scripts/slice_views.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -40,10 +40,17 @@ set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 # Timing view
 # ============================================================================
 
+# The routed slice is timed on its extracted parasitics with its clock tree
+# propagated, so that every arc carries the slice's own insertion.
 if {$process ne ""} {
   read_sdc $::env(SDC_FILE)
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set_propagated_clock [all_clocks]
+  } else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name iseq_slice_$view -cell_name iseq_slice \
     $output_dir/iseq_slice_$view.lib
   puts "Timing view $output_dir/iseq_slice_$view.lib"

@@ -2,8 +2,13 @@
 # iseq_slice.toml : sign-off configuration of the Soria-ISEQ slice partition
 # ============================================================================
 
-include = "signoff/iseq_slice.limits.toml"
+# The power workload is chosen by a variable, so that the shift workload
+# runs as a variant of this configuration (-D workload=shift).
+include = ["signoff/iseq_slice.limits.toml", "signoff/iseq_slice_power_$workload.toml"]
 design  = "designs/iseq_slice.json"
+
+[vars]
+workload = "peak"
 
 [files]
 synth = "build/iseq_slice/1_synth.v"
@@ -22,13 +27,6 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_enable = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan chains are stitched after global placement, so the RTL ties scan_out low"
-
-# The workload run loads every memory before it streams, so power is taken
-# over the sustained peak alone.
-[power]
-workload = "test=workload"
-from_ns  = "peak_start_ns"
-to_ns    = "peak_end_ns"
 
 # ============================================================================
 # Timing

@@ -2,8 +2,26 @@
 # iseq_top.toml : sign-off configuration of the Soria-ISEQ top level
 # ============================================================================
 
-include = "signoff/iseq_top.limits.toml"
+# The bump feed points and the power workload are chosen by variables, so
+# that each parity of the checkerboard and the shift workload run as
+# variants of this configuration (-D parity=odd, -D workload=shift).
+include = ["signoff/iseq_top.limits.toml", "signoff/iseq_top_bumps_$parity.toml",
+           "signoff/iseq_top_power_$workload.toml"]
 design  = "designs/iseq_top.json"
+
+[vars]
+parity   = "even"
+workload = "peak"
+
+# The bump feed points are written from the top's grid by make top-bumps.
+[[rebuilt]]
+committed = "signoff/iseq_top_bumps_*.toml"
+built     = "build/iseq_top/bumps_*.toml"
+
+[files]
+synth = "build/iseq_top/1_synth.v"
+odb   = "build/iseq_top/9_final.odb"
+gds   = "build/iseq_top/9_final.gds"
 
 # ============================================================================
 # Function
@@ -12,26 +30,20 @@ design  = "designs/iseq_top.json"
 [[macro]]
 name = "fakeram_256x64"
 
-# The slice partition, hardened once and placed eight times. Its views come
-# from the slice's own flow; until it is routed they are written from its
-# placed database.
+# The slice partition, hardened once and placed eight times, with the
+# views and sign-off run of the routed slice
 [[macro]]
-name = "iseq_slice"
-lef  = "build/iseq_slice_views/iseq_slice.lef"
-lib  = { slow = "build/iseq_slice_views/iseq_slice_slow.lib", typical = "build/iseq_slice_views/iseq_slice_typical.lib", fast = "build/iseq_slice_views/iseq_slice_fast.lib" }
+name   = "iseq_slice"
+lef    = "build/iseq_slice_views/iseq_slice.lef"
+gds    = "build/iseq_slice/9_final.gds"
+lib    = { slow = "build/iseq_slice_views/iseq_slice_slow.lib", typical = "build/iseq_slice_views/iseq_slice_typical.lib", fast = "build/iseq_slice_views/iseq_slice_fast.lib" }
+report = "build/iseq_slice/signoff/report.json"
 
 [[inserted]]
 ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_enable = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan chains are stitched after global placement, so the RTL ties scan_out low"
-
-# The workload run loads every memory before it streams, so power is taken
-# over the sustained peak alone.
-[power]
-workload = "test=workload"
-from_ns  = "peak_start_ns"
-to_ns    = "peak_end_ns"
 
 # ============================================================================
 # Timing

@@ -23,6 +23,7 @@ source $constraints/boundary.sdc
 
 set group_clocks {capture_clk capture_clk capture_clk capture_clk}
 source $constraints/test_ports.sdc
+source $constraints/scan_enable.sdc
 
 set reset_bound 5000.0
 source $constraints/resets.sdc

@@ -23,6 +23,7 @@ source $constraints/boundary.sdc
 
 set group_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 source $constraints/test_ports.sdc
+source $constraints/scan_enable.sdc
 
 set reset_bound 5000.0
 source $constraints/resets.sdc

@@ -11,7 +11,8 @@ set clock_buffers        {BUFx12f_ASAP7_75t_L}
 set macro_clock_gate     ICGx5_ASAP7_75t_L
 
 # Repair margins
-# Extracted setup slack came out 19 ps below the global-route estimate.
+# Extracted setup slack came out 19 ps below the global-route estimate in
+# run S7 and 6 to 8 ps below it in run S8.
 # Long nets extracted with a quarter more wire capacitance than global
 # routing gave them, so a slew margin of 20% still left four pins over the
 # limit by 4%.

@@ -18,11 +18,26 @@ set group_muxes          {u_test_control.u_group0_mux.u_cell u_test_control.u_gr
 set group_tolerance      8.0
 
 # Slice clock
-# The routed slice's own tree reaches its registers about 200 ps after its
-# clock pin at SS, so each slice pin is driven that much ahead of the top's
-# registers of its group. The placed slice's view carries no tree and gives
-# a smaller figure.
-set slice_insertion      200.0
+# Each slice pin is driven ahead of the top's registers of its group by the
+# slice's own insertion, which its SS view gives as the clock tree paths
+# from its clock pin to its registers. The mean of their earliest and latest
+# rise is taken, since the timer sees the slice's registers through these
+# arcs alone.
+proc view_insertion {library} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $kind;\\s+cell_rise\\(scalar\\)\\s+.\\s+values\\(\"(\[0-9.\]+)\""
+    if {![regexp $pattern $text -> time]} {
+      error "no $kind rise in $library"
+    }
+    lappend times $time
+  }
+  expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+}
+set slice_insertion      [view_insertion $slice_timing_views/iseq_slice_slow.lib]
 set slice_clock_buffer   BUFx12f_ASAP7_75t_L
 set slice_tap_reach      100.0
 set slice_tap_tolerance  25.0
@@ -32,8 +47,12 @@ set port_skew_share      0.05
 set port_skew_floor      30.0
 
 # Repair margins
+# As in the slice, long nets extract with more capacitance than global
+# routing estimates, so slew and capacitance keep a wide margin.
 set setup_margin         10.0
 set hold_margin          15.0
+set slew_margin          40
+set cap_margin           40
 set hold_buffer_limit    0.10
 
 # Global routing
@@ -44,4 +63,15 @@ set routing_adjustments {
   M5 0.10
   M6 0.10
   M7 0.10
+}
+
+# Setup slack at global route below which detailed routing is not started
+set route_setup_floor    -25.0
+
+# Fill
+set fill_masters {}
+foreach flavour {L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${master}_ASAP7_75t_$flavour
+  }
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : group clock trees, slice clocks and timing repair
+# cts.tcl : group clock trees and slice clock taps
 # ============================================================================
 
 set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
@@ -9,6 +9,7 @@ source $flow_dir/report.tcl
 source $flow_dir/iseq_top/settings.tcl
 source $flow_dir/iseq_top/views.tcl
 source $flow_dir/iseq_top/closure.tcl
+source $flow_dir/iseq_top/clock_reports.tcl
 
 read_db $build_dir/6_place.odb
 read_sdc $::env(SDC_FILE)
@@ -19,150 +20,6 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [[$db getTech] getDbUnitsPerMicron]
 
-# ============================================================================
-# Clock network queries
-# ============================================================================
-
-# Latest rising arrival of one clock at a pin and corner, in ps
-proc clock_arrival {pin clock corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ } [$path tag] -> path_corner path_clock]
-        && $path_corner eq $corner && $path_clock eq $clock} {
-      set arrival [sta::time_sta_ui [$path arrival]]
-      if {$latest eq "" || $arrival > $latest} {
-        set latest $arrival
-      }
-    }
-  }
-  $paths finish
-  return $latest
-}
-
-# Nets of a group's tree, from its multiplexer through the gate, the
-# gate's clones and the tree's buffers, which repair may have resized
-proc group_nets {mux} {
-  set nets  [list [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]]
-  set index 0
-  while {$index < [llength $nets]} {
-    set net [lindex $nets $index]
-    incr index
-    foreach iterm [$net getITerms] {
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal] || [string match *_clock_buffer [$inst getName]]} {
-        continue
-      }
-      if {[string match ICG* $master]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-# Register clock pins on a list of tree nets
-proc tree_sinks {nets} {
-  set sinks {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![$master isBlock]
-          && ![string match ICG* [$master getName]]} {
-        lappend sinks [sta::find_pin [$iterm getName]]
-      }
-    }
-  }
-  return $sinks
-}
-
-# Mean, minimum and maximum arrival of one clock over a list of pins
-proc arrival_spread {pins clock corner} {
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [clock_arrival $pin $clock $corner]
-    if {$arrival ne ""} {
-      lappend arrivals $arrival
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    return {0 0 0 0}
-  }
-  list [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
-}
-
-# Insertion and skew of every group, and each slice pin against its target
-proc report_groups {} {
-  global group_muxes slice_rows slice_insertion
-  sta::find_timing_cmd 1
-  foreach corner {slow fast} {
-    puts [format "%-6s %-5s %6s %9s %8s %8s %7s" corner group sinks insertion min max skew]
-    set group 0
-    foreach mux $group_muxes {
-      lassign [arrival_spread [tree_sinks [group_nets $mux]] clk $corner] count mean low high
-      puts [format "%-6s %-5d %6d %9.1f %8.1f %8.1f %7.1f" $corner $group $count $mean $low $high \
-        [expr {$high - $low}]]
-      set group_mean($group) $mean
-      incr group
-    }
-    foreach {row names} $slice_rows {
-      set group 0
-      foreach name $names {
-        set pin [sta::find_pin $name/clk]
-        set arrival [clock_arrival $pin clk $corner]
-        puts [format "  %-9s clock pin %6.1f ps, with its tree %6.1f against group %d at %6.1f, slew %5.1f ps" \
-          $name $arrival [expr {$arrival + $slice_insertion}] $group $group_mean($group) \
-          [get_property $pin slew_max]]
-        incr group
-      }
-    }
-  }
-}
-
-# Registers on port paths of a clock against its registers' mean
-proc report_port_registers {clock ports} {
-  global port_skew_share port_skew_floor
-  sta::find_timing_cmd 1
-  set all {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      lappend all $pin
-    }
-  }
-  set registers [dict create]
-  foreach port [get_ports $ports] {
-    if {[get_property $port direction] eq "input"} {
-      set ends [all_fanout -from $port -endpoints_only -flat]
-    } else {
-      set ends [all_fanin -to $port -startpoints_only -flat]
-    }
-    foreach pin $ends {
-      set inst [$pin instance]
-      if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
-        continue
-      }
-      foreach clock_pin [get_pins -of_objects $inst -filter "is_clock"] {
-        dict set registers [get_full_name $clock_pin] $clock_pin
-      }
-    }
-  }
-  set period [get_property [get_clocks $clock] period]
-  set limit  [expr {max($port_skew_share * $period, $port_skew_floor)}]
-  foreach corner {slow fast} {
-    lassign [arrival_spread $all $clock $corner] count mean
-    lassign [arrival_spread [dict values $registers] $clock $corner] ports port_mean low high
-    set worst [expr {max($high - $mean, $mean - $low)}]
-    puts [format "Port registers %-5s %-4s %4d of %4d  mean %6.1f  from %+6.1f to %+6.1f  worst %5.1f ps (limit %.1f) %s" \
-      $clock $corner $ports $count $mean [expr {$low - $mean}] [expr {$high - $mean}] $worst $limit \
-      [expr {$worst <= $limit ? "met" : "MISSED"}]]
-  }
-}
 
 # ============================================================================
 # Slice clock pins
@@ -348,59 +205,10 @@ estimate_parasitics -placement
 
 puts "Clock trees before repair"
 report_groups
-report_corner_slack
-
-# ============================================================================
-# Timing repair
-# ============================================================================
-
-# Port delays count from the registers' mean clock arrival, which exists
-# only now, and the shift clocks join, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
-estimate_parasitics -placement
-
-set before_hold [lmap inst [$block getInsts] {$inst getName}]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-optimize_mirroring
 global_connect
-check_placement -verbose
 
-# ============================================================================
-# Report
-# ============================================================================
-
-estimate_parasitics -placement
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-puts "Clock trees after repair"
-report_groups
-report_port_registers clk  {load_valid load_data* cycle_start load_ready inst*}
-report_port_registers pclk {paddr* psel penable pwrite pwdata* pstrb* pprot* prdata* pready pslverr}
-report_corner_slack
-
-set cell_area [report_cell_mix]
-set known [dict create]
-foreach name $before_hold {
-  dict set known $name 1
-}
-set hold_buffers 0
-set hold_area    0.0
-foreach inst [$block getInsts] {
-  if {![dict exists $known [$inst getName]]} {
-    set master [$inst getMaster]
-    incr hold_buffers
-    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  }
-}
-puts [format "Hold buffers %d, %.1f um2, %.1f%% of cell area (limit %.0f%%)" $hold_buffers \
-  $hold_area [expr {100 * $hold_area / $cell_area}] [expr {100 * $hold_buffer_limit}]]
-
-write_db $build_dir/7_cts.odb
+# Timing is repaired in a session of its own, in which the constraints are
+# read once with the shift clocks and the port delays of the built tree.
+# Read a second time in this session, they left the shift clocks timed
+# against clk.
+write_db $build_dir/7_1_tree.odb

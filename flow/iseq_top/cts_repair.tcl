@@ -1,0 +1,80 @@
+# ============================================================================
+# cts_repair.tcl : timing repair on the built clock trees
+# ============================================================================
+
+set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/report.tcl
+source $flow_dir/iseq_top/settings.tcl
+source $flow_dir/iseq_top/views.tcl
+source $flow_dir/iseq_top/closure.tcl
+source $flow_dir/iseq_top/clock_reports.tcl
+
+# Port delays count from the registers' mean clock arrival, and the shift
+# clocks join once the tree is built.
+read_db $build_dir/7_1_tree.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+apply_platform_settings
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+puts "Before repair"
+report_corner_slack
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+
+set before_hold [lmap inst [$block getInsts] {$inst getName}]
+# Hold repair stops at its buffer limit, and the stage then goes on, so that
+# what is left shows in the reports below.
+if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  puts "Hold repair stopped: $message"
+}
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Report
+# ============================================================================
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+puts "Clock trees after repair"
+report_groups
+report_port_registers clk  {load_valid load_data* cycle_start load_ready inst*}
+report_port_registers pclk {paddr* psel penable pwrite pwdata* pstrb* pprot* prdata* pready pslverr}
+report_corner_slack
+
+set cell_area [report_cell_mix]
+set known [dict create]
+foreach name $before_hold {
+  dict set known $name 1
+}
+set hold_buffers 0
+set hold_area    0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    set master [$inst getMaster]
+    incr hold_buffers
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+}
+puts [format "Hold buffers %d, %.1f um2, %.1f%% of cell area (limit %.0f%%)" $hold_buffers \
+  $hold_area [expr {100 * $hold_area / $cell_area}] [expr {100 * $hold_buffer_limit}]]
+
+write_db $build_dir/7_cts.odb
