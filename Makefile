@@ -44,8 +44,8 @@ stamp         = $(STAMPS)/$(1).md5
 define content_stamp
 $(STAMPS)/$(1).md5: FORCE
 	@mkdir -p $(STAMPS)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; md5sum $(2) > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
@@ -145,7 +145,10 @@ TOP_DIR      := $(BUILD)/iseq_top
 VIEWS_DIR    := $(BUILD)/iseq_slice_views
 TOP_RTL      ?= $(filter-out %/iseq_sram.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC      ?= constraints/iseq_top/flow.sdc
-TOP_FLOW     := flow/platform.tcl flow/iseq_top/settings.tcl flow/iseq_top/views.tcl $(wildcard constraints/iseq_top/*.sdc)
+# The stages before the clock tree never read the flow's constraints of the
+# built tree.
+TOP_FLOW     := flow/platform.tcl flow/iseq_top/settings.tcl flow/iseq_top/views.tcl \
+                $(filter-out %/flow_tree.sdc,$(wildcard constraints/iseq_top/*.sdc))
 
 # Slice views
 # The abstract and the stub come from the placed slice, whose pins and

@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Run as: klayout -zz -r scripts/layout_image.py -rd def=FILE -rd png=FILE
-#         -rd lefs="TECH.lef CELLS.lef ..." [-rd width=PIXELS]
+#         -rd lefs="TECH.lef CELLS.lef ..." [-rd width=PIXELS] [-rd routed=1]
 
 import pya
 
-width = int(globals().get("width", "800"))
+width  = int(globals().get("width", "800"))
+routed = globals().get("routed", "0") == "1"
 
 # Layer styles: frame, fill, dither pattern (0 solid, 1 hollow)
 styles = {
@@ -17,6 +18,18 @@ styles = {
     "PLACEMENT_BLK": ("#e08000", "#e08000", 1),
     "M6":            ("#d98c84", "#d98c84", 1),
 }
+
+# A routed layout shows its signal wires instead of the cell outlines,
+# which fill cells would turn into a grey field.
+if routed:
+    del styles["OUTLINE"]
+    styles.update({
+        "M2": ("#9ecae1", "#9ecae1", 0),
+        "M3": ("#74c476", "#74c476", 0),
+        "M4": ("#fd8d3c", "#fd8d3c", 0),
+        "M5": ("#9e9ac8", "#9e9ac8", 0),
+        "M7": ("#bc80bd", "#bc80bd", 0),
+    })
 
 options = pya.LoadLayoutOptions()
 config  = options.lefdef_config

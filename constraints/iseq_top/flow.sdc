@@ -27,22 +27,6 @@ source $constraints/derates.sdc
 # families are never timed against each other.
 set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks -quiet {test_clk shift_clk*}]
 
-# Scan paths once the tree is built
-# The APB multiplexer passes pclk or group 0's test clock, never both.
-# Scan inputs capture only with a group scan enable high, which needs
-# test_mode high, and test_mode high keeps clk out of every group
-# multiplexer (group_scan_enable and select_functional in the test
-# control). So the lockup latches never pass data on clk, and scan_in never
-# reaches a pclk register on clk. The shift clocks alone time these paths.
-# The exceptions name few pins, because every path tag that carries one
-# spells out its pins, and a list of all scan inputs stalled the timer.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_clock_groups -logically_exclusive -group [get_clocks pclk] -group [get_clocks {test_clk shift_clk*}]
-    set_false_path -from [get_clocks clk] -through [get_pins u_lockup_group*/Q]
-    set_false_path -from [get_ports scan_in] -to [get_clocks pclk]
-    source $constraints/scan_enable.sdc
-}
-
 # Group 0's clock reaches the APB end only in the scan modes, where sign-off
 # times it on the test clocks. Here the APB end keeps pclk alone.
 set_case_analysis 0 [get_pins u_test_control.u_apb_mux.u_cell/B2]
@@ -73,3 +57,8 @@ set_input_delay  {*}$test_clock -max 2000.0 [get_ports scan_enable]
 set_input_delay  {*}$test_clock -min 0.0    [get_ports scan_enable]
 set_output_delay {*}$test_clock -max 2000.0 [get_ports shift_phase]
 set_output_delay {*}$test_clock -min 0.0    [get_ports shift_phase]
+
+# Scan paths once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    source $constraints/flow_tree.sdc
+}

@@ -48,9 +48,12 @@ set port_skew_floor      30.0
 
 # Repair margins
 # As in the slice, long nets extract with more capacitance than global
-# routing estimates, so slew and capacitance keep a wide margin.
+# routing estimates, so slew and capacitance keep a wide margin. The top's
+# own cell area is small, and its 2,056 bus bits and their chain hops lie
+# within 15 ps of hold, so a 15 ps margin took 4,500 hold buffers (17% of
+# the top's cell area) where 5 ps leaves about 600 endpoints to repair.
 set setup_margin         10.0
-set hold_margin          15.0
+set hold_margin          5.0
 set slew_margin          40
 set cap_margin           40
 set hold_buffer_limit    0.10

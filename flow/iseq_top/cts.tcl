@@ -96,13 +96,15 @@ puts "Group balance buffers: $balance_buffers"
 # Each slice gets a buffer at its clock pin, fed from the tree net of its
 # group whose estimated arrival at the pin is nearest the target. The
 # estimate is the net's driver arrival, one buffer and the distance at the
-# rate measured on the tree. A second pass corrects each slice by the error
-# of the first.
+# rate measured on the tree. Each later pass corrects a slice by the error
+# of the one before, or tries another net where that error was too large,
+# and every slice keeps the net with which it came nearest its target.
 set buffer_delay  20.0
 set wire_delay    0.12
 set slice_master_cell [$db findMaster $slice_clock_buffer]
 set correction [dict create]
 set rejected   [dict create]
+set nearest    [dict create]
 
 proc slice_pin_centre {name} {
   set box [[[ord::get_db_block] findInst $name] findITerm clk]
@@ -110,7 +112,7 @@ proc slice_pin_centre {name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-foreach pass {1 2} {
+foreach pass {1 2 3 4} {
   sta::find_timing_cmd 1
   set group 0
   foreach mux $group_muxes {
@@ -193,11 +195,23 @@ foreach pass {1 2} {
       } else {
         dict set correction $name $error
       }
+      if {![dict exists $nearest $name] || abs($error) < abs([lindex [dict get $nearest $name] 1])} {
+        dict set nearest $name [list [$tap getName] $error]
+      }
       puts [format "Pass %d %-9s clock pin %6.1f ps, target %6.1f, from %s" $pass $name $arrival \
         $group_target($group) [$tap getName]]
       incr group
     }
   }
+}
+
+dict for {name tap} $nearest {
+  set pin [[$block findInst ${name}_clock_buffer] findITerm A]
+  if {[[$pin getNet] getName] ne [lindex $tap 0]} {
+    $pin disconnect
+    $pin connect [$block findNet [lindex $tap 0]]
+  }
+  puts [format "Slice %-9s tapped from %s, %+.1f ps from its target" $name {*}$tap]
 }
 
 detailed_placement
