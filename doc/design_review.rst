@@ -140,8 +140,9 @@ failing cases are listed in the following table.
      - serious
      - The sequencer drives the internal scan enable and changes it only
        while every gate is closed, after equal numbers of edges.
-     - bench run ``test=capture``, and the scan shift, capture and unload
-       netlist simulation
+     - bench run ``test=capture``, the scan shift, capture and unload
+       netlist simulation, and the scan enable spacing testbench
+       (``make check-scan-enable-spacing``)
    * - R13
      - The functional clock passes through the sequencer's gates, whose state
        is undefined until ``test_clk`` has toggled.

@@ -121,10 +121,16 @@ loaded again before streaming.
 =======================
 
 The scan chain order file lists, for each of the eight chains from
-``scan_in[k]`` to ``scan_out[k]``, every scan flop and lockup latch in shift
-order, with its shift group and whether the chain holds its bit true or
-inverted. It is written from the final routed database of each level and
-combined for the block.
+``scan_in[k]`` to ``scan_out[k]``, every scan flop in shift order, with its
+shift group and whether the chain holds its bit true or inverted, and names
+the lockup latches in each chain's heading. It is written from the routed
+databases of both levels and traced through the netlists, so it states the
+order that the layout has. ``make top-scan-order`` writes it as
+``build/iseq_top/scan_order.txt``, with one line per flop giving the chain,
+the position (0 nearest ``scan_in``), the instance (``u_sliceN/`` before a
+slice flop), the cell, the shift group and the polarity at ``scan_out`` of
+the value that the flop captured, and a heading for each chain with its
+length and the positions of its lockup latches.
 
 7 Hand-off views
 ================

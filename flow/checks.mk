@@ -25,6 +25,26 @@ check-scan-flush-slice:
 	  --chains $(SLICE_DIR)/scan_chains.rpt --work $(CHECKS_DIR)/scan_flush_slice \
 	  --threads $(THREADS) 2>&1 | tee $(CHECKS_DIR)/scan_flush_slice.log
 
+# Every top chain through the top netlist and the slice netlist in each
+# slice instance
+.PHONY: check-scan-flush-top
+check-scan-flush-top:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_scan_flush_top.py --top-database "$(TOP_CHECK_DATABASE)" \
+	  --slice-database "$(SLICE_CHECK_DATABASE)" --top-chains $(TOP_DIR)/scan_chains.rpt \
+	  --slice-chains $(SLICE_DIR)/scan_chains.rpt --work $(CHECKS_DIR)/scan_flush_top \
+	  --threads $(THREADS) 2>&1 | tee $(CHECKS_DIR)/scan_flush_top.log
+
+# The top's chain order as handed off, written from the same netlist walk
+# without the simulation
+.PHONY: top-scan-order
+top-scan-order:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_scan_flush_top.py --top-database "$(TOP_CHECK_DATABASE)" \
+	  --slice-database "$(SLICE_CHECK_DATABASE)" --top-chains $(TOP_DIR)/scan_chains.rpt \
+	  --slice-chains $(SLICE_DIR)/scan_chains.rpt --work $(CHECKS_DIR)/scan_order_top \
+	  --threads $(THREADS) --order $(TOP_DIR)/scan_order.txt 2>&1 | tee $(CHECKS_DIR)/scan_order_top.log
+
 check-four-state:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_four_state.py --work $(CHECKS_DIR)/four_state_rtl \
@@ -63,7 +83,8 @@ check-hold-buffers-top:
 # Checks that the present databases allow. The top's hold-buffer check waits
 # for its clock tree, and its scan flush for a bench of its own.
 CHECKS_NOW   := check-scan-flush-slice check-four-state check-four-state-netlist \
-                check-vt-mix-slice check-vt-mix-top check-hold-buffers-slice
+                check-vt-mix-slice check-vt-mix-top check-hold-buffers-slice \
+                check-scan-enable-spacing check-scan-flush-top
 
 .PHONY: checks
 checks:
@@ -71,7 +92,7 @@ checks:
 	@failed=0; \
 	for target in $(CHECKS_NOW); do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $(CHECKS_DIR)/$$target.out 2>&1; then :; else failed=$$((failed + 1)); fi; \
-	  grep -h -E "^(PASS|FAIL) (scan_flush|four_state|vt_mix|hold_buffer_area) " $(CHECKS_DIR)/$$target.out \
+	  grep -h -E "^(PASS|FAIL) (scan_flush|scan_flush_top|four_state|vt_mix|hold_buffer_area|scan_enable_spacing) " $(CHECKS_DIR)/$$target.out \
 	    || echo "FAIL $$target gave no verdict ($(CHECKS_DIR)/$$target.out)"; \
 	done; \
 	echo "$$failed of $(words $(CHECKS_NOW)) checks failed"; \
@@ -105,6 +126,30 @@ fault-scan-flush:
 	  --database $(FAULTS_DIR)/swapped_scan_input.odb --chains $(SLICE_DIR)/scan_chains.rpt \
 	  --work $(FAULTS_DIR)/scan_flush_slice --threads $(THREADS),^FAIL scan_flush .* chains failing)
 
+# The top with chain 3's lockup latch from group 1 to group 2 left out
+.PHONY: fault-scan-flush-top
+checks-faults: fault-scan-flush-top
+fault-scan-flush-top:
+	@mkdir -p $(FAULTS_DIR)
+	DATABASE="$(TOP_CHECK_DATABASE)" OUTPUT=$(FAULTS_DIR)/bypassed_lockup_latch.odb \
+	  $(OPENROAD) tests/cases/bypassed_lockup_latch.tcl > $(FAULTS_DIR)/bypassed_lockup_latch.log 2>&1
+	$(call expect_failure,scan_flush_top_bypassed_latch,python3 scripts/check_scan_flush_top.py \
+	  --top-database $(FAULTS_DIR)/bypassed_lockup_latch.odb --slice-database "$(SLICE_CHECK_DATABASE)" \
+	  --top-chains $(TOP_DIR)/scan_chains.rpt --slice-chains $(SLICE_DIR)/scan_chains.rpt \
+	  --work $(FAULTS_DIR)/scan_flush_top --threads $(THREADS),^FAIL scan_flush_top [1-9] of 8 chains failing)
+
+# The chain order with chain 3's lockup latch from group 1 to group 2 left out
+.PHONY: fault-top-scan-order
+checks-faults: fault-top-scan-order
+fault-top-scan-order:
+	@mkdir -p $(FAULTS_DIR)
+	DATABASE="$(TOP_CHECK_DATABASE)" OUTPUT=$(FAULTS_DIR)/bypassed_lockup_latch_order.odb \
+	  $(OPENROAD) tests/cases/bypassed_lockup_latch.tcl > $(FAULTS_DIR)/bypassed_lockup_latch_order.log 2>&1
+	$(call expect_failure,scan_order_top_bypassed_latch,python3 scripts/check_scan_flush_top.py \
+	  --top-database $(FAULTS_DIR)/bypassed_lockup_latch_order.odb --slice-database "$(SLICE_CHECK_DATABASE)" \
+	  --top-chains $(TOP_DIR)/scan_chains.rpt --slice-chains $(SLICE_DIR)/scan_chains.rpt \
+	  --work $(FAULTS_DIR)/scan_order_top --threads $(THREADS) --order $(FAULTS_DIR)/scan_order.txt,^FAIL scan_order_top [1-9] of 8 chains not written)
+
 # An unknown value forced on load_ready
 fault-four-state:
 	$(call expect_failure,four_state_forced_unknown,python3 scripts/check_four_state.py \
@@ -136,3 +181,109 @@ fault-hold-buffers:
 	  HOLD_BUFFER_LIMIT=0.001 $(OPENROAD) scripts/check_hold_buffers.tcl,^FAIL hold_buffer_area iseq_slice .* limit)
 	$(call expect_failure,hold_buffers_no_tree,DESIGN=iseq_slice DATABASE=$(SLICE_DIR)/6_place.odb \
 	  $(OPENROAD) scripts/check_hold_buffers.tcl,no clock tree)
+
+# ============================================================================
+# Flat timing and shift-group offsets
+# ============================================================================
+
+# The finished netlists and parasitics of both levels, timed flat in sta with
+# one session for each mode and corner
+FLAT_TOP_NETLIST   ?= $(TOP_DIR)/9_final.v
+FLAT_TOP_SPEF      ?= $(TOP_DIR)/9_final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/9_final.v
+FLAT_SLICE_SPEF    ?= $(SLICE_DIR)/9_final.spef
+FLAT_SESSIONS      ?= 2
+STA                := sta -no_splash -exit
+FLAT_INPUTS         = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+                      SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+                      FLAT_SESSIONS=$(FLAT_SESSIONS)
+
+.PHONY: check-flat-timing check-shift-offsets
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	$(FLAT_INPUTS) FLAT_WORK=$(CHECKS_DIR)/flat_timing \
+	  $(STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_DIR)/flat_timing.log
+
+check-shift-offsets:
+	@mkdir -p $(CHECKS_DIR)
+	$(FLAT_INPUTS) FLAT_WORK=$(CHECKS_DIR)/shift_offsets \
+	  $(STA) scripts/check_shift_offsets.tcl 2>&1 | tee $(CHECKS_DIR)/shift_offsets.log
+
+# Flat timing without the slice's parasitics, and in functional mode with the
+# core clock at 600 ps in a copy of the constraints
+.PHONY: fault-flat-timing
+checks-faults: fault-flat-timing
+fault-flat-timing:
+	$(call expect_failure,flat_timing_no_slice_spef,$(FLAT_INPUTS) SLICE_SPEF=$(FAULTS_DIR)/absent.spef \
+	  FLAT_WORK=$(FAULTS_DIR)/flat_timing_no_spef $(STA) scripts/flat_timing.tcl,^FAIL flat_timing not run. missing .*SLICE_SPEF)
+	@rm -rf $(FAULTS_DIR)/tight_clock_sdc
+	cp -r constraints/iseq_top $(FAULTS_DIR)/tight_clock_sdc
+	cp tests/cases/core_clocks_600ps.sdc $(FAULTS_DIR)/tight_clock_sdc/core_clocks.sdc
+	$(call expect_failure,flat_timing_tight_clock,$(FLAT_INPUTS) SDC_DIR=$(FAULTS_DIR)/tight_clock_sdc \
+	  FLAT_MODES=func FLAT_WORK=$(FAULTS_DIR)/flat_timing_tight $(STA) scripts/flat_timing.tcl,^FAIL flat_timing -[0-9.]+ ps worst slack .setup func)
+
+# Shift offsets with shift_clk1 on group 0's edges in a copy of the
+# constraints, so that group 1 arrives 1.25 ns early
+.PHONY: fault-shift-offsets
+checks-faults: fault-shift-offsets
+fault-shift-offsets:
+	@rm -rf $(FAULTS_DIR)/early_group_sdc
+	@mkdir -p $(FAULTS_DIR)
+	cp -r constraints/iseq_top $(FAULTS_DIR)/early_group_sdc
+	cp tests/cases/shift_clocks_early_group.sdc $(FAULTS_DIR)/early_group_sdc/shift_clocks.sdc
+	$(call expect_failure,shift_offsets_early_group,$(FLAT_INPUTS) SDC_DIR=$(FAULTS_DIR)/early_group_sdc \
+	  FLAT_WORK=$(FAULTS_DIR)/shift_offsets_early $(STA) scripts/check_shift_offsets.tcl,^FAIL shift_group_offsets [0-9.]+ ps worst deviation .group 1)
+
+# ============================================================================
+# Scan enable spacing
+# ============================================================================
+
+# The test control alone in Icarus, with the kit's cell models behind the
+# wrappers, once for each seed
+SCAN_ENABLE_SPACING_RTL     ?= .
+SCAN_ENABLE_SPACING_WORK    ?= $(CHECKS_DIR)/scan_enable_spacing
+SCAN_ENABLE_SPACING_SEEDS   ?= 1 2 3
+SCAN_ENABLE_SPACING_SOURCES := rtl/common/iseq_clock_buffer.sv rtl/common/iseq_clock_inverter.sv \
+                               rtl/common/iseq_clock_mux.sv rtl/common/iseq_clock_gate.sv \
+                               rtl/common/iseq_sync.sv rtl/top/iseq_scan_sequencer.sv \
+                               rtl/top/iseq_test_control.sv
+
+.PHONY: check-scan-enable-spacing
+check-scan-enable-spacing:
+	@rm -rf "$(SCAN_ENABLE_SPACING_WORK)"
+	@mkdir -p $(SCAN_ENABLE_SPACING_WORK)
+	@[ -n "$(strip $(SCAN_ENABLE_SPACING_SEEDS))" ] || { echo "FAIL scan_enable_spacing not run, no seeds"; exit 1; }
+	@python3 -c "import sys; sys.path.insert(0, 'scripts'); from pathlib import Path; \
+	  from check_scan_flush import prepare_cell_models; prepare_cell_models(Path(sys.argv[1]))" \
+	  $(SCAN_ENABLE_SPACING_WORK)/models > $(SCAN_ENABLE_SPACING_WORK)/models.log 2>&1 \
+	  || { echo "FAIL scan_enable_spacing not run, no cell models ($(SCAN_ENABLE_SPACING_WORK)/models.log)"; exit 1; }
+	@iverilog -g2012 -s scan_enable_spacing_tb -o $(SCAN_ENABLE_SPACING_WORK)/spacing.vvp \
+	  tests/scan_enable_spacing_tb.sv $(addprefix $(SCAN_ENABLE_SPACING_RTL)/,$(SCAN_ENABLE_SPACING_SOURCES)) \
+	  $(SCAN_ENABLE_SPACING_WORK)/models/cells.v > $(SCAN_ENABLE_SPACING_WORK)/compile.log 2>&1 \
+	  || { echo "FAIL scan_enable_spacing not run, iverilog failed ($(SCAN_ENABLE_SPACING_WORK)/compile.log)"; exit 1; }
+	@failed=0; \
+	for seed in $(SCAN_ENABLE_SPACING_SEEDS); do \
+	  log=$(SCAN_ENABLE_SPACING_WORK)/seed_$$seed.log; \
+	  timeout 600 vvp -n $(SCAN_ENABLE_SPACING_WORK)/spacing.vvp +seed=$$seed > $$log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL) scan_enable_spacing " $$log \
+	    || echo "FAIL scan_enable_spacing not run, no verdict for seed $$seed ($$log)"; \
+	  grep -q "^PASS scan_enable_spacing " $$log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The sequencer lowering its scan enable in CLOSE_LATE, while group 3's
+# clock is still high, in a copy of the RTL
+.PHONY: fault-scan-enable-spacing
+checks-faults: fault-scan-enable-spacing
+fault-scan-enable-spacing:
+	@rm -rf $(FAULTS_DIR)/early_scan_enable
+	@mkdir -p $(FAULTS_DIR)/early_scan_enable
+	cp -r rtl $(FAULTS_DIR)/early_scan_enable/
+	sed -i -e '/SWITCH_CAPTURE: begin/,/end/{/scan_enable_internal <= 1.b0;/d}' \
+	  -e "s/^\( *\)gate_open\[3:2\] <= 2'b00;/&\n\1scan_enable_internal <= 1'b0;/" \
+	  $(FAULTS_DIR)/early_scan_enable/rtl/top/iseq_scan_sequencer.sv
+	grep -A 2 "CLOSE_LATE: begin" $(FAULTS_DIR)/early_scan_enable/rtl/top/iseq_scan_sequencer.sv \
+	  | grep -q "scan_enable_internal <= 1'b0;"
+	$(call expect_failure,scan_enable_spacing_early,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  check-scan-enable-spacing SCAN_ENABLE_SPACING_RTL=$(FAULTS_DIR)/early_scan_enable \
+	  SCAN_ENABLE_SPACING_WORK=$(FAULTS_DIR)/scan_enable_spacing,^FAIL scan_enable_spacing group_scan_enable changed at [0-9.]+ ns)

@@ -29,7 +29,7 @@ top-signoff-shift-odd: $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.odb top-bumps
 # Every level from its sources to GDS, then sign-off and the project's own
 # checks. A failing step does not stop the ones after it, so that one run
 # lists every miss, and the summary names each step's result.
-SIGNOFF_STEPS := slice-final slice-signoff slice-signoff-shift top-final top-signoff \
+SIGNOFF_STEPS := slice-final slice-signoff slice-signoff-shift top-final handoff top-signoff \
                  top-signoff-odd top-signoff-shift top-signoff-shift-odd checks-final
 
 .PHONY: signoff
@@ -50,6 +50,7 @@ signoff:
 
 # The project's own checks on the final databases of both levels
 FINAL_CHECKS := check-scan-flush-slice check-scan-flush-top check-four-state check-four-state-netlist \
+                check-scan-enable-spacing top-scan-order \
                 check-flat-timing check-shift-offsets check-vt-mix-slice check-vt-mix-top \
                 check-hold-buffers-slice check-hold-buffers-top
 

@@ -37,9 +37,10 @@ signoff_check() {
     check "$name" signoff run "$@" --out "$OUT/$name" -j "$CORES"
 }
 
-# model and the RTL's four-state run
+# model, the RTL's four-state run and the scan enable spacing
 check model_self_test python3 model/iseq_model.py --self-test
 check four_state make check-four-state
+check scan_enable_spacing make check-scan-enable-spacing
 
 # bench, coverage and mutants at both levels
 signoff_check top_function   signoff/iseq_top.toml   --only lock,design,bench,coverage,mutants
