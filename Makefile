@@ -145,10 +145,13 @@ TOP_DIR      := $(BUILD)/iseq_top
 VIEWS_DIR    := $(BUILD)/iseq_slice_views
 TOP_RTL      ?= $(filter-out %/iseq_sram.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC      ?= constraints/iseq_top/flow.sdc
-# The stages before the clock tree never read the flow's constraints of the
-# built tree.
+# The flow reads flow.sdc and what it sources, and the stages before the
+# clock tree never read the constraints of the built tree. The sign-off
+# modes' files are not the flow's inputs.
+TOP_FLOW_SDC := flow.sdc core_clocks.sdc test_clock.sdc shift_clocks.sdc derates.sdc boundary.sdc \
+                core_ports.sdc crossings.sdc resets.sdc
 TOP_FLOW     := flow/platform.tcl flow/iseq_top/settings.tcl flow/iseq_top/views.tcl \
-                $(filter-out %/flow_tree.sdc,$(wildcard constraints/iseq_top/*.sdc))
+                $(addprefix constraints/iseq_top/,$(TOP_FLOW_SDC))
 
 # Slice views
 # The abstract and the stub come from the placed slice, whose pins and
@@ -238,6 +241,7 @@ $(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.odb $(call stamp,slice_image)
 include flow/top_finish.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # Landing checks; .ci/run calls this
 .PHONY: ci

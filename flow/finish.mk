@@ -43,7 +43,7 @@ $(SLICE_DIR)/9_final.gds: $(SLICE_DIR)/9_final.def $(SLICE_DIR)/klayout.lyt
 
 $(SLICE_DIR)/9_final.png: $(SLICE_DIR)/9_final.def $(call stamp,slice_image)
 	klayout -zz -r scripts/layout_image.py -rd def=$< -rd png=$@ \
-	  -rd lefs="$(LAYOUT_LEFS)" -rd width=400
+	  -rd lefs="$(LAYOUT_LEFS)" -rd width=400 -rd routed=1
 
 # Whole sign-off run
 slice-signoff: $(SLICE_DIR)/9_final.gds $(SLICE_DIR)/9_final.odb

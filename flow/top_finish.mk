@@ -3,7 +3,8 @@
 # ============================================================================
 
 TOP_CLOSURE  := flow/platform.tcl flow/report.tcl flow/iseq_top/settings.tcl \
-                flow/iseq_top/views.tcl flow/iseq_top/closure.tcl constraints/iseq_top/flow_tree.sdc
+                flow/iseq_top/views.tcl flow/iseq_top/closure.tcl constraints/iseq_top/flow_tree.sdc \
+                constraints/iseq_top/scan_enable.sdc
 
 .PHONY: top-tree top-cts top-route top-final top-signoff
 top-cts:          $(TOP_DIR)/7_cts.odb
@@ -11,7 +12,7 @@ top-tree:         $(TOP_DIR)/7_1_tree.odb
 top-route:        $(TOP_DIR)/8_route.odb
 top-final:        $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.png
 
-$(eval $(call content_stamp,top_tree,flow/iseq_top/cts.tcl flow/iseq_top/clock_reports.tcl $(filter-out %/flow_tree.sdc,$(TOP_CLOSURE)) $(TOP_FLOW)))
+$(eval $(call content_stamp,top_tree,flow/iseq_top/cts.tcl flow/iseq_top/clock_reports.tcl $(filter-out %/flow_tree.sdc %/scan_enable.sdc,$(TOP_CLOSURE)) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_cts,flow/iseq_top/cts_repair.tcl flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_route,flow/route.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_finish,flow/finish.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
@@ -43,7 +44,7 @@ $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DI
 
 $(TOP_DIR)/9_final.png: $(TOP_DIR)/9_final.def $(call stamp,slice_image)
 	klayout -zz -r scripts/layout_image.py -rd def=$< -rd png=$@ \
-	  -rd lefs="$(LAYOUT_LEFS) $(VIEWS_DIR)/iseq_slice.lef" -rd width=400
+	  -rd lefs="$(LAYOUT_LEFS) $(VIEWS_DIR)/iseq_slice.lef" -rd width=400 -rd routed=1
 
 # Whole sign-off run, on the routed slice's views
 top-signoff: $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.odb $(SLICE_VIEWS) top-bumps

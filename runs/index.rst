@@ -30,6 +30,9 @@ T1   top    857b7cd, scratch SDC  place            +64.5    0       -1.5     0 (
 T2   top    26c9133, flow.sdc     place            -222.0   -269.0  -6.4     --          --   1,527     8,202
 T3   top    flow.sdc fixed        place            +5.4     0       -6.7     --          --   1,512     8,140
 T4   top    scratch slice views   cts, stopped     -1317.4  --      -552.8   --          --   --        --
+S9   slice  4f92567               route, sign-off  +14.4    0       +11.4    0           0    7,279     25,093
+T5   top    scratch, a0f0102      cts, repair      -35.8    -0.07   -83.4    --          --   --        13,025
+T6   top    0a3a938               cts              +10.1    0       +4.5     --          --   1,660     9,231
 ===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 Area is OpenROAD's design area after placement. The slice's includes its
@@ -46,3 +49,5 @@ Records:
 * T1: top placed on slice views
 * T2 and T3: test_mode timed at the core clock
 * T4: top clock trees, stopped in repair
+* S9: slice rebuilt from its sources and signed off
+* T5 and T6: the top's clock-tree repair, diagnosed and rerun

@@ -88,3 +88,26 @@ routing stage repairs hold again on global-route parasitics.
 The scratch runs used views from the slice before routing, so their figures
 are estimates of the cause only. The run of the stage on the routed slice's
 views follows in the run table.
+
+T6: the stage on the routed slice's views
+=========================================
+
+T6 ran the tree and repair stages with the views of the routed slice
+(``make top-cts``). The slice view gives 136 to 190 ps of clock tree path at
+SS, so the slices were tapped 163 ps ahead of their groups, all eight within
+17 ps of target. Repair began at -14.2 ps of setup and -428.9 ps of hold:
+the paths from the ``pclk`` registers to the shift groups were still timed,
+because the timer honoured only the first clock group command that names
+``pclk``, the crossing's. False paths between ``pclk`` and the test clocks
+replaced the group, and the stage then gave the following.
+
+=====================================  ==========================
+Figure (T6, flow estimate)             Value
+=====================================  ==========================
+Setup WNS, SS and FF                   +10.1 ps, +158.0 ps
+Hold WNS, SS and FF                    +5.8 ps, +4.5 ps
+Group insertion, SS                    530.1 to 540.3 ps
+Group skew, SS                         43.2 to 88.1 ps
+Port registers of clk from the mean    -36.7 to +18.9 ps (limit 44.4)
+Hold buffers                           728 cells, 3.2% of cell area
+=====================================  ==========================

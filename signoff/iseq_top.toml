@@ -9,6 +9,10 @@ include = ["signoff/iseq_top.limits.toml", "signoff/iseq_top_bumps_$parity.toml"
            "signoff/iseq_top_power_$workload.toml"]
 design  = "designs/iseq_top.json"
 
+# The top's runs read eight slices' views over 190,000 cells, so every
+# tool gets three times its usual time.
+patience = 3
+
 [vars]
 parity   = "even"
 workload = "peak"

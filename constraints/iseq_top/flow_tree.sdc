@@ -2,6 +2,14 @@
 # flow_tree.sdc : flow constraints of the scan paths after the tree
 # ============================================================================
 
+# APB registers in the test modes
+# Once the tree is built the APB registers also take group 0's shift clock
+# through the APB multiplexer, as they do in scan shift, so that repair sees
+# their shift paths. clk never passes that input, since the group
+# multiplexers select it only with test_mode low.
+unset_case_analysis [get_pins u_test_control.u_apb_mux.u_cell/B2]
+set_clock_sense -stop_propagation -clocks [get_clocks clk] [get_pins u_test_control.u_apb_mux.u_cell/B1]
+
 # The APB multiplexer passes pclk or group 0's test clock, never both. A
 # clock group would not serve here, because the timer honours only the
 # first clock group command that names a clock, and for pclk that is the

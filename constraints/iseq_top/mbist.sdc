@@ -17,5 +17,10 @@ source $constraints/boundary.sdc
 source $constraints/core_ports.sdc
 source $constraints/crossings.sdc
 
+# scan_in reaches the APB registers only at their scan inputs, which
+# capture only with a group scan enable high, and that needs test_mode high,
+# which stops pclk at the APB multiplexer.
+set_false_path -from [get_ports scan_in] -to [get_clocks pclk]
+
 set reset_bound 888.89
 source $constraints/resets.sdc

@@ -37,6 +37,13 @@ foreach {row names} $slice_rows {
   }
 }
 
+# The APB multiplexer's test input leaves group 0's net as well. In the
+# test modes the APB registers take group 0's clock through it and then the
+# pclk tree, so it is tapped from group 0's tree below, ahead of the group's
+# registers by the pclk tree's insertion.
+set apb_test_pin [[$block findInst $apb_clock_mux] findITerm B1]
+$apb_test_pin disconnect
+
 # ============================================================================
 # Register trees
 # ============================================================================
@@ -213,6 +220,87 @@ dict for {name tap} $nearest {
   }
   puts [format "Slice %-9s tapped from %s, %+.1f ps from its target" $name {*}$tap]
 }
+
+# ============================================================================
+# APB clock tap
+# ============================================================================
+
+# The pclk tree's insertion from the multiplexer to the APB registers is
+# measured on pclk, which enters the same cell. A buffer beside the
+# multiplexer drives its test input from group 0's tree net that brings the
+# APB registers nearest group 0's insertion, trying a new net while the
+# error stays over the tolerance, and keeping the best.
+set apb_buffer [odb::dbInst_create $block $slice_master_cell apb_clock_buffer]
+set apb_net    [odb::dbNet_create $block apb_test_clock]
+$apb_net setSigType CLOCK
+[$apb_buffer findITerm Y] connect $apb_net
+$apb_test_pin connect $apb_net
+lassign [[$block findInst $apb_clock_mux] getLocation] mux_x mux_y
+$apb_buffer setLocation $mux_x [expr {$mux_y + round(1.08 * $dbu)}]
+$apb_buffer setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+
+set apb_rejected {}
+set apb_nearest  {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  sta::find_timing_cmd 1
+  set apb_clock_pins {}
+  foreach pin [all_registers -clock pclk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend apb_clock_pins $pin
+    }
+  }
+  lassign [arrival_spread $apb_clock_pins pclk slow] count apb_mean
+  set apb_insertion [expr {$apb_mean - [clock_arrival [sta::find_pin $apb_clock_mux/A1] pclk slow]}]
+  set nets [group_nets [lindex $group_muxes $apb_clock_group]]
+  lassign [arrival_spread [tree_sinks $nets] clk slow] count group_mean
+  set target [expr {$group_mean - $apb_insertion}]
+
+  set best ""
+  set best_error Inf
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getName] in $apb_rejected} {
+      continue
+    }
+    set arrival [clock_arrival [sta::find_pin [$driver getName]] clk slow]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $mux_x) + abs($driver_y - $mux_y)) / double($dbu)}]
+    set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+    if {abs($estimate - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($estimate - $target)}]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  [$apb_buffer findITerm A] disconnect
+  [$apb_buffer findITerm A] connect $best
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set arrival [clock_arrival [sta::find_pin $apb_clock_mux/B1] clk slow]
+  set error [expr {$arrival - $target}]
+  puts [format "APB pass %d test input %6.1f ps, target %6.1f (pclk tree %5.1f ps), from %s" \
+    $pass $arrival $target $apb_insertion [$best getName]]
+  if {$apb_nearest eq "" || abs($error) < abs([lindex $apb_nearest 1])} {
+    set apb_nearest [list [$best getName] $error]
+  }
+  if {abs($error) <= $slice_tap_tolerance} {
+    break
+  }
+  lappend apb_rejected [$best getName]
+}
+if {$apb_nearest eq ""} {
+  error "no tree net of group $apb_clock_group for the APB clock tap"
+}
+[$apb_buffer findITerm A] disconnect
+[$apb_buffer findITerm A] connect [$block findNet [lindex $apb_nearest 0]]
+puts [format "APB test clock tapped from %s, %+.1f ps from its target" {*}$apb_nearest]
 
 detailed_placement
 estimate_parasitics -placement
