@@ -231,7 +231,7 @@ $(TOP_DIR)/6_place.odb: $(TOP_DIR)/5_global_place.odb $(call stamp,top_place)
 
 $(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.odb $(call stamp,slice_image)
 	klayout -zz -r scripts/layout_image.py -rd def=$(TOP_DIR)/6_place.def -rd png=$@ \
-	  -rd lefs="$(LAYOUT_LEFS) $(VIEWS_DIR)/iseq_slice.lef" -rd width=600
+	  -rd lefs="$(LAYOUT_LEFS) $(abspath $(VIEWS_DIR))/iseq_slice.lef" -rd width=600
 
 # ============================================================================
 # Later stages, checks and CI

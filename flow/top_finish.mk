@@ -44,7 +44,7 @@ $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DI
 
 $(TOP_DIR)/9_final.png: $(TOP_DIR)/9_final.def $(call stamp,slice_image)
 	klayout -zz -r scripts/layout_image.py -rd def=$< -rd png=$@ \
-	  -rd lefs="$(LAYOUT_LEFS) $(VIEWS_DIR)/iseq_slice.lef" -rd width=400 -rd routed=1
+	  -rd lefs="$(LAYOUT_LEFS) $(abspath $(VIEWS_DIR))/iseq_slice.lef" -rd width=400 -rd routed=1
 
 # Whole sign-off run, on the routed slice's views
 top-signoff: $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.odb $(SLICE_VIEWS) top-bumps
@@ -54,7 +54,7 @@ top-signoff: $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.odb $(SLICE_VIEWS) top-bu
 # Bump feed points of the top grid for IR, one file a parity. The committed
 # copies in signoff/ must equal these.
 .PHONY: top-bumps
-top-bumps: $(TOP_DIR)/bumps_even.toml $(TOP_DIR)/bumps_odd.toml
+top-bumps: $(TOP_DIR)/iseq_top_bumps_even.toml $(TOP_DIR)/iseq_top_bumps_odd.toml
 
-$(TOP_DIR)/bumps_%.toml: $(TOP_DIR)/4_pdn.odb scripts/bump_sources.tcl
+$(TOP_DIR)/iseq_top_bumps_%.toml: $(TOP_DIR)/4_pdn.odb scripts/bump_sources.tcl
 	DATABASE=$< PARITY=$* OUTPUT=$@ $(OPENROAD) scripts/bump_sources.tcl

@@ -20,7 +20,7 @@ workload = "peak"
 # The bump feed points are written from the top's grid by make top-bumps.
 [[rebuilt]]
 committed = "signoff/iseq_top_bumps_*.toml"
-built     = "build/iseq_top/bumps_*.toml"
+built     = "build/iseq_top/iseq_top_bumps_*.toml"
 
 [files]
 synth = "build/iseq_top/1_synth.v"
@@ -48,6 +48,16 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_enable = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan chains are stitched after global placement, so the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["u_lockup_group*"]
+reason = "lockup latches of the scan chains, one per chain at each shift group crossing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "penable", "pprot[*]", "pstrb[2]", "pstrb[3]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-aligned and no writable field reaches bit 16; pprot is ignored and an access is taken from its setup phase, as the interface specification gives"
 
 # ============================================================================
 # Timing

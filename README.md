@@ -11,57 +11,49 @@ all 2,056 instruction bus bits, memory BIST for all 48 SRAMs and
 staggered-shift scan control. The target is ASAP7 at 1.125 GHz, SS 0.63 V
 100 C, about 190,000 placed cells.
 
-![Placed slice partition](doc/images/slice_placed.png)
+![Routed slice partition](doc/images/slice_routed.png)
 
-The placed slice (run S5): stream SRAMs A and B at the south (spine) end,
+The routed slice (run S9): stream SRAMs A and B at the south (spine) end,
 codebook SRAMs stacked above them on the west and east edges, the pointer,
 aligner and decoders in the centre column and the output registers along the
-north edge. The top (run T3, below) places slices 0 to 3 in the north row
-and 4 to 7 mirrored in the south row, with the spine between them and the
-bus registers in the edge channels. Both pictures are made by
-`scripts/layout_image.py` from the placed databases.
-
-![Placed top level](doc/images/top_placed.png)
+north edge. The picture shows signal wires on M2 to M5 and is made by
+`scripts/layout_image.py` from the final DEF.
 
 ## Status
 
-**Not signed off.** Both levels are placed at 1.125 GHz within the placement
-milestone. The slice is routed with its GDS. Its first whole `signoff` run
-(S7) missed setup by 8.1 ps and slew on nine pins; with larger repair
-margins the second (S8) passed every design check (setup +14.4 ps, hold
-+11.4 ps, IR 0.126%), and only the record, written by a run with
-`--record`, is still open. The
-top's clock trees (T4) stopped in repair, and the top has no routing or
-sign-off run yet. Each figure below names its run; S and T runs are in runs/, and
-bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
-at the commit named.
+**Not signed off.** The figures below come from commit 4d9e677 and the runs
+that each row names.
+
+- The slice is signed off: its whole `signoff` run S9 gives SIGNOFF PASS
+  (28 checks passed), and its shift-workload IR variant passes.
+- The top is placed, has its clock trees, and is being routed (runs T6 to
+  T8). It has no GDS or whole sign-off run yet.
+- The RTL is frozen at commit 0c3f0d7. Later RTL changes need a reason from
+  a report, a review or a failing test. Nothing in the RTL has changed since.
 
 Closed:
 
-- Specification (doc/), reference model (model/), RTL of both levels (rtl/),
-  self-checking bench (tb/) with ten runs.
-- `signoff run --only lock,design,bench,mutants` passes at both levels, and
-  coverage passes at the top.
+- Specification (doc/), reference model (model/), RTL of both levels (rtl/)
+  and the self-checking bench (tb/) with eleven runs.
 - Constraints for func, mbist, shift and capture at both levels
-  (constraints/), with `signoff --early` passing sdc, constrained and
-  exceptions on the placed slice.
-- Flow from synthesis to placement at both levels (flow/, Makefile), with the
-  floorplan, scan swap, eight balanced chains, power grid and timing repair.
+  (constraints/), with `signoff --early` passing at both levels.
+- The slice from sources to GDS with `make slice-final`, repeating run S8 to
+  the figure, and its sign-off (S9).
+- The project's own checks, each shown failing on a bad input by
+  `make checks-faults`: scan flush of the slice's eight chains and of the
+  top's eight chains across the shift groups, the scan order hand-off file,
+  four-state simulation, scan enable spacing, Vt mix and hold-buffer area.
+- CI (`.ci/run`) runs the bench, coverage and mutants, the slice flow through
+  global placement with its floorplan check, the scan enable spacing check,
+  top synthesis and `signoff --early` at both levels.
 
-- The slice routed with GDS: DRC, LVS, routing, equivalence, structure,
-  crossings, power and IR (0.126% against its 0.3% share) pass in sign-off
-  run S7.
+Open (signoff/pending lists each with its figure):
 
-Open (each stays open until a whole sign-off run passes it):
-
-- Slice: the record (a whole run with `--record`; signoff/pending).
-- Top: clock trees, routing, GDS, and its whole sign-off run.
-- Gate-level simulation, equivalence, structure and crossings on the top's
-  final netlist.
-- The project's own scripts not yet run or built: the top's scan flush
-  across the shift groups, flat timing across the hierarchy, shift-group
-  offsets, the top's hold-buffer area.
-- signoff/pending lists every miss that a run has shown.
+- Top: detailed routing, GDS, hand-off views and its whole sign-off run,
+  with both bump parities and the shift workload.
+- Flat timing across the hierarchy and the shift-group offsets, whose
+  checks exist but wait for the top's final netlist and SPEF.
+- The top's hold-buffer area on its final database.
 
 ## Targets
 
@@ -70,27 +62,29 @@ The requirements' targets against what has been measured are given below.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5, T3 |
-| Core clock at sign-off | 0 ps, every mode, SS and FF | slice setup +14.4 ps, hold +11.4 ps, every mode and corner; top not run | S8 |
-| Cells in all | about 190,000 | 190,484 placed (8 x 22,793 + 8,140) | S5, T3 |
-| Slice cells | about 22,000 | 22,209 at synthesis | S5 |
-| Top's own cells | about 12,500 | 7,412 at synthesis, 8,140 placed | T1, T3 |
+| Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top not run | S9 |
+| Top after its clock trees (flow estimate) | as above | setup +8.2 ps, hold -37.4 ps at FF on one scan hop, repaired again at routing | T8 |
+| Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 38.0 ps (flow estimate) | S9, T8 |
+| Cells in all | about 190,000 | 209,994 after the clock trees (8 x 25,093 slice cells + 9,250 top cells) | S9, T8 |
+| Slice cells | about 22,000 | 22,203 at synthesis | S9 |
+| Top's own cells | about 12,500 | 7,412 at synthesis | T1 |
 | SRAM macros | 48 | 48 (6 per slice) | S5 |
-| Issue rate, every streaming run | at least 100% | 100% in every run | bench, 2cfc762 |
-| Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | bench, 2cfc762 |
-| Mutants caught (sign-off bar) | 26 of 30, 14 of 20 | top 28 and 17, slice 28 and 18 | bench, 2cfc762 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | bench, 2cfc762 |
+| Issue rate, every streaming run | at least 100% | 100% in every run | S9 |
+| Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | S9 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0% | S9 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 99.0% of branches | S9 |
 | Buffer depth | 288 to 384 bits | 384 | S5 |
 | Slice starting utilization | 56% | 55.93% at the floorplan | S5 |
-| Slice aspect | near 1:2 | 81.2 x 162.5 um | S5 |
 | Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 |
-| SLVT share | at most 35% of cells | slice 8.9% after its clock tree, top 4.2% | `make check-vt-mix` |
-| Hold buffers | at most 10% of cell area | slice 4.14% after its clock tree; top not run | S6, `make check-hold-buffers-slice` |
-| Static IR drop | 0.3% slice, 2.1% top | slice 0.126% at the workload's power (23.6 mW); top not run | S7 |
-| DRC and LVS | clean | slice clean; top not run | S7 |
-| Shift-group offsets | 1.25 ns, within 150 ps | not run (the top has no clock tree yet) | |
-| Scan flush through every chain | all chains | slice: 8 of 8 chains after its clock tree; top not built | `make check-scan-flush-slice` |
-| No unknown control output after reset | none | none, RTL and placed netlists, test_clk at x, 0 and 1 | `make check-four-state` |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | held by the flow settings and the floorplan check | S5 |
+| Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches | `make check-scan-flush-top` on T6 |
+| SLVT share | at most 35% of cells | slice 9.2%, top 3.8% | S9, T8 |
+| Hold buffers | at most 10% of cell area | slice 4.4%; top 3.4% after its clock trees | S8, T8 |
+| Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top not run | S9 |
+| Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.020% at 4.86 mW; top not run | S9 |
+| DRC and LVS | clean | slice clean; top not run | S9 |
+| Shift-group offsets | 1.25 ns, within 150 ps | not run on the final top | |
+| No unknown control output after reset | none | none, RTL and netlists, test_clk at x, 0 and 1 | `make check-four-state` |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice wires on M2 to M6 only | S9 |
 
 The top's own logic comes to 7,412 cells at synthesis against the estimate
 of 12,500, with the buffer depth set to 384 bits by the slice's count. About
@@ -100,20 +94,22 @@ reach the estimate.
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
-with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator,
-KLayout and Python 3.
+with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Icarus
+Verilog, Verilator, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, as `.ci/run` runs them (the test command) |
-| `make` | both levels through placement, with pictures |
-| `make slice-place`, `make top-place` | one level through placement |
-| `python3 model/iseq_model.py --self-test` | the reference model's own test |
-| `python3 model/iseq_cases.py --check` | the bench's case files against a fresh generation |
+| `make signoff` | both levels from sources to GDS, hand-off views, every sign-off run and variant, and the project's checks, with a summary in `build/signoff.log`; `RECORD=--record` writes runs/signoff.csv |
+| `make slice-final`, `make top-final` | one level to GDS |
+| `make slice-signoff`, `make top-signoff` | one level's whole sign-off run |
+| `make handoff` | the block's GDS, LEF, Liberty per corner, netlists, SPEF, constraints and scan order in `build/handoff` |
 | `make checks`, `make checks-faults` | the project's own checks, and each shown failing on a bad input |
+| `python3 model/iseq_model.py --self-test` | the reference model's own test |
 
 A stage reruns only when the content of its inputs changes. Build results
-go to `build/`, which is never committed.
+go to `build/`, which is never committed. At a fixed `THREADS` the flow
+repeats exactly.
 
 ## Repository
 
@@ -121,8 +117,8 @@ go to `build/`, which is never committed.
 |---|---|
 | doc/ | design specification, interface specification, review table, integration notes |
 | rtl/ | SystemVerilog of the slice, the top and the shared wrappers |
-| tb/, model/, tests/ | bench, reference model, generated case files |
+| tb/, model/, tests/ | bench, reference model, case files and focused testbenches |
 | constraints/ | SDC by level and mode |
-| flow/, scripts/ | flow stages and the project's own checks |
+| flow/, scripts/ | flow stages, hand-off views and the project's own checks |
 | designs/, signoff/ | sign-off configuration and the specification's limits |
-| runs/ | run table and records |
+| runs/ | run table, records and the recorded sign-off figures |
