@@ -300,6 +300,12 @@ selects ``clk``, ``shift_clk``\ g or ``capture_clk``, followed by a clock gate.
 The four group trees are balanced to one insertion delay in functional mode,
 so that the shift offsets of section 4.1 hold within 150 ps at every flop and
 the tester supply sees a quarter of the shift current on each edge.
+Each slice's clock pin, and the APB multiplexer's test input, is driven by
+a clone of its group's clock gate, placed beside the pin and fed from the
+group's tree ahead of the gates at the point that brings the slice's own
+registers, or the APB registers behind the pclk tree, to the group's
+insertion. A plain buffer there would clock a slice while its group's gate
+is closed.
 
 4.4 Shift clock generation
 --------------------------

@@ -19,8 +19,9 @@ source $constraints/crossings.sdc
 
 # scan_in reaches the APB registers only at their scan inputs, which
 # capture only with a group scan enable high, and that needs test_mode high,
-# which stops pclk at the APB multiplexer.
-set_false_path -from [get_ports scan_in] -to [get_clocks pclk]
+# which stops pclk at the APB multiplexer. The crossing is bounded by one
+# pclk period instead of the core period.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in] -to [get_clocks pclk] 10000.0
 
 set reset_bound 888.89
 source $constraints/resets.sdc

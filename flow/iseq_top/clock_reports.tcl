@@ -32,7 +32,7 @@ proc group_nets {mux} {
     foreach iterm [$net getITerms] {
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal] || [string match *_clock_buffer [$inst getName]]} {
+      if {[$iterm isOutputSignal] || [string match *_clock_tap [$inst getName]]} {
         continue
       }
       if {[string match ICG* $master]} {
@@ -43,6 +43,24 @@ proc group_nets {mux} {
     }
   }
   return $nets
+}
+
+# Nets of a group's tree ahead of its clock gates and their clones, through
+# buffers alone, from which the taps take their clock
+proc ungated_nets {mux} {
+  set ungated [list [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]]
+  foreach net [group_nets $mux] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set input  [[$driver getInst] findITerm A]
+    if {[string match BUF* [$master getName]] && $input ne "NULL" && [$input getNet] in $ungated} {
+      lappend ungated $net
+    }
+  }
+  return $ungated
 }
 
 # Register clock pins on a list of tree nets

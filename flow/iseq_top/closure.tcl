@@ -38,7 +38,6 @@ proc view_insertion {library} {
   expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
 }
 set slice_insertion      [view_insertion $slice_timing_views/iseq_slice_slow.lib]
-set slice_clock_buffer   BUFx12f_ASAP7_75t_L
 set slice_tap_reach      100.0
 set slice_tap_tolerance  25.0
 

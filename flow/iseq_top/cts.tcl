@@ -100,15 +100,34 @@ puts "Group balance buffers: $balance_buffers"
 # Slice clock taps
 # ============================================================================
 
-# Each slice gets a buffer at its clock pin, fed from the tree net of its
-# group whose estimated arrival at the pin is nearest the target. The
+# Each slice gets a tap at its clock pin, fed from the tree net ahead of its
+# group's clock gates whose estimated arrival at the pin is nearest the
+# target. The
 # estimate is the net's driver arrival, one buffer and the distance at the
 # rate measured on the tree. Each later pass corrects a slice by the error
 # of the one before, or tries another net where that error was too large,
 # and every slice keeps the net with which it came nearest its target.
-set buffer_delay  20.0
+# A clock gate tap takes about 85 ps at SS from its clock input to the
+# slice pin, where a buffer took 20.
+set buffer_delay  85.0
 set wire_delay    0.12
-set slice_master_cell [$db findMaster $slice_clock_buffer]
+# Each tap is a clone of its group's clock gate, with the gate's enable and
+# test enable, so that a slice or the APB registers never take an edge while
+# their group's gate is closed. The taps take their clock from the tree
+# ahead of the gates, whose own clones sit too deep in the tree for a slice.
+proc group_gate {group} {
+  [ord::get_db_block] findInst u_test_control.u_group${group}_gate.u_cell
+}
+
+proc create_tap {name group} {
+  set block [ord::get_db_block]
+  set gate  [group_gate $group]
+  set tap   [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {ENA SE} {
+    [$tap findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  return $tap
+}
 set correction [dict create]
 set rejected   [dict create]
 set nearest    [dict create]
@@ -125,7 +144,7 @@ foreach pass {1 2 3 4} {
   foreach mux $group_muxes {
     set nets  [group_nets $mux]
     lassign [arrival_spread [tree_sinks $nets] clk slow] count mean
-    set group_nets($group)   $nets
+    set group_nets($group)   [ungated_nets $mux]
     set group_target($group) [expr {$mean - $slice_insertion}]
     incr group
   }
@@ -141,19 +160,19 @@ foreach pass {1 2 3 4} {
       lassign [slice_pin_centre $name] pin_x pin_y
 
       # Tap buffer beside the pin, outside the slice
-      set buffer_name ${name}_clock_buffer
+      set buffer_name ${name}_clock_tap
       set buffer [$block findInst $buffer_name]
       if {$buffer eq "NULL"} {
-        set buffer [odb::dbInst_create $block $slice_master_cell $buffer_name]
+        set buffer [create_tap $buffer_name $group]
         set net    [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
+        [$buffer findITerm GCLK] connect $net
         [$slice findITerm clk] connect $net
         set outward [expr {[dict get $slice_orientation $row] eq "R0" ? -1 : 1}]
         $buffer setLocation $pin_x [expr {$pin_y + $outward * round(1.0 * $dbu)}]
         $buffer setPlacementStatus PLACED
       } else {
-        [$buffer findITerm A] disconnect
+        [$buffer findITerm CLK] disconnect
       }
 
       # Nearest estimate among the group's tree nets
@@ -182,7 +201,7 @@ foreach pass {1 2 3 4} {
       if {$best eq ""} {
         error "no tree net of group $group within $slice_tap_reach um of $name's clock pin"
       }
-      [$buffer findITerm A] connect $best
+      [$buffer findITerm CLK] connect $best
       incr group
     }
   }
@@ -194,7 +213,7 @@ foreach pass {1 2 3 4} {
     set group 0
     foreach name $names {
       set arrival [clock_arrival [sta::find_pin $name/clk] clk slow]
-      set tap [[[$block findInst ${name}_clock_buffer] findITerm A] getNet]
+      set tap [[[$block findInst ${name}_clock_tap] findITerm CLK] getNet]
       set error [expr {$arrival - $group_target($group)}]
       if {abs($error) > $slice_tap_tolerance} {
         dict lappend rejected $name [$tap getName]
@@ -213,7 +232,7 @@ foreach pass {1 2 3 4} {
 }
 
 dict for {name tap} $nearest {
-  set pin [[$block findInst ${name}_clock_buffer] findITerm A]
+  set pin [[$block findInst ${name}_clock_tap] findITerm CLK]
   if {[[$pin getNet] getName] ne [lindex $tap 0]} {
     $pin disconnect
     $pin connect [$block findNet [lindex $tap 0]]
@@ -226,14 +245,14 @@ dict for {name tap} $nearest {
 # ============================================================================
 
 # The pclk tree's insertion from the multiplexer to the APB registers is
-# measured on pclk, which enters the same cell. A buffer beside the
+# measured on pclk, which enters the same cell. A tap beside the
 # multiplexer drives its test input from group 0's tree net that brings the
 # APB registers nearest group 0's insertion, trying a new net while the
 # error stays over the tolerance, and keeping the best.
-set apb_buffer [odb::dbInst_create $block $slice_master_cell apb_clock_buffer]
+set apb_buffer [create_tap apb_clock_tap $apb_clock_group]
 set apb_net    [odb::dbNet_create $block apb_test_clock]
 $apb_net setSigType CLOCK
-[$apb_buffer findITerm Y] connect $apb_net
+[$apb_buffer findITerm GCLK] connect $apb_net
 $apb_test_pin connect $apb_net
 lassign [[$block findInst $apb_clock_mux] getLocation] mux_x mux_y
 $apb_buffer setLocation $mux_x [expr {$mux_y + round(1.08 * $dbu)}]
@@ -253,8 +272,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   lassign [arrival_spread $apb_clock_pins pclk slow] count apb_mean
   set apb_insertion [expr {$apb_mean - [clock_arrival [sta::find_pin $apb_clock_mux/A1] pclk slow]}]
-  set nets [group_nets [lindex $group_muxes $apb_clock_group]]
-  lassign [arrival_spread [tree_sinks $nets] clk slow] count group_mean
+  set apb_mux_of_group [lindex $group_muxes $apb_clock_group]
+  lassign [arrival_spread [tree_sinks [group_nets $apb_mux_of_group]] clk slow] count group_mean
+  set nets [ungated_nets $apb_mux_of_group]
   set target [expr {$group_mean - $apb_insertion}]
 
   set best ""
@@ -279,8 +299,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {$best eq ""} {
     break
   }
-  [$apb_buffer findITerm A] disconnect
-  [$apb_buffer findITerm A] connect $best
+  [$apb_buffer findITerm CLK] disconnect
+  [$apb_buffer findITerm CLK] connect $best
   estimate_parasitics -placement
   sta::find_timing_cmd 1
   set arrival [clock_arrival [sta::find_pin $apb_clock_mux/B1] clk slow]
@@ -298,8 +318,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 if {$apb_nearest eq ""} {
   error "no tree net of group $apb_clock_group for the APB clock tap"
 }
-[$apb_buffer findITerm A] disconnect
-[$apb_buffer findITerm A] connect [$block findNet [lindex $apb_nearest 0]]
+[$apb_buffer findITerm CLK] disconnect
+[$apb_buffer findITerm CLK] connect [$block findNet [lindex $apb_nearest 0]]
 puts [format "APB test clock tapped from %s, %+.1f ps from its target" {*}$apb_nearest]
 
 detailed_placement

@@ -14,14 +14,29 @@ source $flow_dir/iseq_top/clock_reports.tcl
 # Port delays count from the registers' mean clock arrival, and the shift
 # clocks join once the tree is built.
 read_db $build_dir/7_1_tree.odb
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 apply_platform_settings
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-set block [ord::get_db_block]
-set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+# Port buffers are named after their ports, brackets included, and the
+# power analysis could not match such names between the netlist and the
+# SPEF, so their brackets become underscores.
+foreach inst [$block getInsts] {
+  if {[regexp {^\w+\[\d+\]_buffer\d+$} [$inst getName]]} {
+    $inst rename [string map {[ _ ] _} [$inst getName]]
+  }
+}
+
+# The tree builder clones each group's clock gate, and the clones share
+# the gate's tied test enable, whose one tie cell then drove a 0.6 ns slew.
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+estimate_parasitics -placement
 
 puts "Before repair"
 report_corner_slack
