@@ -33,6 +33,9 @@ T4   top    scratch slice views   cts, stopped     -1317.4  --      -552.8   -- 
 S9   slice  4f92567               route, sign-off  +14.4    0       +11.4    0           0    7,279     25,093
 T5   top    scratch, a0f0102      cts, repair      -35.8    -0.07   -83.4    --          --   --        13,025
 T6   top    0a3a938               cts              +10.1    0       +4.5     --          --   1,660     9,231
+T7   top    0a3a938               route, sign-off  met      0       -554.6   0           0    1,803     11,043
+T8   top    4d9e677               cts, stopped     +8.2     0       -37.4    --          --   1,657     9,250
+T9   top    8ffc74e               cts              +3.1     0       -37.4    --          --   1,714     10,044
 ===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 Area is OpenROAD's design area after placement. The slice's includes its
@@ -51,3 +54,4 @@ Records:
 * T4: top clock trees, stopped in repair
 * S9: slice rebuilt from its sources and signed off
 * T5 and T6: the top's clock-tree repair, diagnosed and rerun
+* T7: the first routed top and its sign-off (T8 and T9 are its fixes)
