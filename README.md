@@ -21,15 +21,26 @@ north edge. The picture shows signal wires on M2 to M5 and is made by
 
 ## Status
 
-**Not signed off.** The figures below come from commit 4d9e677 and the runs
+**Not signed off.** The figures below come from commit 8ffc74e and the runs
 that each row names.
 
 - The slice is signed off: its whole `signoff` run S9 gives SIGNOFF PASS
   (28 checks passed), and its shift-workload IR variant passes.
-- The top is placed, has its clock trees, and is being routed (runs T6 to
-  T8). It has no GDS or whole sign-off run yet.
+- The top has been routed once (run T7, no router violation) and its whole
+  `signoff` run passed 14 checks, with no setup miss in any mode. It failed
+  on hold into the APB registers in the test modes (-554.6 ps), port skew
+  and clock slew, the slice clock taps (buffers ahead of the group gates),
+  port buffer names that kept power and IR from running, and 2 LVS shorts
+  into slices (runs/t7_top_first_signoff.rst). Run T9 carries the fixes and
+  is being routed; it has no sign-off run yet.
 - The RTL is frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. Nothing in the RTL has changed since.
+
+![Routed top level](doc/images/top_routed.png)
+
+The routed top (run T7): slices 0 to 3 in the north row and 4 to 7 mirrored
+in the south row, the spine between them, bus registers in the edge
+channels and the M7 supply straps over the slices.
 
 Closed:
 
@@ -39,6 +50,7 @@ Closed:
   (constraints/), with `signoff --early` passing at both levels.
 - The slice from sources to GDS with `make slice-final`, repeating run S8 to
   the figure, and its sign-off (S9).
+- The top from synthesis to GDS with `make top-final` (T7).
 - The project's own checks, each shown failing on a bad input by
   `make checks-faults`: scan flush of the slice's eight chains and of the
   top's eight chains across the shift groups, the scan order hand-off file,
@@ -49,11 +61,14 @@ Closed:
 
 Open (signoff/pending lists each with its figure):
 
-- Top: detailed routing, GDS, hand-off views and its whole sign-off run,
-  with both bump parities and the shift workload.
+- Top: routing of T9 and its whole sign-off run, with both bump parities and
+  the shift workload; the LVS shorts into slices, port skew and clock slew
+  at TT of T7 are not yet diagnosed.
+- The scan inputs of slices 0 to 3 differ from the synthesized netlist,
+  since the chains are stitched after placement, and fail the equivalence
+  checks at the top.
 - Flat timing across the hierarchy and the shift-group offsets, whose
-  checks exist but wait for the top's final netlist and SPEF.
-- The top's hold-buffer area on its final database.
+  checks exist but wait for the final netlists of T9.
 
 ## Targets
 
@@ -62,10 +77,10 @@ The requirements' targets against what has been measured are given below.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5, T3 |
-| Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top not run | S9 |
-| Top after its clock trees (flow estimate) | as above | setup +8.2 ps, hold -37.4 ps at FF on one scan hop, repaired again at routing | T8 |
-| Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 38.0 ps (flow estimate) | S9, T8 |
-| Cells in all | about 190,000 | 209,994 after the clock trees (8 x 25,093 slice cells + 9,250 top cells) | S9, T8 |
+| Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top setup met, hold -554.6 ps in shift (APB registers) | S9, T7 |
+| Top after its clock trees (flow estimate) | as above | setup +3.1 ps, hold -37.4 ps at FF on one scan hop, repaired again at routing | T9 |
+| Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 48.4 ps on 2 registers at sign-off, 41.7 ps in the flow | S9, T7, T9 |
+| Cells in all | about 190,000 | 211,787 routed (8 x 25,093 slice cells + 11,043 top cells, fill and taps excluded) | S9, T7 |
 | Slice cells | about 22,000 | 22,203 at synthesis | S9 |
 | Top's own cells | about 12,500 | 7,412 at synthesis | T1 |
 | SRAM macros | 48 | 48 (6 per slice) | S5 |
@@ -77,14 +92,14 @@ The requirements' targets against what has been measured are given below.
 | Slice starting utilization | 56% | 55.93% at the floorplan | S5 |
 | Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 |
 | Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches | `make check-scan-flush-top` on T6 |
-| SLVT share | at most 35% of cells | slice 9.2%, top 3.8% | S9, T8 |
-| Hold buffers | at most 10% of cell area | slice 4.4%; top 3.4% after its clock trees | S8, T8 |
-| Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top not run | S9 |
+| SLVT share | at most 35% of cells | slice 9.2%, top 4.8% | S9, T7 |
+| Hold buffers | at most 10% of cell area | slice 4.4%; top 9.11% routed | S8, T7 |
+| Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top could not run (T7) | S9, T7 |
 | Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.020% at 4.86 mW; top not run | S9 |
-| DRC and LVS | clean | slice clean; top not run | S9 |
+| DRC and LVS | clean | slice clean; top LVS 2 shorts into slices, DRC not finished | S9, T7 |
 | Shift-group offsets | 1.25 ns, within 150 ps | not run on the final top | |
 | No unknown control output after reset | none | none, RTL and netlists, test_clk at x, 0 and 1 | `make check-four-state` |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice wires on M2 to M6 only | S9 |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice wires on M2 to M6, top on M2 to M7 | S9, T7 |
 
 The top's own logic comes to 7,412 cells at synthesis against the estimate
 of 12,500, with the buffer depth set to 384 bits by the slice's count. About
