@@ -169,8 +169,11 @@ failing cases are listed in the following table.
      - bench run ``test=shift``, checking ``shift_phase``
 
 The covering tests stand as follows. Every bench run named above passes on
-the RTL (``signoff run --only lock,design,bench``, both levels). The scan
-shift, capture and unload simulation passes on the slice's netlist after its
-clock tree, through all eight chains; the same simulation of the top, where
-the chains cross the shift groups and their lockup latches, is not built
-yet. The IR runs of R8 and R10 have not been run.
+the RTL at both levels, and on both levels' synthesized and final netlists
+in sign-off's gate-level runs (the slice's run S9 and the top's run T7). The
+scan shift, capture and unload simulation passes through all eight chains
+of the slice's final netlist and of the top's placed netlist with the routed
+slice; the top's final netlist has not been simulated yet. The scan enable
+spacing testbench passes with 3.750 ns at the closest switch. The IR runs of
+R8 and R10 passed at the slice (0.126% at the functional peak, 0.020% in
+shift); at the top they could not run in T7 and wait for run T9.
