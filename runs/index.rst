@@ -35,7 +35,7 @@ T5   top    scratch, a0f0102      cts, repair      -35.8    -0.07   -83.4    -- 
 T6   top    0a3a938               cts              +10.1    0       +4.5     --          --   1,660     9,231
 T7   top    0a3a938               route, sign-off  met      0       -554.6   0           0    1,803     11,043
 T8   top    4d9e677               cts, stopped     +8.2     0       -37.4    --          --   1,657     9,250
-T9   top    8ffc74e               cts              +3.1     0       -37.4    --          --   1,714     10,044
+T9   top    8ffc74e               global route     +9.0     0       +4.8     0           --   --        --
 ===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 Area is OpenROAD's design area after placement. The slice's includes its

@@ -71,3 +71,30 @@ Hold buffers                        2,251, 9.11% of cell area
 SLVT share                          4.8%
 Router violations                   0
 ==================================  ===============
+
+T8 and T9: the fixes
+====================
+
+T8 (commit 4d9e677) tapped the APB multiplexer's test input from group 0's
+tree at 16 ps from its target, and was stopped in routing once T7's
+sign-off showed that every tap, buffers ahead of the group gates, let a
+slice take edges with its gate closed. A first attempt took the taps from
+the nets after the gate clones instead, and put the slices 94 to 220 ps
+late, since the tree builder places the clones deep in the tree. T9
+(commit 8ffc74e) makes each tap a clone of its group's gate, fed from the
+tree ahead of the gates. With the clone's 85 ps in the estimate, every slice
+lands within 8 ps of its target and the APB end 27 ps early.
+
+=====================================  ==================  ==================
+Figure (flow estimate)                 T9, clock trees     T9, global route
+=====================================  ==================  ==================
+Setup WNS, SS                          +3.1 ps             +9.0 ps
+Hold WNS, FF                           -37.4 ps            +4.8 ps
+Port registers of clk from the mean    41.7 ps (limit 44)  --
+Hold buffers added                     1,549 (6.6%)        2,617 more
+=====================================  ==================  ==================
+
+Repair at global route added 2,617 hold buffers to T9, against 1,523 in
+T7, so the top's hold-buffer area is likely over its 10% limit once T9 is
+routed; the paths that drove it have not been read yet. T9 was in detailed
+routing when this record was written.

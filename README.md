@@ -21,8 +21,9 @@ north edge. The picture shows signal wires on M2 to M5 and is made by
 
 ## Status
 
-**Not signed off.** The figures below come from commit 8ffc74e and the runs
-that each row names.
+**Not signed off.** The figures below come from the runs that each row
+names, and runs/index.rst gives each run's commit (S9 at 4f92567, T7 at
+0a3a938, T9 at 8ffc74e; bench figures from S9).
 
 - The slice is signed off: its whole `signoff` run S9 gives SIGNOFF PASS
   (28 checks passed), and its shift-workload IR variant passes.
@@ -31,8 +32,12 @@ that each row names.
   on hold into the APB registers in the test modes (-554.6 ps), port skew
   and clock slew, the slice clock taps (buffers ahead of the group gates),
   port buffer names that kept power and IR from running, and 2 LVS shorts
-  into slices (runs/t7_top_first_signoff.rst). Run T9 carries the fixes and
-  is being routed; it has no sign-off run yet.
+  into slices (runs/t7_top_first_signoff.rst). Run T9 carries the fixes
+  (slice and APB clock taps as clones of the group gates, own tie cells,
+  renamed port buffers). Its eight chains flush on its clock-tree netlist,
+  and it passed global route with no overflow at +9.0 ps setup and +4.8 ps
+  hold, but with 2,617 more hold buffers. It was in detailed routing at
+  this commit and has no sign-off run.
 - The RTL is frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. Nothing in the RTL has changed since.
 
@@ -91,7 +96,7 @@ The requirements' targets against what has been measured are given below.
 | Buffer depth | 288 to 384 bits | 384 | S5 |
 | Slice starting utilization | 56% | 55.93% at the floorplan | S5 |
 | Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 |
-| Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches | `make check-scan-flush-top` on T6 |
+| Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches, flushed on the clock-tree netlist | `check_scan_flush_top.py` on T9 |
 | SLVT share | at most 35% of cells | slice 9.2%, top 4.8% | S9, T7 |
 | Hold buffers | at most 10% of cell area | slice 4.4%; top 9.11% routed | S8, T7 |
 | Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top could not run (T7) | S9, T7 |
