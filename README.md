@@ -123,7 +123,7 @@ Verilog, Verilator, KLayout and Python 3.
 | `make signoff` | both levels from sources to GDS, hand-off views, every sign-off run and variant, and the project's checks, with a summary in `build/signoff.log`; `RECORD=--record` writes runs/signoff.csv |
 | `make slice-final`, `make top-final` | one level to GDS |
 | `make slice-signoff`, `make top-signoff` | one level's whole sign-off run |
-| `make handoff` | the block's GDS, LEF, Liberty per corner, netlists, SPEF, constraints and scan order in `build/handoff` |
+| `make handoff` | the block's GDS, LEF, Liberty per corner, netlists, SPEF, constraints and scan order in `build/handoff` (its view script has written the LEF and the SS Liberty of T7's database; the target has not run whole) |
 | `make checks`, `make checks-faults` | the project's own checks, and each shown failing on a bad input |
 | `python3 model/iseq_model.py --self-test` | the reference model's own test |
 
