@@ -102,15 +102,15 @@ puts "Group balance buffers: $balance_buffers"
 
 # Each slice gets a tap at its clock pin, fed from the tree net ahead of its
 # group's clock gates whose estimated arrival at the pin is nearest the
-# target. The
-# estimate is the net's driver arrival, one buffer and the distance at the
-# rate measured on the tree. Each later pass corrects a slice by the error
-# of the one before, or tries another net where that error was too large,
-# and every slice keeps the net with which it came nearest its target.
-# A clock gate tap takes about 85 ps at SS from its clock input to the
-# slice pin, where a buffer took 20.
+# target. The estimate is the net's driver arrival, the tap's delay and the
+# distance at the rate measured on the tree. Each later pass corrects a
+# slice by the error of the one before, or tries another net where that
+# error was too large, and every slice keeps the net with which it came
+# nearest its target. A tap takes about 85 ps at SS from its clock input to
+# the slice pin, where a buffer took 20.
 set buffer_delay  85.0
 set wire_delay    0.12
+
 # Each tap is a clone of its group's clock gate, with the gate's enable and
 # test enable, so that a slice or the APB registers never take an edge while
 # their group's gate is closed. The taps take their clock from the tree
@@ -128,6 +128,7 @@ proc create_tap {name group} {
   }
   return $tap
 }
+
 set correction [dict create]
 set rejected   [dict create]
 set nearest    [dict create]
