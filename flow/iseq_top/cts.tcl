@@ -129,6 +129,35 @@ proc create_tap {name group} {
   return $tap
 }
 
+# Tree net whose estimated arrival at a tap placed at x, y is nearest the
+# target, among nets not excluded and within reach
+proc nearest_tree_net {nets x y target excluded reach} {
+  global buffer_delay wire_delay dbu
+  set best ""
+  set best_error Inf
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getName] in $excluded} {
+      continue
+    }
+    set arrival [clock_arrival [sta::find_pin [$driver getName]] clk slow]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+    if {abs($estimate - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($estimate - $target)}]
+    }
+  }
+  return $best
+}
+
 set correction [dict create]
 set rejected   [dict create]
 set nearest    [dict create]
@@ -176,29 +205,8 @@ foreach pass {1 2 3 4} {
         [$buffer findITerm CLK] disconnect
       }
 
-      # Nearest estimate among the group's tree nets
-      set best ""
-      set best_error Inf
-      foreach net $group_nets($group) {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ([dict exists $rejected $name] && [$net getName] in [dict get $rejected $name])} {
-          continue
-        }
-        set arrival [clock_arrival [sta::find_pin [$driver getName]] clk slow]
-        if {$arrival eq ""} {
-          continue
-        }
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
-        if {$distance > $slice_tap_reach} {
-          continue
-        }
-        set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
-        if {abs($estimate - $target) < $best_error} {
-          set best $net
-          set best_error [expr {abs($estimate - $target)}]
-        }
-      }
+      set excluded [expr {[dict exists $rejected $name] ? [dict get $rejected $name] : {}}]
+      set best [nearest_tree_net $group_nets($group) $pin_x $pin_y $target $excluded $slice_tap_reach]
       if {$best eq ""} {
         error "no tree net of group $group within $slice_tap_reach um of $name's clock pin"
       }
@@ -278,25 +286,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set nets [ungated_nets $apb_mux_of_group]
   set target [expr {$group_mean - $apb_insertion}]
 
-  set best ""
-  set best_error Inf
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net getName] in $apb_rejected} {
-      continue
-    }
-    set arrival [clock_arrival [sta::find_pin [$driver getName]] clk slow]
-    if {$arrival eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {(abs($driver_x - $mux_x) + abs($driver_y - $mux_y)) / double($dbu)}]
-    set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
-    if {abs($estimate - $target) < $best_error} {
-      set best $net
-      set best_error [expr {abs($estimate - $target)}]
-    }
-  }
+  set best [nearest_tree_net $nets $mux_x $mux_y $target $apb_rejected Inf]
   if {$best eq ""} {
     break
   }
