@@ -42,3 +42,11 @@ Verdict                           FAIL          PASS
 ================================  ============  ============
 
 The SRAM figures rest on the kit's typical-only model and are estimates.
+
+The shift-workload variant (``make slice-signoff-shift``, power and IR
+only, on the same database) gave::
+
+    PASS  ir           2 of 2 items passed, 502 s
+    figures: power_mw=4.857
+
+with a static drop of 0.020% (0.12 mV) against the slice's 0.3% share.

@@ -100,7 +100,7 @@ The requirements' targets against what has been measured are given below.
 | SLVT share | at most 35% of cells | slice 9.2%, top 4.8% | S9, T7 |
 | Hold buffers | at most 10% of cell area | slice 4.4%; top 9.11% routed | S8, T7 |
 | Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top could not run (T7) | S9, T7 |
-| Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.020% at 4.86 mW; top not run | S9 |
+| Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.020% at 4.86 mW; top not run | S9, shift variant |
 | DRC and LVS | clean | slice clean; top LVS 2 shorts into slices, DRC not finished | S9, T7 |
 | Shift-group offsets | 1.25 ns, within 150 ps | not run on the final top | |
 | No unknown control output after reset | none | none, RTL and netlists, test_clk at x, 0 and 1 | `make check-four-state` |
