@@ -596,7 +596,13 @@ rising edge and opens again when that clock falls half a shift period later,
 so the next group, which shifts a quarter period later, still captures the old
 bit. The top's flops are assigned to groups so that each group holds a quarter
 of all scan flops within 5%. ``scan_out`` is held low outside the test modes,
-so functional timing sees it as a constant.
+so functional timing sees it as a constant. In the same way each group's
+chains enter its first slice through an ``AND2x2`` cell held open by
+``test_mode``, and the top's flops of group g are stitched in front of those
+cells. In mission mode neither ``scan_in`` nor the top's group flops then
+toggle a slice's scan path, and the slice inputs keep the drivers that the
+RTL gives them, so that the top's equivalence check compares them with
+``test_mode`` low.
 
 ``SDFHx1`` has only an inverting output, so each chain holds every bit true
 or inverted according to its position. The delivered chain order states the

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # The RTL joins chain k from its source, scan_in[k] for group 0 and the
-# lockup latch of group g-1 otherwise, straight to slice g, and the group's
-# own flops are stitched in between. They are ordered north channel west to
+# lockup latch of group g-1 otherwise, to slice g through the group's scan
+# isolation cell, and the group's own flops are stitched in between source
+# and cell, so that the slice pin keeps its RTL driver. They are ordered north channel west to
 # east, spine east to west and south channel west to east, so that each
 # chain's equal piece of that order crosses a row of slices at most once.
 
@@ -68,21 +69,29 @@ for {set group 0} {$group < [llength $north_names]} {incr group} {
       [expr {($piece + 1) * $count / $scan_chains - 1}]]
   }
 
-  # Source and slice pin of each chain
+  # Source and isolation cell input of each chain
   set ends {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set sink   [$slice findITerm "$scan_in_port\[$chain\]"]
+    set cell [$block findInst [format {g_scan_isolate\[%d\].g_bit\[%d\].u_cell} $group $chain]]
+    if {$cell eq "NULL"} {
+      error "no scan isolation cell for group $group chain $chain"
+    }
+    set pin [$slice findITerm "$scan_in_port\[$chain\]"]
+    if {[[$cell findITerm Y] getNet] ne [$pin getNet]} {
+      error "[$cell getName] does not drive [$slice getName]/[[$pin getMTerm] getName]"
+    }
+    set sink   [$cell findITerm A]
     set net    [$sink getNet]
     set source [lindex [concat [$net getBTerms] [lmap iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {set iterm} else continue
     }]] 0]
-    lappend ends [list $sink $net [location_of $source] [location_of $sink]]
+    lappend ends [list $sink $net [location_of $source] [location_of $sink] $cell]
   }
 
   # Each chain takes the free piece and direction of least detour.
   set free [lsearch -all $pieces *]
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lassign [lindex $ends $chain] sink net from to
+    lassign [lindex $ends $chain] sink net from to cell
     set best {}
     foreach index $free {
       set piece [lindex $pieces $index]
@@ -98,7 +107,7 @@ for {set group 0} {$group < [llength $north_names]} {incr group} {
     lassign $best cost index flops
     set free [lsearch -all -inline -not -exact $free $index]
 
-    # Source, the group's flops, then slice g
+    # Source, the group's flops, then the isolation cell of slice g
     $sink disconnect
     set source_net [$net getName]
     set length 0
@@ -121,7 +130,7 @@ for {set group 0} {$group < [llength $north_names]} {incr group} {
 
     puts $report [format "%-6d %-6d %-6d %-12.1f %s -> %s ... %s -> %s" $chain $group \
       [llength $flops] $length $source_net [[lindex $flops 0 0] getName] \
-      [[lindex $flops end 0] getName] [$slice getName]/[[$sink getMTerm] getName]]
+      [[lindex $flops end 0] getName] [$cell getName]/A]
     foreach entry $flops {
       puts $report "       [[lindex $entry 0] getName]"
     }

@@ -744,7 +744,7 @@ module iseq_top (
     // Chain k runs through slices 0, 4, 1, 5, 2, 6, 3 and 7. Each crossing to
     // the next group passes a latch that holds the bit while the launching
     // group's clock is high. The flow stitches the top's own flops of group g
-    // in front of slice g.
+    // in front of slice g's scan isolation cells.
     logic [7:0] lockup_out0;
     logic [7:0] lockup_out1;
     logic [7:0] lockup_out2;
@@ -767,13 +767,31 @@ module iseq_top (
         .data_out (lockup_out2)
     );
 
-    assign chain_in[0] = scan_in;
+    // Each group's chains enter its first slice through an AND cell that
+    // holds them low outside the test modes, as scan_out is held. In mission
+    // mode the scan_in pins and the top's group flops, which the flow
+    // stitches in front of these cells, then do not toggle a slice's scan
+    // path, and each slice's scan inputs keep the value the RTL gives them.
+    logic [3:0][7:0] group_scan_source;
+
+    assign group_scan_source[0] = scan_in;
+    assign group_scan_source[1] = lockup_out0;
+    assign group_scan_source[2] = lockup_out1;
+    assign group_scan_source[3] = lockup_out2;
+
+    for (genvar group = 0; group < 4; group++) begin : g_scan_isolate
+        for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
+            AND2x2_ASAP7_75t_L u_cell (
+                .A (group_scan_source[group][bit_index]),
+                .B (test_mode),
+                .Y (chain_in[group][bit_index])
+            );
+        end
+    end
+
     assign chain_in[4] = chain_out[0];
-    assign chain_in[1] = lockup_out0;
     assign chain_in[5] = chain_out[1];
-    assign chain_in[2] = lockup_out1;
     assign chain_in[6] = chain_out[2];
-    assign chain_in[3] = lockup_out2;
     assign chain_in[7] = chain_out[3];
 
     assign scan_out = chain_out[7] & {8{test_mode}};

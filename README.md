@@ -38,8 +38,12 @@ names, and runs/index.rst gives each run's commit (S9 at 4f92567, T7 at
   and it passed global route with no overflow at +9.0 ps setup and +4.8 ps
   hold, but with 2,617 more hold buffers. It was in detailed routing at
   this commit and has no sign-off run.
-- The RTL is frozen at commit 0c3f0d7. Later RTL changes need a reason from
-  a report, a review or a failing test. Nothing in the RTL has changed since.
+- The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
+  a report, a review or a failing test. One has been made since: each
+  group's chains now enter its first slice through an AND cell held open by
+  `test_mode`, because T7's equivalence checks found the scan inputs of
+  slices 0 to 3 driven by the top's stitched flops instead of their RTL
+  drivers (32 pins). The RTL is frozen again at the commit that made it.
 
 ![Routed top level](doc/images/top_routed.png)
 
