@@ -45,5 +45,32 @@ if {$process ne ""} {
 }
 
 # The supply pins are the M9 straps, and every other layer is obstructed.
-write_abstract_lef -bloat_occupied_layers $output_dir/iseq_top.lef
-puts "Abstract $output_dir/iseq_top.lef"
+# The bloated obstructions stop at the core's east side, so each metal's is
+# widened to the whole block: a router above must not take the strip
+# between core and boundary, where the block's own shapes may lie.
+set abstract $output_dir/iseq_top.lef
+write_abstract_lef -bloat_occupied_layers $abstract.bloated
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set full_rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+  [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] \
+  [expr {[$die yMax] / double($dbu)}]]
+set channel [open $abstract.bloated]
+set text    [read $channel]
+close $channel
+set start [string first "\n  OBS" $text]
+if {$start < 0} {
+  error "no obstruction in $abstract.bloated"
+}
+set obstructions [string range $text $start end]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  if {![regsub "(LAYER $layer ;\\s+)RECT\[^;\]*;" $obstructions "\\1$full_rect" obstructions]} {
+    error "no $layer obstruction in $abstract.bloated"
+  }
+}
+set channel [open $abstract w]
+puts -nonewline $channel [string range $text 0 [expr {$start - 1}]]$obstructions
+close $channel
+file delete $abstract.bloated
+puts "Abstract $abstract"

@@ -61,19 +61,27 @@ if {$process ne ""} {
 # Abstract
 # ============================================================================
 
-# Every layer up to M6 is obstructed over the core, because the slice will
-# route there. On M6 the supply straps stay open, so that the top's vias
-# land on them without touching the obstruction.
+# Every layer up to M6 is obstructed over the whole slice, edges included,
+# because the slice routes and draws its grid up to its boundary: the top's
+# wires and supply vias in the edges left open by the core-sized
+# obstruction shorted into the slice. On M6 only the supply straps stay
+# open, each with the spacing to its side, so that the top's vias land on
+# them without touching the obstruction.
 set abstract $output_dir/iseq_slice.lef
 write_abstract_lef -bloat_occupied_layers $abstract.bloated
 
+set die     [$block getDieArea]
 set spacing [expr {round(0.032 * $dbu)}]
 set straps  {}
+set strap_west [$die xMax]
+set strap_east [$die xMin]
 foreach net {VDD VSS} {
   foreach bpin [[$block findBTerm $net] getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getName] eq "M6"} {
         lappend straps [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+        set strap_west [expr {min($strap_west, [$box xMin])}]
+        set strap_east [expr {max($strap_east, [$box xMax])}]
       }
     }
   }
@@ -82,6 +90,10 @@ if {[llength $straps] == 0} {
   error "the slice has no M6 supply pins"
 }
 set straps [lsort -integer -index 0 $straps]
+proc microns {value} {
+  global dbu
+  format %.3f [expr {$value / double($dbu)}]
+}
 
 set channel [open $abstract.bloated]
 set text    [read $channel]
@@ -92,19 +104,26 @@ set obstructions [string range $text [expr {$start + 1}] end]
 if {$start < 0 || ![regexp {LAYER M6 ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $obstructions whole x0 y0 x1 y1]} {
   error "no M6 obstruction in $abstract.bloated"
 }
+set full_rect [format "RECT  %s %s %s %s ;" [microns [$die xMin]] [microns [$die yMin]] \
+  [microns [$die xMax]] [microns [$die yMax]]]
 foreach layer {M1 M2 M3 M4 M5} {
-  if {![regexp "LAYER $layer ;\\s+RECT" $obstructions]} {
+  if {![regsub "(LAYER $layer ;\\s+)RECT\[^;\]*;" $obstructions "\\1$full_rect" obstructions]} {
     error "no $layer obstruction in $abstract.bloated"
   }
 }
+set x0 [microns [$die xMin]]
+set x1 [microns [$die xMax]]
+set y1 [microns [$die yMax]]
 
-# Slivers between a VDD and a VSS strap stay open too.
-set rects  {}
-set sliver [expr {round(0.1 * $dbu)}]
-set bottom [expr {round($y0 * $dbu)}]
+# The edges beside the straps' ends, and the gaps between straps, however
+# thin, are obstructed.
+set rects  [list \
+  [format "     RECT  %s %s %s %s ;" $x0 [microns [$die yMin]] [microns $strap_west] $y1] \
+  [format "     RECT  %s %s %s %s ;" [microns $strap_east] [microns [$die yMin]] $x1 $y1]]
+set bottom [$die yMin]
 foreach strap $straps {
   lassign $strap strap_bottom strap_top
-  if {$strap_bottom - $bottom >= $sliver} {
+  if {$strap_bottom > $bottom} {
     lappend rects [format "     RECT  %s %.3f %s %.3f ;" $x0 [expr {$bottom / double($dbu)}] \
       $x1 [expr {$strap_bottom / double($dbu)}]]
   }
