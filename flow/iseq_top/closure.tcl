@@ -39,6 +39,10 @@ proc view_insertion {library} {
 }
 set slice_insertion      [view_insertion $slice_timing_views/iseq_slice_slow.lib]
 set slice_tap_reach      100.0
+# With the group gate's ICGx1 the slice pins' slew at global route was
+# 158 ps at SS; ICGx3 gave 58 ps and ICGx4 46 ps, against sign-off's 60 ps
+# at TT.
+set slice_tap_master     ICGx4_ASAP7_75t_L
 set slice_tap_tolerance  25.0
 
 # Port registers stay within the larger of these of their clock's mean.

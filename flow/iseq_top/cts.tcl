@@ -113,16 +113,17 @@ set wire_delay    0.12
 
 # Each tap is a clone of its group's clock gate, with the gate's enable and
 # test enable, so that a slice or the APB registers never take an edge while
-# their group's gate is closed. The taps take their clock from the tree
+# their group's gate is closed. A slice's tap is a stronger gate than the
+# group's, since its clock pin carries 12.7 fF. The taps take their clock from the tree
 # ahead of the gates, whose own clones sit too deep in the tree for a slice.
 proc group_gate {group} {
   [ord::get_db_block] findInst u_test_control.u_group${group}_gate.u_cell
 }
 
-proc create_tap {name group} {
+proc create_tap {name group master} {
   set block [ord::get_db_block]
   set gate  [group_gate $group]
-  set tap   [odb::dbInst_create $block [$gate getMaster] $name]
+  set tap   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   foreach pin {ENA SE} {
     [$tap findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
@@ -193,7 +194,7 @@ foreach pass {1 2 3 4} {
       set buffer_name ${name}_clock_tap
       set buffer [$block findInst $buffer_name]
       if {$buffer eq "NULL"} {
-        set buffer [create_tap $buffer_name $group]
+        set buffer [create_tap $buffer_name $group $slice_tap_master]
         set net    [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
         [$buffer findITerm GCLK] connect $net
@@ -258,7 +259,8 @@ dict for {name tap} $nearest {
 # multiplexer drives its test input from group 0's tree net that brings the
 # APB registers nearest group 0's insertion, trying a new net while the
 # error stays over the tolerance, and keeping the best.
-set apb_buffer [create_tap apb_clock_tap $apb_clock_group]
+set apb_buffer [create_tap apb_clock_tap $apb_clock_group \
+  [[[group_gate $apb_clock_group] getMaster] getName]]
 set apb_net    [odb::dbNet_create $block apb_test_clock]
 $apb_net setSigType CLOCK
 [$apb_buffer findITerm GCLK] connect $apb_net

@@ -87,6 +87,28 @@ foreach inst $slices {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
+# Channel blockages
+# Over a slice the top routes only on M7, which runs north and south, so a
+# cell in a channel between slices, or east of the last one, reaches a cell
+# to its east or west only by a detour round a slice's end. Repair buffers
+# placed there nearly doubled a clock wire at global route (22 to 39 fF),
+# and slice 7's bus registers came 71 ps later than in the placement
+# estimate that balanced them, against 16 ps at the slice's clock pin.
+# Cells are kept out of those channels beside the slices, and so go to the
+# spine and the edge channels.
+set channel_blockages 0
+foreach {row names} $slice_rows {
+  set boxes [lmap name $names {[$block findInst $name] getBBox}]
+  set core  [$block getCoreArea]
+  for {set index 0} {$index < [llength $boxes]} {incr index} {
+    set box  [lindex $boxes $index]
+    set next [expr {$index + 1 < [llength $boxes] ? [[lindex $boxes $index+1] xMin] : [$core xMax]}]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] $next [$box yMax]
+    incr channel_blockages
+  }
+}
+puts "  $channel_blockages channel blockages beside the slices"
+
 # Tie cells beside their loads
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout [get_lib_pins */$tie]
