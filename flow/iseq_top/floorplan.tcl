@@ -95,19 +95,31 @@ foreach inst $slices {
 # and slice 7's bus registers came 71 ps later than in the placement
 # estimate that balanced them, against 16 ps at the slice's clock pin.
 # Cells are kept out of those channels beside the slices, and so go to the
-# spine and the edge channels.
-set channel_blockages 0
+# spine and the edge channels: the placer sees a blockage, and the rows and
+# their taps there are removed once the taps are in.
+set channel_boxes {}
 foreach {row names} $slice_rows {
   set boxes [lmap name $names {[$block findInst $name] getBBox}]
   set core  [$block getCoreArea]
   for {set index 0} {$index < [llength $boxes]} {incr index} {
     set box  [lindex $boxes $index]
     set next [expr {$index + 1 < [llength $boxes] ? [[lindex $boxes $index+1] xMin] : [$core xMax]}]
+    lappend channel_boxes [list [$box xMax] [$box yMin] $next [$box yMax]]
     odb::dbBlockage_create $block [$box xMax] [$box yMin] $next [$box yMax]
-    incr channel_blockages
   }
 }
-puts "  $channel_blockages channel blockages beside the slices"
+puts "  [llength $channel_boxes] channel blockages beside the slices"
+
+proc in_channel {box} {
+  global channel_boxes
+  foreach channel $channel_boxes {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # Tie cells beside their loads
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
@@ -126,6 +138,22 @@ tapcell \
   -endcap_master  $tap_master \
   -halo_width_x   [lindex $macro_halo 0] \
   -halo_width_y   [lindex $macro_halo 1]
+
+set removed_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master && [in_channel [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[in_channel [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "  $removed_rows rows and $removed_cells taps removed from the channels beside the slices"
 
 # ============================================================================
 # Pins

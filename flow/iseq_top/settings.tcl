@@ -50,6 +50,22 @@ set max_routing_layer    M7
 set place_density        0.55
 set max_fanout           16
 
+# The channels beside the slices are blocked (floorplan.tcl), so a repair
+# buffer put down in one must move to the spine or an edge channel, up to
+# 81 um away, where the legalizer by default looks 500 sites across and 100
+# rows up and down (27 um). Every detailed placement of the top therefore
+# reaches 45 um across and 100 um up and down.
+set placement_reach      {45 100}
+if {[info commands detailed_placement] ne "" && [info commands stock_detailed_placement] eq ""} {
+  rename detailed_placement stock_detailed_placement
+  proc detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement $::placement_reach
+    }
+    stock_detailed_placement {*}$args
+  }
+}
+
 # Scan
 # Flops of the test clock stay plain, and so do synchronizers, whose first
 # stage may feed only the second. The APB domain runs on group 0's clock in
