@@ -43,6 +43,10 @@ set slice_tap_reach      100.0
 # 158 ps at SS; ICGx3 gave 58 ps and ICGx4 46 ps, against sign-off's 60 ps
 # at TT.
 set slice_tap_master     ICGx4_ASAP7_75t_L
+# Buffers ahead of an early tap, each about 15 ps at SS, at most four
+set tap_delay_cell       BUFx2_ASAP7_75t_L
+set tap_delay_step       15.0
+set tap_delay_limit      4
 set slice_tap_tolerance  25.0
 
 # Port registers stay within the larger of these of their clock's mean.
@@ -60,6 +64,27 @@ set hold_margin          5.0
 set slew_margin          40
 set cap_margin           40
 set hold_buffer_limit    0.10
+
+# The platform bars every *xp* cell, the kit's hold delay cells among them.
+# The top frees those for hold repair alone, so that it buys its delay with
+# fewer and slower cells than BUFx2: T11 took 2,445 BUFx2 at its clock
+# trees, 10.0% of its cell area, and 1,110 endpoints missed hold again at
+# global route. Freed in every repair, they changed the clock trees.
+set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+if {[info commands repair_timing_only] eq ""} {
+  rename repair_timing repair_timing_only
+  proc repair_timing {args} {
+    if {"-hold" ni $args} {
+      return [repair_timing_only {*}$args]
+    }
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+    try {
+      repair_timing_only {*}$args
+    } finally {
+      set_dont_use [get_lib_cells $::hold_delay_cells]
+    }
+  }
+}
 
 # Global routing
 set routing_adjustments {

@@ -250,6 +250,33 @@ dict for {name tap} $nearest {
   puts [format "Slice %-9s tapped from %s, %+.1f ps from its target" $name {*}$tap]
 }
 
+# A tap strong enough for its pin's slew is quicker than the group gate, so
+# some slices find no tree net ahead of the gates late enough for their
+# target. Such a tap gets buffers ahead of it, one at a time, while its pin
+# is early by more than half a buffer's delay.
+estimate_parasitics -placement
+foreach {row names} $slice_rows {
+  set group 0
+  foreach name $names {
+    set tap [$block findInst ${name}_clock_tap]
+    set location [lmap value [$tap getLocation] {expr {$value / double($dbu)}}]
+    for {set count 0} {1} {incr count} {
+      sta::find_timing_cmd 1
+      set error [expr {[clock_arrival [sta::find_pin $name/clk] clk slow] - $group_target($group)}]
+      if {$error > -$tap_delay_step / 2.0 || $count == $tap_delay_limit} {
+        break
+      }
+      insert_buffer -buffer_cell $tap_delay_cell -net [[[$tap findITerm CLK] getNet] getName] \
+        -load_pins [get_pins ${name}_clock_tap/CLK] -location $location \
+        -buffer_name ${name}_tap_delay$count -net_name ${name}_tap_delay$count
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    puts [format "Slice %-9s %d buffers ahead of its tap, %+.1f ps from its target" $name $count $error]
+    incr group
+  }
+}
+
 # ============================================================================
 # APB clock tap
 # ============================================================================
