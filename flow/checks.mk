@@ -271,6 +271,20 @@ check-scan-enable-spacing:
 	done; \
 	[ $$failed -eq 0 ]
 
+# The group scan enables left on with test_mode low, in a copy of the RTL
+.PHONY: fault-scan-enable-mission
+checks-faults: fault-scan-enable-mission
+fault-scan-enable-mission:
+	@rm -rf $(FAULTS_DIR)/mission_scan_enable
+	@mkdir -p $(FAULTS_DIR)/mission_scan_enable
+	cp -r rtl $(FAULTS_DIR)/mission_scan_enable/
+	sed -i "s/{4{test_mode & scan_enable_internal}}/{4{scan_enable_internal}}/" \
+	  $(FAULTS_DIR)/mission_scan_enable/rtl/top/iseq_test_control.sv
+	grep -q "{4{scan_enable_internal}}" $(FAULTS_DIR)/mission_scan_enable/rtl/top/iseq_test_control.sv
+	$(call expect_failure,scan_enable_mission,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  check-scan-enable-spacing SCAN_ENABLE_SPACING_RTL=$(FAULTS_DIR)/mission_scan_enable \
+	  SCAN_ENABLE_SPACING_WORK=$(FAULTS_DIR)/scan_enable_mission,^FAIL scan_enable_spacing group_scan_enable [01]+ at [0-9.]+ ns while test_mode was low)
+
 # The sequencer lowering its scan enable in CLOSE_LATE, while group 3's
 # clock is still high, in a copy of the RTL
 .PHONY: fault-scan-enable-spacing

@@ -86,9 +86,13 @@ module scan_enable_spacing_tb;
     real            shortest_burst;
     real            longest_burst;
     int             busy_toggles;
+    int             mission_samples;
+    bit             mission_checks_on;
 
     initial begin
         clock_high                = '0;
+        mission_samples           = 0;
+        mission_checks_on         = 1'b0;
         last_change               = NEVER;
         last_change_name          = "none";
         last_rise                 = NEVER;
@@ -216,6 +220,22 @@ module scan_enable_spacing_tb;
         enable_change("group_scan_enable");
     end
 
+    // With test_mode low, as in func and mbist, the sign-off constraints
+    // take the paths out of the lockup latches as false, because no flop
+    // then takes its scan input: every group scan enable must be low
+    // whenever test_mode is, from the first reset on. They are checked 1 ps
+    // after each change and each test_clk edge, once the logic has settled.
+    always @(test_mode or group_scan_enable or posedge test_clk) begin
+        #0.001;
+        if (mission_checks_on && test_mode === 1'b0) begin
+            mission_samples++;
+            if (group_scan_enable !== 4'b0000) begin
+                violation($sformatf("group_scan_enable %b at %.3f ns while test_mode was low",
+                                    group_scan_enable, $realtime));
+            end
+        end
+    end
+
     always @(dut.group_select_shift)   enable_change("group_select_shift");
     always @(dut.group_select_capture) enable_change("group_select_capture");
 
@@ -275,6 +295,7 @@ module scan_enable_spacing_tb;
 
         // divider and sequencer reset
         repeat (8) @(posedge test_clk);
+        mission_checks_on = 1'b1;
         #0.377;
         set_test_mode(1'b1);
         #(20.0 * TEST_CLK_PERIOD);
@@ -282,7 +303,8 @@ module scan_enable_spacing_tb;
         // first test mode stretch
         toggle_scan_enable(TOGGLES);
 
-        // functional stretch
+        // functional stretch, entered in the middle of a shift burst
+        scan_enable = 1'b1;
         #(20.0 * TEST_CLK_PERIOD + 0.001 * draw(2500));
         set_test_mode(1'b0);
         toggle_scan_enable(5);
@@ -302,17 +324,17 @@ module scan_enable_spacing_tb;
                  closest_rise_after_change, closest_change_after_rise);
         $display("shift bursts from %.3f ns to %.3f ns, %0d toggles during a switch",
                  shortest_burst, longest_burst, busy_toggles);
-        if (switches == 0 || rises == 0 || capture_edges == 0) begin
-            violation($sformatf("not run, %0d switches, %0d clock edges, %0d capture edges",
-                                switches, rises, capture_edges));
+        if (switches == 0 || rises == 0 || capture_edges == 0 || mission_samples == 0) begin
+            violation($sformatf("not run, %0d switches, %0d clock edges, %0d capture edges, %0d checks with test_mode low",
+                                switches, rises, capture_edges, mission_samples));
         end
         if (violations != 0) begin
             $display("FAIL scan_enable_spacing %s (%0d violations in %0d switches, closest %s, seed %0d)",
                      first_violation, violations, switches, closest_text(), first_seed);
             $fatal(1, "scan enable spacing violated");
         end
-        $display("PASS scan_enable_spacing %0d switches, closest %.3f ns (seed %0d)",
-                 switches, closest, first_seed);
+        $display("PASS scan_enable_spacing %0d switches, closest %.3f ns, group scan enables low in %0d checks with test_mode low (seed %0d)",
+                 switches, closest, mission_samples, first_seed);
         $finish;
     end
 

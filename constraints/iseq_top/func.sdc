@@ -18,6 +18,7 @@ source $constraints/core_ports.sdc
 source $constraints/crossings.sdc
 
 source $constraints/scan_in_apb.sdc
+source $constraints/lockup_mission.sdc
 
 set reset_bound 888.89
 source $constraints/resets.sdc
