@@ -36,6 +36,10 @@ T6   top    0a3a938               cts              +10.1    0       +4.5     -- 
 T7   top    0a3a938               route, sign-off  met      0       -554.6   0           0    1,803     11,043
 T8   top    4d9e677               cts, stopped     +8.2     0       -37.4    --          --   1,657     9,250
 T9   top    8ffc74e               global route     +9.0     0       +4.8     0           --   --        --
+T10  top    f83476d (as T9)       route, stopped   +9.0     0       +4.8     0           --   --        --
+T11  top    ea39ebb to 47652b6    GR, stopped      +17.0    0       -43.4    0           --   --        --
+T12  top    921a34b               global route     +3.1     0       +0.3     0           --   --        --
+S10  slice  921a34b, RTL ea39ebb  sign-off         +14.4    0       +11.4    0           0    7,279     25,093
 ===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 Area is OpenROAD's design area after placement. The slice's includes its
@@ -55,3 +59,5 @@ Records:
 * S9: slice rebuilt from its sources and signed off
 * T5 and T6: the top's clock-tree repair, diagnosed and rerun
 * T7: the first routed top and its sign-off (T8 and T9 are its fixes)
+* T10 to T12: hold at global route, the LVS shorts and the new RTL; S10 is
+  the slice's sign-off run again on that RTL, which its bench reads
