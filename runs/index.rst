@@ -14,34 +14,38 @@ so hold before the clock tree is indicative only. SRAM figures rest on the
 kit's typical-only model and are estimates. Overflow at placement is the
 global placer's density overflow, not routing overflow.
 
-===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
-Run  Level  Source                Stage            WNS ps   TNS ns  Hold ps  Overflow    DRC  Area um2  Cells
-===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
-S1   slice  RTL before d60ded8    place            -190.4   -195.6  -2.2     0.099       --   7,317     24,891
-S2   slice  RTL before d60ded8    place            +4.3     0       -3.2     0.099       --   7,279     25,012
-S3   slice  RTL before 0c3f0d7    place            -9.3     -0.45   -2.2     0.099       --   6,873     21,530
-S4   slice  RTL before 0c3f0d7    place            +10.9    0       -2.3     0.098       --   6,839     21,109
-S5   slice  0c3f0d7               place            +8.0     0       -2.2     0.0997      --   7,055     22,793
-S6   slice  0c3f0d7               cts              +10.8    0       +12.7    --          --   --        24,644
-S6a  slice  0c3f0d7               global route     -75.0    -1.13   +8.8     1 (centre)  --   --        24,968
-S7   slice  0c3f0d7               route, sign-off  -8.1     -0.016  +10.7    0           0    7,237     --
-S8   slice  0c3f0d7, margins      route, sign-off  +14.4    0       +11.4    0           0    --        25,093
-T1   top    857b7cd, scratch SDC  place            +64.5    0       -1.5     0 (GR)      --   1,510     8,129
-T2   top    26c9133, flow.sdc     place            -222.0   -269.0  -6.4     --          --   1,527     8,202
-T3   top    flow.sdc fixed        place            +5.4     0       -6.7     --          --   1,512     8,140
-T4   top    scratch slice views   cts, stopped     -1317.4  --      -552.8   --          --   --        --
-S9   slice  4f92567               route, sign-off  +14.4    0       +11.4    0           0    7,279     25,093
-T5   top    scratch, a0f0102      cts, repair      -35.8    -0.07   -83.4    --          --   --        13,025
-T6   top    0a3a938               cts              +10.1    0       +4.5     --          --   1,660     9,231
-T7   top    0a3a938               route, sign-off  met      0       -554.6   0           0    1,803     11,043
-T8   top    4d9e677               cts, stopped     +8.2     0       -37.4    --          --   1,657     9,250
-T9   top    8ffc74e               global route     +9.0     0       +4.8     0           --   --        --
-T10  top    f83476d (as T9)       route, stopped   +9.0     0       +4.8     0           --   --        --
-T11  top    ea39ebb to 47652b6    GR, stopped      +17.0    0       -43.4    0           --   --        --
-T12  top    921a34b               global route     +3.1     0       +0.3     0           --   --        --
-S10  slice  921a34b, RTL ea39ebb  sign-off         +14.4    0       +11.4    0           0    7,279     25,093
-===  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
+====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
+Run   Level  Source                Stage            WNS ps   TNS ns  Hold ps  Overflow    DRC  Area um2  Cells
+====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
+S1    slice  RTL before d60ded8    place            -190.4   -195.6  -2.2     0.099       --   7,317     24,891
+S2    slice  RTL before d60ded8    place            +4.3     0       -3.2     0.099       --   7,279     25,012
+S3    slice  RTL before 0c3f0d7    place            -9.3     -0.45   -2.2     0.099       --   6,873     21,530
+S4    slice  RTL before 0c3f0d7    place            +10.9    0       -2.3     0.098       --   6,839     21,109
+S5    slice  0c3f0d7               place            +8.0     0       -2.2     0.0997      --   7,055     22,793
+S6    slice  0c3f0d7               cts              +10.8    0       +12.7    --          --   --        24,644
+S6a   slice  0c3f0d7               global route     -75.0    -1.13   +8.8     1 (centre)  --   --        24,968
+S7    slice  0c3f0d7               route, sign-off  -8.1     -0.016  +10.7    0           0    7,237     --
+S8    slice  0c3f0d7, margins      route, sign-off  +14.4    0       +11.4    0           0    --        25,093
+T1    top    857b7cd, scratch SDC  place            +64.5    0       -1.5     0 (GR)      --   1,510     8,129
+T2    top    26c9133, flow.sdc     place            -222.0   -269.0  -6.4     --          --   1,527     8,202
+T3    top    flow.sdc fixed        place            +5.4     0       -6.7     --          --   1,512     8,140
+T4    top    scratch slice views   cts, stopped     -1317.4  --      -552.8   --          --   --        --
+S9    slice  4f92567               route, sign-off  +14.4    0       +11.4    0           0    7,279     25,093
+T5    top    scratch, a0f0102      cts, repair      -35.8    -0.07   -83.4    --          --   --        13,025
+T6    top    0a3a938               cts              +10.1    0       +4.5     --          --   1,660     9,231
+T7    top    0a3a938               route, sign-off  met      0       -554.6   0           0    1,803     11,043
+T8    top    4d9e677               cts, stopped     +8.2     0       -37.4    --          --   1,657     9,250
+T9    top    8ffc74e               global route     +9.0     0       +4.8     0           --   --        --
+T10   top    f83476d (as T9)       route, stopped   +9.0     0       +4.8     0           --   --        --
+T11   top    ea39ebb to 47652b6    GR, stopped      +17.0    0       -43.4    0           --   --        --
+S10   slice  921a34b, RTL ea39ebb  sign-off         +14.4    0       +11.4    0           0    7,279     25,093
+T12   top    921a34b               route, sign-off  met      0       -101.3   0           38k  1,835     10,735
+T12e  top    T12 with an ECO       route, partial   -50.3    -0.17   -104.4   0           --   1,843     10,808
+====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
+T12's and T12e's slack and hold are sign-off's, worst over modes and corners
+(hold in capture at SS); T12's DRC figure is the deck's marker count on 267
+of 1,332 windows.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -59,5 +63,6 @@ Records:
 * S9: slice rebuilt from its sources and signed off
 * T5 and T6: the top's clock-tree repair, diagnosed and rerun
 * T7: the first routed top and its sign-off (T8 and T9 are its fixes)
-* T10 to T12: hold at global route, the LVS shorts and the new RTL; S10 is
-  the slice's sign-off run again on that RTL, which its bench reads
+* T10 to T12e: hold at global route, the LVS shorts, the new RTL, T12's
+  sign-off and an ECO on it that was not kept; S10 is the slice's sign-off
+  run again on that RTL, which its bench reads

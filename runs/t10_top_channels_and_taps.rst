@@ -155,3 +155,42 @@ check-flat-timing check-shift-offsets``) gave:
 T12's sign-off run was repeated with the lockup paths constrained as false
 in func and mbist (commit 8ee90e0). The 8 setup misses were gone; the hold
 misses above remained, with the capture ones listed in full.
+
+T12e: an ECO on T12, not kept
+=============================
+
+T12e ran an ECO stage on T12's routed database (a script between routing
+and the finish stage, in the working tree only, built from ``make
+top-final`` with a scratch build folder). On the flow's extracted
+parasitics and its own constraints it put an HB4xp67 delay cell ahead of
+each chain's first flop, a BUFx2 ahead of the clock pins of the two port
+registers more than 38.4 ps early (``u_bus_register0.inst_data[22]`` and
+``u_bus_register1.inst_data[3]``), ran ``repair_design`` (9 buffers) and
+``repair_timing -hold`` (54 hold cells), and replaced the 8,756 M6-M7 vias
+of the rows' supply stacks by vias with 46 nm between cuts (6 cuts in the
+same pads, where there were 8 at 34 nm).
+
+Its first try routed incrementally over T12's wires and reached 171,542
+router violations at 40% of the first pass; it was stopped. The second
+removed every signal wire and routed the top again, and ended with no
+router violation. The sign-off's slack, clocks and electrical checks on it
+(``--only slack,clocks,electrical``) then gave:
+
+================================  ==================  ==================
+Item                              T12                 T12e
+================================  ==================  ==================
+Hold at the chains' first flops   -15.1, -49.7 ps     met
+Port skew                         45.7 ps             met
+Setup, func at SS                 met                 -50.3 ps, 8 paths
+                                                      from load_data
+Hold, capture at SS               -101.3 ps, 31       -104.4 ps, 40
+Output hold, capture at FF        met                 -14.8 ps, 280
+Clock slew at TT                  met                 103.2 ps, 8 pins
+Slew at repeater inputs (SS)      0.456 ns, 4 pins    0.591 ns, 9 pins
+================================  ==================  ==================
+
+The hold cells that repair put on the ``load_data`` inputs (one HB4xp67 of
+149 ps on a 6.9 fF net) cost their setup, and routing the whole top again
+moved clock wires. T12e was worse than T12 on more checks than it mended,
+so it was not kept, and the flow stays without an ECO stage. Its DRC was
+not run, so the respaced vias are not yet shown to clear V6.S.1-2-3.

@@ -38,8 +38,9 @@ names, and runs/index.rst gives each run's commit (S10 at 921a34b, T12 at
   capture from the APB registers into the core end, port skew by 1.3 ps
   on one bus register, slew at 4 repeater inputs (0.456 ns against 0.32),
   and DRC on the spacing of the supply stacks' V6 cuts (37,904 markers).
-  An ECO stage for the first three and a respacing of those cuts is
-  written (flow/iseq_top/eco.tcl); see the open items for its state.
+  An ECO on T12 (run T12e) cleared the first-flop holds and the port skew
+  but, with the top routed again, missed setup by 50.3 ps and clock slew
+  at TT, and was not kept.
 - The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. One has been made since: each
   group's chains now enter its first slice through an AND cell held open by
@@ -81,11 +82,10 @@ Open (signoff/pending lists each with its figure):
   the APB registers into the core end (-101.3 ps, whose clock comes 192 ps
   earlier there; no fix written yet), port skew on one bus register, slew
   at 4 repeater inputs, and the V6 cut spacing of the supply stacks, all
-  from T12. The ECO stage that answers the first three and
-  respaces the cuts has not completed a run: its first try, routing
-  incrementally over the old wires, reached 171,542 router violations and
-  was stopped. `pdn.tcl` itself still builds the stacks with 34 nm between
-  V6 cuts.
+  from T12. An ECO on T12 (T12e, runs/t10_top_channels_and_taps.rst)
+  mended the first-flop holds and the port skew but broke setup, clock
+  slew and output hold in capture, and was not kept; the flow has no ECO
+  stage. `pdn.tcl` still builds the stacks with 34 nm between V6 cuts.
 - The top's scan flush passes 7 of 8 chains on T12; chain 2 differs at two
   capture bits of the APB bridge's `apb_reset_seen`. Not yet diagnosed.
 - Flat timing across the hierarchy fails on T12 in capture mode (hold
