@@ -130,7 +130,7 @@ Flow setup WNS, SS (extracted)      +7.3 ps
 Top cells, fill and taps excluded   10,735
 Hold cells                          1,753, 9.75% of cell area
 SLVT share                          7.4%
-Static IR drop, functional peak     0.72% at the even bump parity
+Static IR drop, functional peak     0.72% at either bump parity
 Router violations                   0
 ==================================  ===============
 
@@ -194,3 +194,11 @@ The hold cells that repair put on the ``load_data`` inputs (one HB4xp67 of
 moved clock wires. T12e was worse than T12 on more checks than it mended,
 so it was not kept, and the flow stays without an ECO stage. Its DRC was
 not run, so the respaced vias are not yet shown to clear V6.S.1-2-3.
+
+Power and IR variants on T12 (``--only power,ir``, even and odd bump
+parity, functional peak and shift workload): 0.72% at the peak (208.2 mW)
+and 0.70% in shift (199.4 mW), at both parities. Each slice counts with the
+24.69 mW of its own functional run in both workloads, so the shift figure
+is an upper bound. ``make handoff`` then ran whole on T12: LEF, Liberty for
+SS, TT and FF (one corner a session), GDS, netlists, SPEF, constraints and
+the scan order file.

@@ -118,8 +118,8 @@ The requirements' targets against what has been measured are given below.
 | Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches; on the final netlists 7 flush clean, chain 2 has 2 capture bits wrong | `check_scan_flush_top.py` on T12 |
 | SLVT share | at most 35% of cells | slice 9.2%, top 7.4% | S9, T12 |
 | Hold buffers | at most 10% of cell area | slice 4.4%; top 9.75% routed (1,753 cells, HB delay cells among them) | S8, T12 |
-| Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top 0.72% at the even bump parity | S10, T12 |
-| Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.020% at 4.86 mW; top not run | S9, shift variant |
+| Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top 0.72% at both bump parities, 208.2 mW with the slices | S10, T12 |
+| Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.020% at 4.86 mW; top 0.70% at both bump parities, 199.4 mW, with each slice counted at its functional 24.69 mW | S9, T12 shift variants |
 | DRC and LVS | clean | slice clean; top LVS clean, DRC 37,904 V6 cut-spacing markers in the supply stacks (267 of 1,332 windows) | S10, T12 |
 | Shift-group offsets | 1.25 ns, within 150 ps | 80.0 ps worst deviation (group 0, SS) | `check_shift_offsets.tcl` on T12 |
 | No unknown control output after reset | none | none, RTL and netlists, test_clk at x, 0 and 1 | `make check-four-state` |
@@ -142,7 +142,7 @@ Verilog, Verilator, KLayout and Python 3.
 | `make signoff` | both levels from sources to GDS, hand-off views, every sign-off run and variant, and the project's checks, with a summary in `build/signoff.log`; `RECORD=--record` writes runs/signoff.csv |
 | `make slice-final`, `make top-final` | one level to GDS |
 | `make slice-signoff`, `make top-signoff` | one level's whole sign-off run |
-| `make handoff` | the block's GDS, LEF, Liberty per corner, netlists, SPEF, constraints and scan order in `build/handoff` (its view script has written the LEF and the SS Liberty of T7's database; the target has not run whole) |
+| `make handoff` | the block's GDS, LEF, Liberty per corner (one corner a session), netlists, SPEF, constraints and scan order in `build/handoff` (run whole on T12) |
 | `make checks`, `make checks-faults` | the project's own checks, and each shown failing on a bad input |
 | `python3 model/iseq_model.py --self-test` | the reference model's own test |
 
