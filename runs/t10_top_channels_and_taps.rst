@@ -154,7 +154,15 @@ check-flat-timing check-shift-offsets``) gave:
 
 T12's sign-off run was repeated with the lockup paths constrained as false
 in func and mbist (commit 8ee90e0). The 8 setup misses were gone; the hold
-misses above remained, with the capture ones listed in full.
+misses above remained, with the capture ones listed in full. A third whole
+run (``signoff run signoff/iseq_top.toml``, commit ceff29b, with the pending
+list of that commit) gave::
+
+    SIGNOFF OPEN iseq_top (not signed off): 26 passed; open: drc, slack,
+    clocks, electrical, record; not applicable: frozen, antenna, faults
+
+with the same DRC count (37,904 V6.S.1-2-3 markers, 267 windows, 44
+minutes).
 
 T12e: an ECO on T12, not kept
 =============================

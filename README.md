@@ -29,7 +29,8 @@ names, and runs/index.rst gives each run's commit (S10 at 921a34b, T12 at
   gives SIGNOFF PASS (28 checks passed), as S9 did, and its shift-workload
   IR variant passes (S9).
 - The top (run T12) is routed with no router violation and no overflow,
-  and its whole `signoff` run passes 26 of its 31 checks: lock, size,
+  and its whole `signoff` run gives SIGNOFF OPEN: every miss is on the
+  pending list, and 26 of its 31 checks pass: lock, size,
   design, placement, grid, macros, corners, crossings, bench, coverage,
   mutants, gatesim, exceptions, constrained, routing, sdc, goals, equiv,
   rtl, structure, rebuilt, parasitics, power, IR (0.72%), LVS and levels
