@@ -88,9 +88,10 @@ foreach inst $slices {
 }
 
 # Channel blockages
-# Over a slice the top routes only on M7, which runs north and south, so a
-# cell in a channel between slices, or east of the last one, reaches a cell
-# to its east or west only by a detour round a slice's end. Repair buffers
+# The top's global router takes every layer over a slice as full (M6 and
+# M7 too, which the slice leaves free), so a cell in a channel between
+# slices, or east of the last one, reaches a cell to its east or west only
+# by a detour round a slice's end. Repair buffers
 # placed there nearly doubled a clock wire at global route (22 to 39 fF),
 # and slice 7's bus registers came 71 ps later than in the placement
 # estimate that balanced them, against 16 ps at the slice's clock pin.

@@ -55,7 +55,9 @@ names, and runs/index.rst gives each run's commit (S10 at 921a34b, T12 at
 The routed top (run T12): slices 0 to 3 in the north row and 4 to 7
 mirrored in the south row, the spine between them and the bus registers in
 the edge channels. The channels beside the slices hold no rows or cells,
-since the top routes across a slice only on M7, north and south.
+since the top's global router takes every layer over a slice as full, so
+that a wire from such a channel reaches east or west only round a slice's
+end.
 
 Closed:
 
