@@ -102,6 +102,13 @@ checks:
 # Faults
 # ============================================================================
 
+# A fresh copy of the RTL tree in $(1), for a fault to patch
+define rtl_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	cp -r rtl $(1)/
+endef
+
 # Each check must fail on a bad input, with its own verdict line.
 #   $(1) name, $(2) command, $(3) pattern of the verdict line
 define expect_failure
@@ -158,9 +165,7 @@ fault-four-state:
 # Group clock gates opened only by the test clock's sequencer, so that the
 # functional clock depends on test_clk
 fault-four-state-clock:
-	@rm -rf $(FAULTS_DIR)/rtl_copy
-	@mkdir -p $(FAULTS_DIR)/rtl_copy
-	cp -r rtl $(FAULTS_DIR)/rtl_copy/
+	$(call rtl_copy,$(FAULTS_DIR)/rtl_copy)
 	sed -i 's/^\( *assign group_enable *= \){4{~test_mode}} | gate_open;/\1gate_open;/' \
 	  $(FAULTS_DIR)/rtl_copy/rtl/top/iseq_test_control.sv
 	grep -q "assign group_enable *= gate_open;" $(FAULTS_DIR)/rtl_copy/rtl/top/iseq_test_control.sv
@@ -275,9 +280,7 @@ check-scan-enable-spacing:
 .PHONY: fault-scan-enable-mission
 checks-faults: fault-scan-enable-mission
 fault-scan-enable-mission:
-	@rm -rf $(FAULTS_DIR)/mission_scan_enable
-	@mkdir -p $(FAULTS_DIR)/mission_scan_enable
-	cp -r rtl $(FAULTS_DIR)/mission_scan_enable/
+	$(call rtl_copy,$(FAULTS_DIR)/mission_scan_enable)
 	sed -i "s/{4{test_mode & scan_enable_internal}}/{4{scan_enable_internal}}/" \
 	  $(FAULTS_DIR)/mission_scan_enable/rtl/top/iseq_test_control.sv
 	grep -q "{4{scan_enable_internal}}" $(FAULTS_DIR)/mission_scan_enable/rtl/top/iseq_test_control.sv
@@ -290,9 +293,7 @@ fault-scan-enable-mission:
 .PHONY: fault-scan-enable-spacing
 checks-faults: fault-scan-enable-spacing
 fault-scan-enable-spacing:
-	@rm -rf $(FAULTS_DIR)/early_scan_enable
-	@mkdir -p $(FAULTS_DIR)/early_scan_enable
-	cp -r rtl $(FAULTS_DIR)/early_scan_enable/
+	$(call rtl_copy,$(FAULTS_DIR)/early_scan_enable)
 	sed -i -e '/SWITCH_CAPTURE: begin/,/end/{/scan_enable_internal <= 1.b0;/d}' \
 	  -e "s/^\( *\)gate_open\[3:2\] <= 2'b00;/&\n\1scan_enable_internal <= 1'b0;/" \
 	  $(FAULTS_DIR)/early_scan_enable/rtl/top/iseq_scan_sequencer.sv

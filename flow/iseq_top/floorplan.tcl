@@ -88,8 +88,8 @@ foreach inst $slices {
 }
 
 # Channel blockages
-# The top's global router takes every layer over a slice as full (M6 and
-# M7 too, which the slice leaves free), so a cell in a channel between
+# The top's global router takes every layer over a slice as full (M7 too,
+# which the slice leaves free), so a cell in a channel between
 # slices, or east of the last one, reaches a cell to its east or west only
 # by a detour round a slice's end. Repair buffers
 # placed there nearly doubled a clock wire at global route (22 to 39 fF),
