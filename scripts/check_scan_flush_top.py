@@ -645,14 +645,17 @@ def main():
     if len(slice_chains) != CHAINS:
         fail(f"{args.slice_chains} lists {len(slice_chains)} chains, not {CHAINS}")
     chains = []
+    flop_group = {}
     for chain in range(CHAINS):
         order = []
         for group in range(GROUPS):
             if (chain, group) not in segments:
                 fail(f"{args.top_chains} has no segment for chain {chain} in group {group}")
-            order += segments[(chain, group)]
+            part = list(segments[(chain, group)])
             for instance in (f"u_slice{group}", f"u_slice{group + GROUPS}"):
-                order += [f"{instance}/{name}" for name in slice_chains[chain]]
+                part += [f"{instance}/{name}" for name in slice_chains[chain]]
+            flop_group.update((name, group) for name in part)
+            order += part
         chains.append(order)
     for chain, order in enumerate(chains):
         for name in order:
@@ -870,16 +873,34 @@ def main():
                 unscanned[name] = group
     print(f"netlist  {len(unscanned)} registers outside the chains on a group clock")
 
-    def settle(snapshots):
+    # The groups shift one after another, group 0 first, a quarter of the
+    # shift period apart. At its group's edge such a register therefore
+    # sees the chain flops and the other such registers of the groups
+    # before its own as they are after that shift, and those of its own
+    # group and the later ones as they were before it.
+    def settle(snapshots, final):
         settled = {}
-        for snapshot in snapshots:
-            evaluator = evaluator_for(snapshot, settled, 1)
+        frames = list(snapshots) + [final]
+        for before, after in zip(frames, frames[1:]):
+            states_before = scan_states(before)
+            states_after = scan_states(after)
             updated = {}
-            for name in unscanned:
-                master, pins = cells[name]
-                state, _, next_state = liberty[master]["state"]
-                inputs = {pin: evaluator.net(net) for pin, (direction, net) in pins.items() if direction == "INPUT"}
-                updated[name] = evaluate(next_state, inputs)
+            for group in range(GROUPS):
+                states = {name: (states_after if flop_group[name] < group else states_before)[name]
+                          for name in chain_flops}
+                states.update((name, updated[name] if unscanned[name] < group else settled.get(name))
+                              for name in unscanned)
+                evaluator = Evaluator(cells, drivers, liberty, dict(port_values, scan_enable=1), states)
+                for net in enable_nets:
+                    evaluator.values[net] = 1
+                for name in unscanned:
+                    if unscanned[name] != group:
+                        continue
+                    master, pins = cells[name]
+                    state, _, next_state = liberty[master]["state"]
+                    inputs = {pin: evaluator.net(net) for pin, (direction, net) in pins.items()
+                              if direction == "INPUT"}
+                    updated[name] = evaluate(next_state, inputs)
             settled = updated
         return settled
 
@@ -892,7 +913,7 @@ def main():
     snapshots = deque(maxlen=SETTLE_EDGES)
 
     def capture():
-        evaluator = evaluator_for(contents, settle(snapshots), 0)
+        evaluator = evaluator_for(contents, settle(snapshots, contents), 0)
         for chain, order in enumerate(chains):
             captured = []
             for position, name in enumerate(order):
