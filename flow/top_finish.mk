@@ -4,7 +4,7 @@
 
 TOP_CLOSURE  := flow/platform.tcl flow/report.tcl flow/iseq_top/settings.tcl \
                 flow/iseq_top/views.tcl flow/iseq_top/closure.tcl constraints/iseq_top/flow_tree.sdc \
-                constraints/iseq_top/scan_enable.sdc
+                constraints/iseq_top/scan_enable.sdc constraints/iseq_top/capture_clock.sdc
 
 .PHONY: top-tree top-cts top-route top-final top-signoff
 top-cts:          $(TOP_DIR)/7_cts.odb
@@ -12,7 +12,7 @@ top-tree:         $(TOP_DIR)/7_1_tree.odb
 top-route:        $(TOP_DIR)/8_route.odb
 top-final:        $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.png
 
-$(eval $(call content_stamp,top_tree,flow/iseq_top/cts.tcl flow/iseq_top/clock_reports.tcl $(filter-out %/flow_tree.sdc %/scan_enable.sdc,$(TOP_CLOSURE)) $(TOP_FLOW)))
+$(eval $(call content_stamp,top_tree,flow/iseq_top/cts.tcl flow/iseq_top/clock_reports.tcl $(filter-out %/flow_tree.sdc %/scan_enable.sdc %/capture_clock.sdc,$(TOP_CLOSURE)) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_cts,flow/iseq_top/cts_repair.tcl flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_route,flow/route.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_finish,flow/finish.tcl $(TOP_CLOSURE) $(TOP_FLOW)))

@@ -33,4 +33,32 @@ set_false_path -from [get_clocks clk] -to [get_ports scan_out]
 set_output_delay -clock shift_clk3 -max 2000.0 -add_delay [get_ports scan_out]
 set_output_delay -clock shift_clk3 -min 0.0    -add_delay [get_ports scan_out]
 
+# Capture clock
+# In scan capture every group multiplexer passes the capture clock, and the
+# APB registers take it through group 0's tree, so the APB end and the core
+# end of the bridge meet on one clock. In the functional modes the two ends
+# run on pclk and clk and are never timed against each other, so repair saw
+# none of T12's capture hold misses (-101.3 ps at SS on 31 endpoints). The
+# capture clock joins here, apart from every clock that the multiplexers
+# select instead of it.
+source $constraints/capture_clock.sdc
+set_propagated_clock [get_clocks capture_clk]
+foreach other {clk pclk shift_clk*} {
+    set_false_path -from [get_clocks capture_clk] -to [get_clocks $other]
+    set_false_path -from [get_clocks $other] -to [get_clocks capture_clk]
+}
+
+# scan_in
+# In scan shift the tester times scan_in on group 0's shift clock, which the
+# functional budget does not name, so repair never saw T12's -49.7 ps into
+# the APB registers' scan inputs. Sign-off counts the port from the register
+# nearest its clock's mean, and T12 missed scan_in's hold on clk by 15.1 ps
+# where the flow had left 5 ps, so the flow asks 25 ps more of scan_in's hold
+# on both clocks. Its setup budgets stand.
+set scan_in_hold_margin 25.0
+set_input_delay {*}$core_clock -min [expr {-$scan_in_hold_margin}] [get_ports scan_in]
+set shift_clock0 [at_mean_arrival shift_clk0]
+set_input_delay {*}$shift_clock0 -max 2000.0 -add_delay [get_ports scan_in]
+set_input_delay {*}$shift_clock0 -min [expr {-$scan_in_hold_margin}] -add_delay [get_ports scan_in]
+
 source $constraints/scan_enable.sdc

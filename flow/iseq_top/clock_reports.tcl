@@ -122,16 +122,20 @@ proc report_groups {} {
   }
 }
 
-# Registers on port paths of a clock against its registers' mean
-proc report_port_registers {clock ports} {
-  global port_skew_share port_skew_floor
-  sta::find_timing_cmd 1
-  set all {}
+# Clock pins of a clock's registers, the slices' aside
+proc clock_registers {clock} {
+  set pins {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      lappend all $pin
+      lappend pins $pin
     }
   }
+  return $pins
+}
+
+# Clock pins of the registers on the paths of some ports, the slices'
+# aside, by name
+proc port_registers {ports} {
   set registers [dict create]
   foreach port [get_ports $ports] {
     if {[get_property $port direction] eq "input"} {
@@ -149,6 +153,15 @@ proc report_port_registers {clock ports} {
       }
     }
   }
+  return $registers
+}
+
+# Registers on port paths of a clock against its registers' mean
+proc report_port_registers {clock ports} {
+  global port_skew_share port_skew_floor
+  sta::find_timing_cmd 1
+  set all       [clock_registers $clock]
+  set registers [port_registers $ports]
   set period [get_property [get_clocks $clock] period]
   set limit  [expr {max($port_skew_share * $period, $port_skew_floor)}]
   foreach corner {slow fast} {

@@ -16,6 +16,7 @@ set group_muxes          {u_test_control.u_group0_mux.u_cell u_test_control.u_gr
 # multiplexer and gates until every group is within the tolerance of the
 # slowest.
 set group_tolerance      8.0
+set group_balance_rounds 24
 
 # Slice clock
 # Each slice pin is driven ahead of the top's registers of its group by the
@@ -43,15 +44,22 @@ set slice_tap_reach      100.0
 # 158 ps at SS; ICGx3 gave 58 ps and ICGx4 46 ps, against sign-off's 60 ps
 # at TT.
 set slice_tap_master     ICGx4_ASAP7_75t_L
-# Buffers ahead of an early tap, each about 15 ps at SS, at most four
+# Buffers ahead of an early tap, each 17 to 24 ps at SS in T12's tree
+# stage, at most four
 set tap_delay_cell       BUFx2_ASAP7_75t_L
-set tap_delay_step       15.0
+set tap_delay_step       20.0
 set tap_delay_limit      4
 set slice_tap_tolerance  25.0
 
 # Port registers stay within the larger of these of their clock's mean.
+# One earlier than the threshold at the tree gets a buffer ahead of its
+# clock pin, since T12's earliest moved 17 ps further from the mean between
+# the tree and sign-off.
 set port_skew_share      0.05
 set port_skew_floor      30.0
+set port_trim_threshold  22.0
+set clk_port_pattern     {load_valid load_data* cycle_start load_ready inst*}
+set pclk_port_pattern    {paddr* psel penable pwrite pwdata* pstrb* pprot* prdata* pready pslverr}
 
 # Repair margins
 # As in the slice, long nets extract with more capacitance than global
@@ -83,6 +91,23 @@ if {[info commands repair_timing_only] eq ""} {
     } finally {
       set_dont_use [get_lib_cells $::hold_delay_cells]
     }
+  }
+}
+
+# Long wires
+# Four repeater inputs in T12 read 0.43 to 0.46 ns of slew at sign-off
+# against 0.32, each at the end of a run of about 185 um through a channel
+# whose extracted resistance was 5.7 to 6.1 kOhm, which global routing's
+# estimate had passed. Electrical repair on the top therefore also splits
+# every wire longer than this, in um.
+set max_wire_length      120
+if {[info commands repair_design_only] eq ""} {
+  rename repair_design repair_design_only
+  proc repair_design {args} {
+    if {"-max_wire_length" ni $args} {
+      lappend args -max_wire_length $::max_wire_length
+    }
+    return [repair_design_only {*}$args]
   }
 }
 

@@ -60,6 +60,56 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
+# Common root
+# ============================================================================
+
+# The tree builder balances clk's latency by delay buffers, some of them
+# between the clk port and the group multiplexers. Those sit on clk's path
+# alone, so in the test modes, where the multiplexers pass the test clocks,
+# the groups lost that balance: in T12's capture mode group 0's registers
+# came 92 ps before group 3's, and the APB registers 192 ps before the core
+# end they feed. Such buffers are taken out, so that clk reaches the four
+# multiplexers together, and the groups are balanced below, after the
+# multiplexers, on the path that every mode shares.
+proc bypass_buffer {inst} {
+  set block [ord::get_db_block]
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+set root_delay_buffers {}
+foreach mux $group_muxes {
+  set net [[[$block findInst $mux] findITerm A1] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      error "clk reaches $mux through [$inst getName], which is no buffer"
+    }
+    if {[string match delaybuf_* [$inst getName]] && [$inst getName] ni $root_delay_buffers} {
+      lappend root_delay_buffers [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+foreach name $root_delay_buffers {
+  bypass_buffer [$block findInst $name]
+}
+puts "Delay buffers taken out between clk and the multiplexers: [llength $root_delay_buffers]"
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+foreach mux $group_muxes {
+  puts [format "clk at %s/A1: %.1f ps at slow" $mux [clock_arrival [sta::find_pin $mux/A1] clk slow]]
+}
+
+# ============================================================================
 # Group balance
 # ============================================================================
 
@@ -72,7 +122,7 @@ proc group_means {} {
 }
 
 set balance_buffers 0
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < $group_balance_rounds} {incr round} {
   set means   [group_means]
   set slowest [tcl::mathfunc::max {*}$means]
   puts "Group insertion at slow: [lmap mean $means {format %.1f $mean}]"
@@ -342,8 +392,53 @@ if {$apb_nearest eq ""} {
 [$apb_buffer findITerm CLK] connect [$block findNet [lindex $apb_nearest 0]]
 puts [format "APB test clock tapped from %s, %+.1f ps from its target" {*}$apb_nearest]
 
+# As at the slices, buffers go ahead of an early tap, one at a time. T12's
+# tap stayed 30 ps early without them.
 detailed_placement
 estimate_parasitics -placement
+set location [lmap value [$apb_buffer getLocation] {expr {$value / double($dbu)}}]
+for {set count 0} {1} {incr count} {
+  sta::find_timing_cmd 1
+  set error [expr {[clock_arrival [sta::find_pin $apb_clock_mux/B1] clk slow] - $target}]
+  if {$error > -$tap_delay_step / 2.0 || $count == $tap_delay_limit} {
+    break
+  }
+  insert_buffer -buffer_cell $tap_delay_cell -net [[[$apb_buffer findITerm CLK] getNet] getName] \
+    -load_pins [get_pins apb_clock_tap/CLK] -location $location \
+    -buffer_name apb_clock_tap_delay$count -net_name apb_clock_tap_delay$count
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "APB test clock: %d buffers ahead of its tap, %+.1f ps from its target" $count $error]
+
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# Sign-off holds each port register within 5% of the period of its clock's
+# mean arrival. T12's earliest bus register stood 28.9 ps early here and
+# 45.7 ps early at sign-off, so a register earlier than the trim threshold
+# gets a buffer ahead of its clock pin.
+sta::find_timing_cmd 1
+lassign [arrival_spread [clock_registers clk] clk slow] count clk_mean
+set trimmed 0
+foreach pin [dict values [port_registers $clk_port_pattern]] {
+  set offset [expr {[clock_arrival $pin clk slow] - $clk_mean}]
+  if {$offset >= -$port_trim_threshold} {
+    continue
+  }
+  set name [string map {. _ [ _ ] _ $ _} [get_full_name [$pin instance]]]_clock_trim
+  set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] {expr {$value / double($dbu)}}]
+  insert_buffer -buffer_cell $tap_delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins $pin -location $location -buffer_name $name -net_name $name
+  incr trimmed
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Port registers trimmed: $trimmed, earlier than [format %.1f $port_trim_threshold] ps before clk's mean of [format %.1f $clk_mean] ps"
 
 puts "Clock trees before repair"
 report_groups

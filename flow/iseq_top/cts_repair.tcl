@@ -71,8 +71,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 puts "Clock trees after repair"
 report_groups
-report_port_registers clk  {load_valid load_data* cycle_start load_ready inst*}
-report_port_registers pclk {paddr* psel penable pwrite pwdata* pstrb* pprot* prdata* pready pslverr}
+report_port_registers clk  $clk_port_pattern
+report_port_registers pclk $pclk_port_pattern
 report_corner_slack
 
 set cell_area [report_cell_mix]

@@ -88,7 +88,10 @@ add_pdn_stripe  -grid core -layer M7 -width $m7_width -spacing [expr {$m7_step -
 add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.40 -offset 1.000
 add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.40 -offset 1.000
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The rows' supply stacks from M2 to M7 took pdngen's default V6 arrays,
+# whose cuts stand 34 nm apart where the deck wants 45 nm: T12 showed
+# 37,904 such markers. They are spread to a 78 nm pitch, as at the slices.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # The deck wants 0.114 um between M8-M9 cuts, which pdngen's default
