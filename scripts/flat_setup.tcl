@@ -342,10 +342,65 @@ proc read_flat_design {mode corner} {
   }
 
   # Constraint coverage
+  # In func and mbist the paths through the lockup latches are false
+  # (lockup_mission.sdc), so the scan inputs that the latches feed, 24 on
+  # the top, have no constrained path there. Every other unconstrained
+  # endpoint is a problem.
   set messages [captured {
     check_setup -verbose -unconstrained_endpoints -no_clock
   }]
   puts -nonewline $messages
-  lappend problems {*}[faults check_setup $messages]
+  set lines    [split $messages \n]
+  set kept     {}
+  set excused  0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {![regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+      lappend kept $line
+      continue
+    }
+    set others {}
+    while {[regexp {^\s+(\S+)$} [lindex $lines [expr {$index + 1}]] -> name]} {
+      incr index
+      if {$mode in {func mbist} && [lockup_scan_input $name]} {
+        incr excused
+      } else {
+        lappend others $name
+      }
+    }
+    if {[llength $others] > 0} {
+      lappend kept "Warning: [llength $others] unconstrained endpoints other than the lockup latches'\
+        scan inputs, [lindex $others 0] first"
+    }
+  }
+  puts "unconstrained scan inputs behind the lockup latches, false in $mode: $excused"
+  lappend problems {*}[faults check_setup [join $kept \n]]
   return $problems
+}
+
+# Whether an endpoint is a scan input that a lockup latch drives, through
+# buffers at most
+proc lockup_scan_input {name} {
+  if {![string match */SI $name]} {
+    return 0
+  }
+  set pin [sta::find_pin $name]
+  for {set depth 0} {$pin ne "NULL" && $depth < 8} {incr depth} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+      -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set driver [lindex $drivers 0]
+    if {[string match u_lockup_group*/Q [get_full_name $driver]]} {
+      return 1
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] \
+      -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set pin [lindex $inputs 0]
+  }
+  return 0
 }
