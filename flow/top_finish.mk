@@ -6,17 +6,15 @@ TOP_CLOSURE  := flow/platform.tcl flow/report.tcl flow/iseq_top/settings.tcl \
                 flow/iseq_top/views.tcl flow/iseq_top/closure.tcl constraints/iseq_top/flow_tree.sdc \
                 constraints/iseq_top/scan_enable.sdc constraints/iseq_top/capture_clock.sdc
 
-.PHONY: top-tree top-cts top-route top-eco top-final top-signoff
+.PHONY: top-tree top-cts top-route top-final top-signoff
 top-cts:          $(TOP_DIR)/7_cts.odb
 top-tree:         $(TOP_DIR)/7_1_tree.odb
-top-route:        $(TOP_DIR)/8_0_route.odb
-top-eco:          $(TOP_DIR)/8_route.odb
+top-route:        $(TOP_DIR)/8_route.odb
 top-final:        $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.png
 
 $(eval $(call content_stamp,top_tree,flow/iseq_top/cts.tcl flow/iseq_top/clock_reports.tcl $(filter-out %/flow_tree.sdc %/scan_enable.sdc %/capture_clock.sdc,$(TOP_CLOSURE)) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_cts,flow/iseq_top/cts_repair.tcl flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_route,flow/route.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
-$(eval $(call content_stamp,top_eco,flow/iseq_top/eco_extract.tcl flow/iseq_top/eco.tcl constraints/iseq_top/flow_eco.sdc $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_finish,flow/finish.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 
 $(TOP_DIR)/7_1_tree.odb: $(TOP_DIR)/6_place.odb $(SLICE_LIBS) $(call stamp,top_tree)
@@ -25,17 +23,8 @@ $(TOP_DIR)/7_1_tree.odb: $(TOP_DIR)/6_place.odb $(SLICE_LIBS) $(call stamp,top_t
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_1_tree.odb $(call stamp,top_cts)
 	$(call openroad_stage,iseq_top,flow/iseq_top/cts_repair.tcl,$(TOP_SDC))
 
-$(TOP_DIR)/8_0_route.odb: $(TOP_DIR)/7_cts.odb $(call stamp,top_route)
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/7_cts.odb $(call stamp,top_route)
 	$(call openroad_stage,iseq_top,flow/route.tcl,$(TOP_SDC))
-	mv $(TOP_DIR)/8_route.odb $@
-
-# The ECO stage repairs the routed top on its extracted parasitics, in a
-# session after the extraction's.
-$(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_0_route.odb $(call stamp,top_eco)
-	DESIGN=iseq_top BUILD_DIR=$(abspath $(TOP_DIR)) $(OPENROAD) flow/iseq_top/eco_extract.tcl \
-	  2>&1 | tee $(TOP_DIR)/8_1_extract.log
-	DESIGN=iseq_top BUILD_DIR=$(abspath $(TOP_DIR)) SDC_FILE=$(abspath $(TOP_SDC)) \
-	  $(OPENROAD) flow/iseq_top/eco.tcl 2>&1 | tee $(TOP_DIR)/8_1_eco.log
 
 $(TOP_DIR)/9_final.odb $(TOP_DIR)/9_final.def $(TOP_DIR)/9_final.v $(TOP_DIR)/9_final.spef &: \
   $(TOP_DIR)/8_route.odb $(call stamp,top_finish)
