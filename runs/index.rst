@@ -41,11 +41,15 @@ T11   top    ea39ebb to 47652b6    GR, stopped      +17.0    0       -43.4    0 
 S10   slice  921a34b, RTL ea39ebb  sign-off         +14.4    0       +11.4    0           0    7,279     25,093
 T12   top    921a34b               route, sign-off  met      0       -101.3   0           38k  1,835     10,735
 T12e  top    T12 with an ECO       route, partial   -50.3    -0.17   -104.4   0           --   1,843     10,808
+T13   top    7b802ad               route, sign-off  +13.8    0       -29.1    0           0    1,848     10,748
+T14   top    T13 with 30f0958 ECO  route, flow      -38.7    -0.40   +1.0     0           --   1,865     10,908
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
-T12's and T12e's slack and hold are sign-off's, worst over modes and corners
-(hold in capture at SS); T12's DRC figure is the deck's marker count on 267
-of 1,332 windows.
+T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
+and corners (hold in capture at SS); T12's and T13's DRC figures are the
+deck's marker counts on 267 of 1,332 windows. T14's are the flow's own,
+after its finish stage, with the ECO's 25 ps input hold margin left out of
+its constraints; its sign-off run was stopped.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -66,3 +70,6 @@ Records:
 * T10 to T12e: hold at global route, the LVS shorts, the new RTL, T12's
   sign-off and an ECO on it that was not kept; S10 is the slice's sign-off
   run again on that RTL, which its bench reads
+* T13 and T14: one clk arrival at every group multiplexer, T13's sign-off,
+  an ECO stage on it that was not kept, and the first ``make signoff`` run,
+  stopped after its slice steps
