@@ -72,7 +72,6 @@ estimate_parasitics -placement
 # multiplexers together, and the groups are balanced below, after the
 # multiplexers, on the path that every mode shares.
 proc bypass_buffer {inst} {
-  set block [ord::get_db_block]
   set in_net  [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
   foreach iterm [$out_net getITerms] {
@@ -302,26 +301,33 @@ dict for {name tap} $nearest {
 
 # A tap strong enough for its pin's slew is quicker than the group gate, so
 # some slices find no tree net ahead of the gates late enough for their
-# target. Such a tap gets buffers ahead of it, one at a time, while its pin
-# is early by more than half a buffer's delay.
+# target. Such a tap gets buffers ahead of it, one at a time, while the pin
+# that it clocks is early by more than half a buffer's delay. Gives the
+# buffers and the last error.
+proc delay_tap {tap pin target prefix} {
+  global tap_delay_cell tap_delay_step tap_delay_limit dbu
+  set location [lmap value [$tap getLocation] {expr {$value / double($dbu)}}]
+  for {set count 0} {1} {incr count} {
+    sta::find_timing_cmd 1
+    set error [expr {[clock_arrival [sta::find_pin $pin] clk slow] - $target}]
+    if {$error > -$tap_delay_step / 2.0 || $count == $tap_delay_limit} {
+      break
+    }
+    insert_buffer -buffer_cell $tap_delay_cell -net [[[$tap findITerm CLK] getNet] getName] \
+      -load_pins [get_pins [$tap getName]/CLK] -location $location \
+      -buffer_name ${prefix}$count -net_name ${prefix}$count
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  list $count $error
+}
+
 estimate_parasitics -placement
 foreach {row names} $slice_rows {
   set group 0
   foreach name $names {
-    set tap [$block findInst ${name}_clock_tap]
-    set location [lmap value [$tap getLocation] {expr {$value / double($dbu)}}]
-    for {set count 0} {1} {incr count} {
-      sta::find_timing_cmd 1
-      set error [expr {[clock_arrival [sta::find_pin $name/clk] clk slow] - $group_target($group)}]
-      if {$error > -$tap_delay_step / 2.0 || $count == $tap_delay_limit} {
-        break
-      }
-      insert_buffer -buffer_cell $tap_delay_cell -net [[[$tap findITerm CLK] getNet] getName] \
-        -load_pins [get_pins ${name}_clock_tap/CLK] -location $location \
-        -buffer_name ${name}_tap_delay$count -net_name ${name}_tap_delay$count
-      detailed_placement
-      estimate_parasitics -placement
-    }
+    lassign [delay_tap [$block findInst ${name}_clock_tap] $name/clk $group_target($group) \
+      ${name}_tap_delay] count error
     puts [format "Slice %-9s %d buffers ahead of its tap, %+.1f ps from its target" $name $count $error]
     incr group
   }
@@ -392,23 +398,11 @@ if {$apb_nearest eq ""} {
 [$apb_buffer findITerm CLK] connect [$block findNet [lindex $apb_nearest 0]]
 puts [format "APB test clock tapped from %s, %+.1f ps from its target" {*}$apb_nearest]
 
-# As at the slices, buffers go ahead of an early tap, one at a time. T12's
-# tap stayed 30 ps early without them.
+# As at the slices, buffers go ahead of an early tap. T12's tap stayed 30 ps
+# early without them.
 detailed_placement
 estimate_parasitics -placement
-set location [lmap value [$apb_buffer getLocation] {expr {$value / double($dbu)}}]
-for {set count 0} {1} {incr count} {
-  sta::find_timing_cmd 1
-  set error [expr {[clock_arrival [sta::find_pin $apb_clock_mux/B1] clk slow] - $target}]
-  if {$error > -$tap_delay_step / 2.0 || $count == $tap_delay_limit} {
-    break
-  }
-  insert_buffer -buffer_cell $tap_delay_cell -net [[[$apb_buffer findITerm CLK] getNet] getName] \
-    -load_pins [get_pins apb_clock_tap/CLK] -location $location \
-    -buffer_name apb_clock_tap_delay$count -net_name apb_clock_tap_delay$count
-  detailed_placement
-  estimate_parasitics -placement
-}
+lassign [delay_tap $apb_buffer $apb_clock_mux/B1 $target apb_clock_tap_delay] count error
 puts [format "APB test clock: %d buffers ahead of its tap, %+.1f ps from its target" $count $error]
 
 detailed_placement
