@@ -214,8 +214,10 @@ check-shift-offsets:
 	$(FLAT_INPUTS) FLAT_WORK=$(CHECKS_DIR)/shift_offsets \
 	  $(STA) scripts/check_shift_offsets.tcl 2>&1 | tee $(CHECKS_DIR)/shift_offsets.log
 
-# Flat timing without the slice's parasitics, and in functional mode with the
-# core clock at 600 ps in a copy of the constraints
+# Flat timing without the slice's parasitics, in functional mode with the
+# core clock at 600 ps in a copy of the constraints, and in functional mode
+# with a false path past the lockup latches, which leaves an endpoint
+# unconstrained that is no scan input behind a latch
 .PHONY: fault-flat-timing
 checks-faults: fault-flat-timing
 fault-flat-timing:
@@ -226,6 +228,11 @@ fault-flat-timing:
 	cp tests/cases/core_clocks_600ps.sdc $(FAULTS_DIR)/tight_clock_sdc/core_clocks.sdc
 	$(call expect_failure,flat_timing_tight_clock,$(FLAT_INPUTS) SDC_DIR=$(FAULTS_DIR)/tight_clock_sdc \
 	  FLAT_MODES=func FLAT_WORK=$(FAULTS_DIR)/flat_timing_tight $(STA) scripts/flat_timing.tcl,^FAIL flat_timing -[0-9.]+ ps worst slack .setup func)
+	@rm -rf $(FAULTS_DIR)/wide_false_path_sdc
+	cp -r constraints/iseq_top $(FAULTS_DIR)/wide_false_path_sdc
+	cp tests/cases/lockup_mission_wide.sdc $(FAULTS_DIR)/wide_false_path_sdc/lockup_mission.sdc
+	$(call expect_failure,flat_timing_wide_false_path,$(FLAT_INPUTS) SDC_DIR=$(FAULTS_DIR)/wide_false_path_sdc \
+	  FLAT_MODES=func FLAT_WORK=$(FAULTS_DIR)/flat_timing_wide $(STA) scripts/flat_timing.tcl,^problem: func_slow: check_setup: Warning: [0-9]+ unconstrained endpoints other than the lockup latches)
 
 # Shift offsets with shift_clk1 on group 0's edges in a copy of the
 # constraints, so that group 1 arrives 1.25 ns early
