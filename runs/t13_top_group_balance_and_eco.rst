@@ -79,7 +79,8 @@ channel between slices, whose slew global routing's estimate had passed;
 the flow's own extraction after routing shows them too (0.336 ns).
 
 The project's own checks on T13's final databases: scan flush 8 of 8
-chains (20,021 captured bits compared), the scan order hand-off, Vt mix
+chains (20,021 captured bits compared), the scan order hand-off, the
+four-state run on the final netlists (no unknown output or clock), Vt mix
 7.3% SLVT, hold-buffer area 9.24%, and shift-group offsets 145.5 ps worst
 (group 3 at slow) against 150 ps, which is closer to the limit than T12's
 80.0 ps; the cause is not yet traced. Flat timing fails: setup -22.0 ps in func at SS from

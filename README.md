@@ -11,13 +11,21 @@ all 2,056 instruction bus bits, memory BIST for all 48 SRAMs and
 staggered-shift scan control. The target is ASAP7 at 1.125 GHz, SS 0.63 V
 100 C, about 190,000 placed cells.
 
-![Routed slice partition](doc/images/slice_routed.png)
+![Routed top level](doc/images/top_routed.png)
 
-The routed slice (run S9): stream SRAMs A and B at the south (spine) end,
-codebook SRAMs stacked above them on the west and east edges, the pointer,
-aligner and decoders in the centre column and the output registers along the
-north edge. The picture shows signal wires on M2 to M5 and is made by
-`scripts/layout_image.py` from the final DEF.
+The routed top (run T13): slices 0 to 3 in the north row and 4 to 7
+mirrored in the south row, the spine between them and the bus registers in
+the edge channels. The channels beside the slices hold no rows or cells,
+since the top's global router takes every layer over a slice as full, so
+that a wire from such a channel reaches east or west only round a slice's
+end.
+
+The routed slice (run S9) is pictured in doc/images/slice_routed.png:
+stream SRAMs A and B at the south (spine) end, codebook SRAMs stacked above
+them on the west and east edges, the pointer, aligner and decoders in the
+centre column and the output registers along the north edge. Both pictures
+show signal wires and are made by `scripts/layout_image.py` from the final
+DEF.
 
 ## Status
 
@@ -56,15 +64,6 @@ names, and runs/index.rst gives each run's commit (S10 at 921a34b, T13 at
   drivers (32 pins). The RTL is frozen again at commit ea39ebb, which made
   that change.
 
-![Routed top level](doc/images/top_routed.png)
-
-The routed top (run T13): slices 0 to 3 in the north row and 4 to 7
-mirrored in the south row, the spine between them and the bus registers in
-the edge channels. The channels beside the slices hold no rows or cells,
-since the top's global router takes every layer over a slice as full, so
-that a wire from such a channel reaches east or west only round a slice's
-end.
-
 Closed:
 
 - Specification (doc/), reference model (model/), RTL of both levels (rtl/)
@@ -86,7 +85,8 @@ Closed:
   global placement with its floorplan check, the scan enable spacing check,
   top synthesis and `signoff --early` at both levels.
 
-Open (signoff/pending lists each with its figure):
+Open (signoff/pending lists each with its figure; the bench has no open
+item, so there is no tb/pending):
 
 - Top sign-off (T13): hold from input ports and from the loader into
   spine 0, clock slew at two spine flops, slew at 4 repeater inputs at the
@@ -109,30 +109,30 @@ The requirements' targets against what has been measured are given below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5, T3 |
-| Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top setup +13.8 ps, hold -11.9 ps in func and mbist (cycle_start, and the loader into spine 0), -22.0 ps in shift and -29.1 ps in capture (psel into the APB registers) | S10, T13 |
-| Top after its clock trees (flow estimate) | as above | setup +18.2 ps, hold +3.9 ps at FF; global route -0.5 ps and +4.8 ps after 547 more hold cells | T13 |
-| Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 34.1 ps (SS) over 2,152 registers | S10, T13 |
-| Cells in all | about 190,000 | 211,492 routed (8 x 25,093 slice cells + 10,748 top cells, fill and taps excluded) | S10, T13 |
-| Slice cells | about 22,000 | 22,203 at synthesis | S9 |
-| Top's own cells | about 12,500 | 7,471 at synthesis | T13 |
-| SRAM macros | 48 | 48 (6 per slice) | S5 |
-| Issue rate, every streaming run | at least 100% | 100% in every run | S9 |
-| Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | S9 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0% | S9 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 99.0% of branches | S9 |
-| Buffer depth | 288 to 384 bits | 384 | S5 |
-| Slice starting utilization | 56% | 55.93% at the floorplan | S5 |
-| Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 |
-| Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches; all 8 flush and capture clean on the final netlists (20,021 captured bits compared) | `check_scan_flush_top.py` on T13 |
-| SLVT share | at most 35% of cells | slice 9.2%, top 7.3% | S9, T13 |
-| Hold buffers | at most 10% of cell area | slice 4.4%; top 9.24% routed (1,674 cells, HB delay cells among them) | S8, T13 |
-| Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top 0.84% (VSS, even bump parity; 0.72% at the odd), 208.1 mW with the slices | S10, T13 and its odd-parity variant |
-| Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.020% at 4.86 mW; top 0.71% at both bump parities, 199.3 mW, with each slice counted at its functional 24.69 mW | S9, T13 shift variants |
-| DRC and LVS | clean | slice clean; top clean (DRC on the deck's 267 of 1,332 windows) | S10, T13 |
-| Shift-group offsets | 1.25 ns, within 150 ps | 145.5 ps worst deviation (group 3, SS) | `check_shift_offsets.tcl` on T13 |
-| No unknown control output after reset | none | none, RTL and netlists, test_clk at x, 0 and 1 | `make check-four-state` |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice wires on M2 to M6, top on M2 to M7 | S9, T7 |
+| Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5 (0c3f0d7), T3 (944c5b3) |
+| Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top setup +13.8 ps, hold -11.9 ps in func and mbist (cycle_start, and the loader into spine 0), -22.0 ps in shift and -29.1 ps in capture (psel into the APB registers) | S10 (921a34b), T13 (7b802ad) |
+| Top after its clock trees (flow estimate) | as above | setup +18.2 ps, hold +3.9 ps at FF; global route -0.5 ps and +4.8 ps after 547 more hold cells | T13 (7b802ad) |
+| Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 34.1 ps (SS) over 2,152 registers | S10 (921a34b), T13 (7b802ad) |
+| Cells in all | about 190,000 | 211,492 routed (8 x 25,093 slice cells + 10,748 top cells, fill and taps excluded) | S10 (921a34b), T13 (7b802ad) |
+| Slice cells | about 22,000 | 22,203 at synthesis | S9 (4f92567) |
+| Top's own cells | about 12,500 | 7,471 at synthesis | T13 (7b802ad) |
+| SRAM macros | 48 | 48 (6 per slice) | S5 (0c3f0d7) |
+| Issue rate, every streaming run | at least 100% | 100% in every run | S9 (4f92567) |
+| Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | S9 (4f92567) |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0% | S9 (4f92567) |
+| Coverage | 90% of lines and branches | 99.1% of lines, 99.0% of branches | S9 (4f92567) |
+| Buffer depth | 288 to 384 bits | 384 | S5 (0c3f0d7) |
+| Slice starting utilization | 56% | 55.93% at the floorplan | S5 (0c3f0d7) |
+| Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 (0c3f0d7) |
+| Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches; all 8 flush and capture clean on the final netlists (20,021 captured bits compared) | `check_scan_flush_top.py` on T13 (7b802ad) |
+| SLVT share | at most 35% of cells | slice 9.2%, top 7.3% | S9 (4f92567), T13 (7b802ad) |
+| Hold buffers | at most 10% of cell area | slice 4.4%; top 9.24% routed (1,674 cells, HB delay cells among them) | S8 (0c3f0d7 with its margins), T13 (7b802ad) |
+| Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top 0.84% (VSS, even bump parity; 0.72% at the odd), 208.1 mW with the slices | S10 (921a34b), T13 and its odd-parity variant (7b802ad) |
+| Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.020% at 4.86 mW; top 0.71% at both bump parities, 199.3 mW, with each slice counted at its functional 24.69 mW | S9 (4f92567), T13 shift variants (7b802ad) |
+| DRC and LVS | clean | slice clean; top clean (DRC on the deck's 267 of 1,332 windows) | S10 (921a34b), T13 (7b802ad) |
+| Shift-group offsets | 1.25 ns, within 150 ps | 145.5 ps worst deviation (group 3, SS) | `check_shift_offsets.tcl` on T13 (7b802ad) |
+| No unknown control output after reset | none | none, RTL and final netlists, test_clk at x, 0 and 1 | `make check-four-state` in CI at a6b7eea (RTL); `make check-four-state-netlist` on T13 (7b802ad) |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice wires on M2 to M6, top on M2 to M7 | S9 (4f92567), T7 (0a3a938) |
 
 The top's own logic comes to 7,471 cells at synthesis against the estimate
 of 12,500, with the buffer depth set to 384 bits by the slice's count. About
