@@ -6,15 +6,17 @@ TOP_CLOSURE  := flow/platform.tcl flow/report.tcl flow/iseq_top/settings.tcl \
                 flow/iseq_top/views.tcl flow/iseq_top/closure.tcl constraints/iseq_top/flow_tree.sdc \
                 constraints/iseq_top/scan_enable.sdc constraints/iseq_top/capture_clock.sdc
 
-.PHONY: top-tree top-cts top-route top-final top-signoff
+.PHONY: top-tree top-cts top-route top-eco top-final top-signoff
 top-cts:          $(TOP_DIR)/7_cts.odb
 top-tree:         $(TOP_DIR)/7_1_tree.odb
-top-route:        $(TOP_DIR)/8_route.odb
+top-route:        $(TOP_DIR)/8_0_route.odb
+top-eco:          $(TOP_DIR)/8_route.odb
 top-final:        $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.png
 
 $(eval $(call content_stamp,top_tree,flow/iseq_top/cts.tcl flow/iseq_top/clock_reports.tcl $(filter-out %/flow_tree.sdc %/scan_enable.sdc %/capture_clock.sdc,$(TOP_CLOSURE)) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_cts,flow/iseq_top/cts_repair.tcl flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_route,flow/route.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
+$(eval $(call content_stamp,top_eco,flow/iseq_top/eco_extract.tcl flow/iseq_top/eco.tcl constraints/iseq_top/flow_eco.sdc $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_finish,flow/finish.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 
 $(TOP_DIR)/7_1_tree.odb: $(TOP_DIR)/6_place.odb $(SLICE_LIBS) $(call stamp,top_tree)
@@ -23,8 +25,29 @@ $(TOP_DIR)/7_1_tree.odb: $(TOP_DIR)/6_place.odb $(SLICE_LIBS) $(call stamp,top_t
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_1_tree.odb $(call stamp,top_cts)
 	$(call openroad_stage,iseq_top,flow/iseq_top/cts_repair.tcl,$(TOP_SDC))
 
-$(TOP_DIR)/8_route.odb: $(TOP_DIR)/7_cts.odb $(call stamp,top_route)
+$(TOP_DIR)/8_0_route.odb: $(TOP_DIR)/7_cts.odb $(call stamp,top_route)
 	$(call openroad_stage,iseq_top,flow/route.tcl,$(TOP_SDC))
+	mv $(TOP_DIR)/8_route.odb $@
+
+# The ECO stage repairs the routed top on its extracted parasitics, in a
+# session after the extraction's. Where detailed routing finds a pin
+# without an access point (DRT-1231), the stage runs again with that pin's
+# nets routed again too, up to ECO_TRIES times.
+ECO_TRIES    := 4
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_0_route.odb $(call stamp,top_eco)
+	DESIGN=iseq_top BUILD_DIR=$(abspath $(TOP_DIR)) $(OPENROAD) flow/iseq_top/eco_extract.tcl \
+	  2>&1 | tee $(TOP_DIR)/8_1_extract.log
+	rm -f $@ $(TOP_DIR)/8_1_eco_retry_pins.txt
+	for try in $$(seq $(ECO_TRIES)); do \
+	  if DESIGN=iseq_top BUILD_DIR=$(abspath $(TOP_DIR)) SDC_FILE=$(abspath $(TOP_SDC)) \
+	       ECO_RETRY_PINS=$(abspath $(TOP_DIR))/8_1_eco_retry_pins.txt \
+	       $(OPENROAD) flow/iseq_top/eco.tcl 2>&1 | tee $(TOP_DIR)/8_1_eco_$$try.log; then break; fi; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(TOP_DIR)/8_1_eco_$$try.log); \
+	  if [ -z "$$pins" ]; then echo "ECO stage failed in try $$try"; exit 1; fi; \
+	  echo "$$pins" >> $(TOP_DIR)/8_1_eco_retry_pins.txt; \
+	done
+	test -f $@
 
 $(TOP_DIR)/9_final.odb $(TOP_DIR)/9_final.def $(TOP_DIR)/9_final.v $(TOP_DIR)/9_final.spef &: \
   $(TOP_DIR)/8_route.odb $(call stamp,top_finish)

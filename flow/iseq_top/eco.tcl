@@ -1,0 +1,246 @@
+# ============================================================================
+# eco.tcl : last repairs on the routed top, on its extracted parasitics
+# ============================================================================
+
+# Reads the routed database 8_0_route.odb with the parasitics that
+# eco_extract.tcl wrote, and writes 8_route.odb, which the finish stage
+# takes. The repairs answer what T13's sign-off run found after routing:
+#
+# - Clock slew: a leaf net of the tree reached two spine flops 98 um from
+#   its buffer, and their clock pins read 101 ps of slew at TT against 60.
+#   Sinks further from their leaf buffer than the reach get a clock buffer
+#   beside them.
+# - Slew: four repeater inputs at the end of 164 to 173 um runs read 0.324
+#   to 0.336 ns against 0.32, which global routing's estimate had passed.
+#   Electrical repair runs again on the extracted wires.
+# - Hold from input ports, with the tester's input budgets in the test
+#   modes that flow_eco.sdc adds.
+#
+# Only the nets that the repairs touch, and those of the cells beside new
+# and moved cells, are routed again; every other wire stays. Run T14 routed
+# every signal net again and lost 52 ps of setup and 0.2 ns of slew to the
+# new wires.
+
+set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/report.tcl
+source $flow_dir/iseq_top/settings.tcl
+source $flow_dir/iseq_top/views.tcl
+source $flow_dir/iseq_top/closure.tcl
+
+# Leaf sinks further than this from their buffer, in um
+set leaf_reach       50.0
+# Electrical repair on extracted wires needs no allowance for extraction
+set eco_slew_margin  10
+set eco_hold_margin  5.0
+
+read_db $build_dir/8_0_route.odb
+apply_platform_settings
+set_wire_rc -clock -layer $clock_wire_layer
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build_dir/8_0_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source [file dirname $::env(SDC_FILE)]/flow_eco.sdc
+
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+puts "Before the ECO"
+report_corner_slack
+report_check_types -max_slew -max_capacitance -violators
+
+# Each cell's master and place, so that the nets of new, resized and moved
+# cells can be found after legalisation.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ============================================================================
+# Clock leaves
+# ============================================================================
+
+set leaf_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $leaf_reach} {
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set location [list [expr {$sum_x / double([llength $far]) / $dbu}] \
+    [expr {$sum_y / double([llength $far]) / $dbu}]]
+  set name eco_leaf$leaf_buffers
+  insert_buffer -buffer_cell $clock_root_buffer -net [$net getName] \
+    -load_pins [lmap iterm $far {sta::find_pin [$iterm getName]}] -location $location \
+    -buffer_name $name -net_name ${name}_clk
+  puts [format "Leaf %s: %d sinks over %.0f um from its buffer take %s" [$net getName] \
+    [llength $far] $leaf_reach $name]
+  incr leaf_buffers
+}
+
+# ============================================================================
+# Repairs
+# ============================================================================
+
+# The extracted wires give the slews themselves, so electrical repair
+# mends the pins over the limit and does not split wires by length.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_wire_length 1000
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+
+# The cells that were there before stay where they are, and only new and
+# resized cells are legalised: a moved cell takes every net on it, a scan
+# enable net too, into detailed routing again. Should the new cells find no
+# room, the old ones may move after all.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set legalised [expr {![catch {detailed_placement} message]}]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+if {!$legalised} {
+  puts "ECO: the new cells found no room beside the held cells ($message); every cell may move"
+  detailed_placement
+}
+
+# Nets of new, resized or moved cells take new global routes
+set changed [dict create]
+set new_cells 0
+set resized   0
+set moved     0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr new_cells
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts [format "ECO: %d new cells, %d resized, %d moved, %d clock leaf buffers, %d nets with new global routes" \
+  $new_cells $resized $moved $leaf_buffers [dict size $changed]]
+puts "After the ECO's repairs, on estimated parasitics for the new nets"
+report_corner_slack
+
+global_route -end_incremental -congestion_report_file $build_dir/8_eco_congestion.rpt
+
+# Cells beside a new or moved cell, in its row or the rows above and
+# below and within this distance in x, have their small nets routed again
+# too: over their old wires the router found no access point at such a
+# cell's pin (DRT-1231, a scan enable pin in the first try on T13). Nets
+# of more pins, scan enables and clock leaves, keep their wires.
+set beside_reach 1.0
+set beside_pins  8
+set reach [expr {round($beside_reach * $dbu)}]
+set placed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    lappend placed_boxes [$inst getBBox]
+  }
+}
+set beside [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach b $placed_boxes {
+    if {[$box xMax] + $reach >= [$b xMin] && [$box xMin] - $reach <= [$b xMax] &&
+        [$box yMax] >= [$b yMin] && [$box yMin] <= [$b yMax]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL" &&
+            [llength [$net getITerms]] <= $beside_pins} {
+          dict set beside [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+
+# Pins where an earlier try of this stage found no access point
+# (ECO_RETRY_PINS, one a line): their nets are routed again whatever their
+# size, as is every other net of their cells.
+if {[info exists ::env(ECO_RETRY_PINS)] && [file exists $::env(ECO_RETRY_PINS)]} {
+  set file [open $::env(ECO_RETRY_PINS)]
+  foreach pin [split [string trim [read $file]] \n] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "ECO: no cell for the retried pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set beside [$net getName] $net
+      }
+    }
+    puts "ECO: pin $pin had no access point in an earlier try; its cell's nets are routed again"
+  }
+  close $file
+}
+foreach net [dict values $beside] {
+  odb::dbWire_destroy [$net getWire]
+}
+puts [format "ECO: %d more nets of cells beside new and moved cells routed again" [dict size $beside]]
+
+# Fill goes in ahead of detailed routing, as in the route stage.
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# A pin without an access point stops detailed routing (DRT-1231). The
+# stage's recipe then runs this script again with that pin named in
+# ECO_RETRY_PINS, in a new session: in T15's first try a second
+# detailed_route in the same session began with the first one's 479
+# violations and still had them 64 iterations later.
+detailed_route -output_drc $build_dir/8_eco_drc.rpt -verbose 1
+
+check_antennas -report_file $build_dir/8_eco_antennas.rpt
+report_design_area
+
+write_db $build_dir/8_route.odb
