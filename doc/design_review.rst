@@ -170,13 +170,13 @@ failing cases are listed in the following table.
 
 The covering tests stand as follows. Every bench run named above passes on
 the RTL at both levels, and on both levels' synthesized and final netlists
-in sign-off's gate-level runs (the slice's run S9 and the top's run T7). The
-scan shift, capture and unload simulation passes through all eight chains
-of the slice's final netlist, and of the top's final netlist with the
-routed slice in runs T12 and T13 (since commit 3238ce8, whose model lets
-the registers outside the chains see the groups shift in turn). The scan enable
-spacing testbench passes with 3.750 ns at the closest switch. The IR runs of
-R8 and R10 passed at the slice (0.126% at the functional peak, 0.020% in
-shift); at the top, on T12, they gave 0.72% at the functional peak and
-0.70% in shift at both bump parities, and T13's main run 0.71% (VDD) and
-0.84% (VSS) at the functional peak and the even parity.
+in sign-off's gate-level runs (the slice's runs S9 and S11, the top's runs
+T7 and T16). The scan shift, capture and unload simulation passes through
+all eight chains of the slice's final netlist, and of the top's final
+netlist with the routed slice in runs T12, T13 and T16 (since commit
+3238ce8, whose model lets the registers outside the chains see the groups
+shift in turn). The scan enable spacing testbench passes with 3.750 ns at
+the closest switch. The IR runs of R8 and R10 passed at the slice (0.126%
+at the functional peak, 0.020% in shift). At the top, T16 gives 0.84% (VSS)
+at the functional peak and the even bump parity, 0.72% at the odd, and
+0.70 to 0.71% in shift at both parities.

@@ -43,6 +43,9 @@ T12   top    921a34b               route, sign-off  met      0       -101.3   0 
 T12e  top    T12 with an ECO       route, partial   -50.3    -0.17   -104.4   0           --   1,843     10,808
 T13   top    7b802ad               route, sign-off  +13.8    0       -29.1    0           0    1,848     10,748
 T14   top    T13 with 30f0958 ECO  route, flow      -38.7    -0.40   +1.0     0           --   1,865     10,908
+T15   top    T13 with 4877a79 ECO  ECO, cut off     +12.4    0       +0.4     --          --   --        --
+S11   slice  4877a79, whole run    sign-off         +14.4    0       +11.4    0           0    7,279     25,093
+T16   top    4877a79, whole run    route, sign-off  +15.0    0       -0.7     0           0    1,858     10,841
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -50,6 +53,10 @@ and corners (hold in capture at SS); T12's and T13's DRC figures are the
 deck's marker counts on 267 of 1,332 windows. T14's are the flow's own,
 after its finish stage, with the ECO's 25 ps input hold margin left out of
 its constraints; its sign-off run was stopped.
+T15's figures are the ECO stage's estimate before detailed routing, which
+the machine's replacement cut off. S11's and T16's are sign-off's, from the
+first whole run of ``make signoff``; T16's DRC figure is the deck's on 267
+of 1,332 windows.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -73,3 +80,5 @@ Records:
 * T13 and T14: one clk arrival at every group multiplexer, T13's sign-off,
   an ECO stage on it that was not kept, and the first ``make signoff`` run,
   stopped after its slice steps
+* T15, S11 and T16: the ECO stage that holds placed cells, cut off on T13,
+  and the first whole ``make signoff`` run
