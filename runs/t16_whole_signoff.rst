@@ -120,14 +120,14 @@ against 0.32 ns, where the ECO had found 0.336 ns:
    wire3677/A                            320.00  350.46  -30.46 (VIOLATED)
    wire3761/A                            320.00  333.95  -13.95 (VIOLATED)
 
-The ECO's electrical repair made these worse. Each of the long channel
-nets was driven by a BUFx12 repeater (``wire2173`` for ``wire3626``, 173
-um apart in x and y), and after the ECO a new BUFx2_ASAP7_75t_SL (``wire4868``)
-stands beside that repeater and drives the whole run. The stage reads
-extracted parasitics but estimates none, so the resizer found no
-parasitics for the nets that it made (EST-0027, "no estimated parasitics.
-Using wire load models") and judged the small buffer's load without its
-wire.
+The ECO's electrical repair made these worse. Before it, each of these
+runs was driven by a BUFx12 repeater (``wire2173`` for ``wire3626``).
+After it, a new BUFx2_ASAP7_75t_SL (``wire4868``) stands beside that
+repeater and drives the whole run. The stage reads extracted parasitics
+and estimates none, and the resizer warned before its repair that it had
+none for the nets it makes (EST-0027, "no estimated parasitics. Using wire
+load models"), which would let it size the new buffer without its wire's
+load.
 
 T16's sign-off run (``make top-signoff`` in the loop, 12 threads, 2,495 s)
 ended SIGNOFF FAIL on two pending rows under which nothing failed any
@@ -143,7 +143,7 @@ Setup, worst mode and corner        +13.8 ps            +15.0 ps
 Hold, func at SS                    -11.9 ps            +9.5 ps
 Hold, shift at SS                   -22.0 ps            +21.3 ps
 Hold, capture at SS                 -29.1 ps            +7.4 ps
-Hold, func at FF                    met                 -0.7 ps, 3 of
+Hold, func at FF                    not recorded        -0.7 ps, 3 of
                                                         7,054 endpoints
 Clock slew at TT                    101 ps, 2 pins      met
 Slew at repeater inputs (SS)        0.336 ns, 4 pins    0.539 ns, 5 pins
@@ -154,13 +154,16 @@ IR drop, VDD and VSS                0.71%, 0.84%        0.71%, 0.84%
 The hold miss at FF is on input paths (load_data[60] into
 ``u_loader.write_data[60]`` the worst), which the ECO's repair had left at
 +1.0 ps on its estimate with the message "Unable to repair all hold checks
-within margin"; the new routes took the last picosecond.
+within margin", and the extracted routes read 1.7 ps less.
 
-The five slew misses are the long runs named above. Each goes from a
-repeater at the spine (y = 187 um) to one at a die edge, through the 6 um
-channel between two slices, where no row stands between y = 187.4 and
-352.4 um (queried from T16's final database at x = 185 um), so neither the
-flow's 120 um wire split nor a repeater halfway can be placed there. The
+The five slew misses are the long runs named above. Each joins a buffer
+in the spine to one in an edge row, 170 to 182 um apart (x plus y, in
+T16's final database), through a channel beside the slices: three through
+the channel between slices 1 and 2 and two through the east edge channel.
+Beside the slices no row stands between the spine's rows (up to y = 188.5
+um) and the edge rows (from y = 351.3 um), and likewise in the south half
+(queried at x = 178.8, 180.9, 351.4 and 354.0 um), so neither the flow's
+120 um wire split nor a repeater halfway can be placed there. The
 next attempt has to give these runs less resistance or a place for a
 repeater in the channel, and the ECO's electrical repair has to estimate
 the parasitics of the nets it makes. T12's extracted 5.7 to 6.1 kOhm over runs of

@@ -45,13 +45,6 @@ from a clean checkout at 12 threads, except where a row names another run
   pass, among them drc (the deck on 267 of 1,332 windows), equiv, rtl,
   LVS, power (208.2 mW) and IR (0.71% VDD, 0.84% VSS). Setup is met in
   every mode and corner (+15.0 ps), and hold at SS (+7.4 ps worst).
-- Open at the top: hold at FF in func and mbist by 0.7 ps at 3 of 7,054
-  endpoints (load_data into the loader), and slew at 5 repeater inputs at
-  the end of channel runs of up to 173 um, 0.539 ns against 0.32. The
-  channels beside the slices have no row where a repeater could stand,
-  and the ECO's electrical repair, which saw no parasitics for the nets it
-  made, put a BUFx2 at the driver end of each run, so T13's 0.336 ns got
-  worse.
 - The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. One has been made since: each
   group's chains now enter its first slice through an AND cell held open by
@@ -89,8 +82,13 @@ Closed:
 Open (signoff/pending lists each with its figure; the bench has no open
 item, so there is no tb/pending):
 
-- Top sign-off (T16): hold at FF by 0.7 ps at 3 endpoints, and slew at 5
-  repeater inputs at the end of long channel runs.
+- Top sign-off (T16): hold at FF in func and mbist by 0.7 ps at 3 of 7,054
+  endpoints (load_data into the loader), and slew at 5 repeater inputs at
+  the end of channel runs of 170 to 182 um, 0.539 ns against 0.32. The
+  channels beside the slices have no row where a repeater could stand,
+  and the ECO's electrical repair, which had no parasitics for the nets it
+  makes, put a BUFx2 at the driver end of each run, so T13's 0.336 ns got
+  worse.
 - Flat timing across the hierarchy fails on T16: setup -20.1 ps in func
   and mbist at SS from load_data into the loader, where the port budget's
   reference register comes later with the slices' registers in the clock's
@@ -107,7 +105,7 @@ The requirements' targets against what has been measured are given below.
 | Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5 (0c3f0d7), T3 (944c5b3) |
 | Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top setup +15.0 ps, hold +7.4 ps at SS and -0.7 ps at FF in func and mbist (3 endpoints from load_data) | S11, T16 (4877a79) |
 | Top after its clock trees (flow estimate) | as above | setup +18.2 ps, hold +3.9 ps at FF; global route -0.5 ps and +4.8 ps | T16 (4877a79) |
-| Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 35.3 ps (34.5 ps in func at SS over 2,152 registers) | S11, T16 (4877a79) |
+| Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 35.3 ps worst over modes and corners (34.5 ps in func at SS over 2,152 registers) | S11, T16 (4877a79) |
 | Cells in all | about 190,000 | 211,585 routed (8 x 25,093 slice cells + 10,841 top cells, fill and taps excluded) | S11, T16 (4877a79) |
 | Slice cells | about 22,000 | 22,203 at synthesis | S9 (4f92567) |
 | Top's own cells | about 12,500 | 7,471 at synthesis | T16 (4877a79) |
