@@ -166,10 +166,13 @@ PLACED_VIEWS := $(VIEWS_DIR)/iseq_slice.lef $(VIEWS_DIR)/placed/iseq_slice_slow.
 SLICE_LIBS   := $(VIEWS_DIR)/iseq_slice_slow.lib $(VIEWS_DIR)/iseq_slice_typical.lib \
                 $(VIEWS_DIR)/iseq_slice_fast.lib
 SLICE_VIEWS  := $(VIEWS_DIR)/iseq_slice.lef $(SLICE_LIBS)
+# The routed slice's mean register insertion, to which the top's tree
+# drives the slice clock pins
+SLICE_INSERTION := $(VIEWS_DIR)/iseq_slice_slow.insertion $(VIEWS_DIR)/iseq_slice_fast.insertion
 
 .PHONY: top top-views top-synth top-floorplan top-scan top-pdn top-global-place top-place top-image
 top:              top-place top-image
-top-views:        $(SLICE_VIEWS) $(PLACED_VIEWS) $(VIEWS_DIR)/iseq_slice.v
+top-views:        $(SLICE_VIEWS) $(PLACED_VIEWS) $(VIEWS_DIR)/iseq_slice.v $(SLICE_INSERTION)
 top-synth:        $(TOP_DIR)/1_synth.v
 top-floorplan:    $(TOP_DIR)/2_floorplan.odb
 top-scan:         $(TOP_DIR)/3_scan.odb
@@ -179,6 +182,8 @@ top-place:        $(TOP_DIR)/6_place.odb
 top-image:        $(TOP_DIR)/6_place.png
 
 $(eval $(call content_stamp,top_views,scripts/slice_views.tcl flow/iseq_top/slice_views.sdc flow/platform.tcl))
+$(eval $(call content_stamp,top_insertion,scripts/slice_insertion.tcl flow/iseq_top/slice_views.sdc \
+  constraints/iseq_top/derates.sdc flow/iseq_top/clock_reports.tcl))
 $(eval $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_FLOW) flow/iseq_top/config.mk))
 $(eval $(call content_stamp,top_floorplan,flow/iseq_top/floorplan.tcl $(TOP_FLOW)))
 $(eval $(call content_stamp,top_scan,flow/iseq_top/scan.tcl flow/iseq_top/groups.tcl $(TOP_FLOW)))
@@ -201,6 +206,11 @@ $(SLICE_LIBS): $(VIEWS_DIR)/iseq_slice_%.lib: $(SLICE_TIMING_SOURCE) $(call stam
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=$* DATABASE=$< SPEF=$(SLICE_TIMING_SPEF) SDC_FILE=flow/iseq_top/slice_views.sdc \
 	  OUTPUT_DIR=$(VIEWS_DIR) $(OPENROAD) scripts/slice_views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log
+
+$(SLICE_INSERTION): $(VIEWS_DIR)/iseq_slice_%.insertion: $(SLICE_TIMING_SOURCE) $(call stamp,top_insertion)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=$* DATABASE=$< SPEF=$(SLICE_TIMING_SPEF) OUTPUT=$@ \
+	  $(OPENROAD) scripts/slice_insertion.tcl 2>&1 | tee $(VIEWS_DIR)/$*_insertion.log
 
 $(TOP_DIR)/1_synth.v: $(VIEWS_DIR)/iseq_slice.v $(call stamp,top_synth)
 	@mkdir -p $(TOP_DIR)/synth

@@ -18,7 +18,7 @@ $(eval $(call content_stamp,top_route,flow/route.tcl $(TOP_CLOSURE) $(TOP_FLOW))
 $(eval $(call content_stamp,top_eco,flow/iseq_top/eco_extract.tcl flow/iseq_top/eco.tcl constraints/iseq_top/flow_eco.sdc $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_finish,flow/finish.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 
-$(TOP_DIR)/7_1_tree.odb: $(TOP_DIR)/6_place.odb $(SLICE_LIBS) $(call stamp,top_tree)
+$(TOP_DIR)/7_1_tree.odb: $(TOP_DIR)/6_place.odb $(SLICE_LIBS) $(SLICE_INSERTION) $(call stamp,top_tree)
 	$(call openroad_stage,iseq_top,flow/iseq_top/cts.tcl,$(TOP_SDC))
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_1_tree.odb $(call stamp,top_cts)

@@ -46,12 +46,14 @@ proc group_nets {mux} {
 }
 
 # Nets of a group's tree ahead of its clock gates and their clones, through
-# buffers alone, from which the taps take their clock
+# buffers alone, from which the taps take their clock. The buffers ahead of
+# a tap are its own: the APB tap once took its clock from a slice tap's
+# delay chain, whose BUFx2 then brought that slice's pin 46 ps late.
 proc ungated_nets {mux} {
   set ungated [list [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]]
   foreach net [group_nets $mux] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [string match *_tap_delay* [[$driver getInst] getName]]} {
       continue
     }
     set master [[$driver getInst] getMaster]
@@ -114,7 +116,7 @@ proc report_groups {} {
         set pin [sta::find_pin $name/clk]
         set arrival [clock_arrival $pin clk $corner]
         puts [format "  %-9s clock pin %6.1f ps, with its tree %6.1f against group %d at %6.1f, slew %5.1f ps" \
-          $name $arrival [expr {$arrival + $slice_insertion}] $group $group_mean($group) \
+          $name $arrival [expr {$arrival + [dict get $slice_insertion $corner]}] $group $group_mean($group) \
           [get_property $pin slew_max]]
         incr group
       }

@@ -3,8 +3,16 @@
 # ============================================================================
 
 # Clock tree
-# As in the slice, clock wires are estimated with M5's values.
-set clock_wire_layer     M5
+# The tree builder sizes the tree on M5's values, as in the slice. Every
+# estimate after it takes M6's: on T19's routed top, estimated with M5's
+# values, the groups' mean arrival at SS came out 31 to 51 ps later than
+# extracted and the slice clock pins 4 to 25 ps later, so that the taps
+# left the slices' registers late against the top's, and hold repair saw
+# the slices' outputs into the bus registers short by the difference. With
+# M6's values the same database read the groups 2 to 15 ps and the pins -16
+# to +10 ps from extraction, and with M7's 7 to 13 and 5 to 25 ps early.
+set clock_tree_layer     M5
+set clock_wire_layer     M6
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers        {BUFx12f_ASAP7_75t_L}
 set group_muxes          {u_test_control.u_group0_mux.u_cell u_test_control.u_group1_mux.u_cell
@@ -23,25 +31,27 @@ set group_balance_rounds 24
 
 # Slice clock
 # Each slice pin is driven ahead of the top's registers of its group by the
-# slice's own insertion, which its SS view gives as the clock tree paths
-# from its clock pin to its registers. The mean of their earliest and latest
-# rise is taken, since the timer sees the slice's registers through these
-# arcs alone.
-proc view_insertion {library} {
-  set channel [open $library]
+# slice's own insertion: the mean late arrival over its registers, measured
+# on the routed slice with the top's derates at each corner
+# (scripts/slice_insertion.tcl), as the tree stage reads the top's groups.
+# The view's clock tree arcs give only the earliest and latest path.
+proc measured_insertion {file} {
+  if {![file exists $file]} {
+    error "no slice insertion $file: make builds it with the slice's views"
+  }
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  set times {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern "timing_type : $kind;\\s+cell_rise\\(scalar\\)\\s+.\\s+values\\(\"(\[0-9.\]+)\""
-    if {![regexp $pattern $text -> time]} {
-      error "no $kind rise in $library"
-    }
-    lappend times $time
+  if {![regexp -line {^insertion ([0-9.]+) } $text -> insertion]} {
+    error "no insertion figure in $file"
   }
-  expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+  return $insertion
 }
-set slice_insertion      [view_insertion $slice_timing_views/iseq_slice_slow.lib]
+set slice_insertion [dict create]
+foreach corner {slow fast} {
+  dict set slice_insertion $corner \
+    [measured_insertion $slice_timing_views/iseq_slice_$corner.insertion]
+}
 set slice_tap_reach      100.0
 # With the group gate's ICGx1 the slice pins' slew at global route was
 # 158 ps at SS; ICGx3 gave 58 ps and ICGx4 46 ps, against sign-off's 60 ps
@@ -53,6 +63,8 @@ set tap_delay_cell       BUFx2_ASAP7_75t_L
 set tap_delay_step       20.0
 set tap_delay_limit      4
 set slice_tap_tolerance  25.0
+# Buffers ahead of a shift clock's multiplexer, at most
+set shift_delay_limit    6
 
 # Port registers stay within the larger of these of their clock's mean.
 # One earlier than the threshold at the tree gets a buffer ahead of its

@@ -9,7 +9,7 @@ source $flow_dir/iseq_top/clock_reports.tcl
 read_db $build_dir/6_place.odb
 read_sdc $::env(SDC_FILE)
 apply_platform_settings
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -layer $clock_tree_layer
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -52,6 +52,7 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # ============================================================================
@@ -65,7 +66,10 @@ estimate_parasitics -placement
 # group's centre. Added after routing instead, the buffer's net had no
 # parasitics while hold was repaired, and its sinks came 60 ps later once
 # routed. One buffer at the centre of all of a leaf's far sinks stood 88
-# um from two of them in T19, whose clock slew read 62 ps at TT.
+# um from two of them in T19, whose clock slew read 62 ps at TT. Each buffer
+# is the leaf buffer's sibling, fed from the leaf's own input: hung below
+# the leaf in T19, it put the loader's registers a buffer deeper than their
+# group, and they stood 40.5 ps after the top's mean at SS once extracted.
 proc iterm_distance {first second} {
   global dbu
   lassign [[$first getInst] getLocation] first_x first_y
@@ -74,11 +78,13 @@ proc iterm_distance {first second} {
 }
 
 set leaf_buffers 0
+set reach_master [$db findMaster $clock_root_buffer]
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
     continue
   }
+  set parent [[[$driver getInst] findITerm A] getNet]
   set far {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [iterm_distance $iterm $driver] > $leaf_reach} {
@@ -102,18 +108,26 @@ foreach net [$block getNets] {
       incr sum_x $x
       incr sum_y $y
     }
-    set location [list [expr {$sum_x / double([llength $group]) / $dbu}] \
-      [expr {$sum_y / double([llength $group]) / $dbu}]]
-    set name clkbuf_reach_$leaf_buffers
-    insert_buffer -buffer_cell $clock_root_buffer -net [$net getName] \
-      -load_pins [lmap iterm $group {sta::find_pin [$iterm getName]}] -location $location \
-      -buffer_name $name -net_name ${name}_clk
-    puts [format "Leaf %s: %d sinks over %.0f um from its buffer take %s" [$net getName] \
-      [llength $group] $leaf_reach $name]
+    set name   clkbuf_reach_$leaf_buffers
+    set buffer [odb::dbInst_create $block $reach_master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {round($sum_x / double([llength $group]))}] \
+      [expr {round($sum_y / double([llength $group]))}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Leaf %s: %d sinks over %.0f um from its buffer take %s from %s" [$net getName] \
+      [llength $group] $leaf_reach $name [$parent getName]]
     incr leaf_buffers
     set far $rest
   }
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
 puts "Leaf reach buffers: $leaf_buffers"
@@ -247,8 +261,21 @@ proc create_tap {name group master} {
   return $tap
 }
 
-# Tree net whose estimated arrival at a tap placed at x, y is nearest the
-# target, among nets not excluded and within reach
+# Error left once delay_tap below has put its buffers ahead of a tap that
+# is early by more than half a buffer. A late tap keeps its error, so taps
+# are chosen by this figure: T19's taps, chosen by the plain error, stood 7
+# to 26 ps late at SS.
+proc padded_error {error} {
+  global tap_delay_step tap_delay_limit
+  if {$error >= -$tap_delay_step / 2.0} {
+    return $error
+  }
+  set buffers [expr {min($tap_delay_limit, int(ceil((-$error - $tap_delay_step / 2.0) / $tap_delay_step)))}]
+  expr {$error + $buffers * $tap_delay_step}
+}
+
+# Tree net whose estimated arrival at a tap placed at x, y, padded as
+# above, is nearest the target, among nets not excluded and within reach
 proc nearest_tree_net {nets x y target excluded reach} {
   global buffer_delay wire_delay dbu
   set best ""
@@ -267,10 +294,10 @@ proc nearest_tree_net {nets x y target excluded reach} {
     if {$distance > $reach} {
       continue
     }
-    set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
-    if {abs($estimate - $target) < $best_error} {
+    set error [expr {abs([padded_error [expr {$arrival + $buffer_delay + $wire_delay * $distance - $target}]])}]
+    if {$error < $best_error} {
       set best $net
-      set best_error [expr {abs($estimate - $target)}]
+      set best_error $error
     }
   }
   return $best
@@ -293,7 +320,7 @@ foreach pass {1 2 3 4} {
     set nets  [group_nets $mux]
     lassign [arrival_spread [tree_sinks $nets] clk slow] count mean
     set group_nets($group)   [ungated_nets $mux]
-    set group_target($group) [expr {$mean - $slice_insertion}]
+    set group_target($group) [expr {$mean - [dict get $slice_insertion slow]}]
     incr group
   }
 
@@ -342,13 +369,14 @@ foreach pass {1 2 3 4} {
       set arrival [clock_arrival [sta::find_pin $name/clk] clk slow]
       set tap [[[$block findInst ${name}_clock_tap] findITerm CLK] getNet]
       set error [expr {$arrival - $group_target($group)}]
-      if {abs($error) > $slice_tap_tolerance} {
+      set padded [padded_error $error]
+      if {abs($padded) > $slice_tap_tolerance} {
         dict lappend rejected $name [$tap getName]
         dict unset correction $name
       } else {
         dict set correction $name $error
       }
-      if {![dict exists $nearest $name] || abs($error) < abs([lindex [dict get $nearest $name] 1])} {
+      if {![dict exists $nearest $name] || abs($padded) < abs([padded_error [lindex [dict get $nearest $name] 1]])} {
         dict set nearest $name [list [$tap getName] $error]
       }
       puts [format "Pass %d %-9s clock pin %6.1f ps, target %6.1f, from %s" $pass $name $arrival \
@@ -501,6 +529,56 @@ foreach pin [dict values [port_registers $clk_port_pattern]] {
 detailed_placement
 estimate_parasitics -placement
 puts "Port registers trimmed: $trimmed, earlier than [format %.1f $port_trim_threshold] ps before clk's mean of [format %.1f $clk_mean] ps"
+
+# ============================================================================
+# Shift clocks
+# ============================================================================
+
+# The groups are balanced on clk at their multiplexers' functional input,
+# but in shift each takes its own shift clock, from the divider or its
+# lagging copy through a buffer or an inverter, and these reached the
+# multiplexers unequally: on T19's final database, extracted at SS, group
+# 1's 45.0 ps, group 2's 20.8 and group 3's 65.5 before group 0's, which
+# set most of the shift-group offsets. The shift clocks join the session here, after the tree, and each
+# early one gets buffers ahead of its multiplexer until it is within half a
+# buffer of the latest.
+source [file dirname $::env(SDC_FILE)]/shift_clocks.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc shift_latency {group} {
+  global group_muxes
+  sta::find_timing_cmd 1
+  set clock  [get_clocks shift_clk$group]
+  set edge   [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  set pin    [sta::find_pin [lindex $group_muxes $group]/B1]
+  set arrival [clock_arrival $pin shift_clk$group slow]
+  if {$arrival eq ""} {
+    error "shift_clk$group does not reach [get_full_name $pin]"
+  }
+  expr {$arrival - $edge}
+}
+
+set latencies [lmap group {0 1 2 3} {shift_latency $group}]
+set latest    [tcl::mathfunc::max {*}$latencies]
+puts "Shift clocks at their multiplexers at slow: [lmap value $latencies {format %.1f $value}] ps"
+foreach group {0 1 2 3} {
+  set mux [lindex $group_muxes $group]
+  set location [lmap value [[$block findInst $mux] getLocation] {expr {$value / double($dbu)}}]
+  for {set count 0} {$count < $shift_delay_limit} {incr count} {
+    if {[shift_latency $group] > $latest - $tap_delay_step / 2.0} {
+      break
+    }
+    set name shift_clk${group}_delay$count
+    insert_buffer -buffer_cell $tap_delay_cell \
+      -net [get_full_name [get_nets -of_objects [get_pins $mux/B1]]] \
+      -load_pins [get_pins $mux/B1] -location $location -buffer_name $name -net_name $name
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "Shift clock %d: %d buffers ahead of its multiplexer, %+.1f ps from the latest" \
+    $group $count [expr {[shift_latency $group] - $latest}]]
+}
 
 puts "Clock trees before repair"
 report_groups
