@@ -125,6 +125,18 @@ module iseq_tb;
   logic        load_taken;
   logic        load_bubbles;
 
+  // Stream built by the bench for one slice
+  localparam int         STREAM_SLICE  = 6;
+  localparam logic [7:0] STREAM_MASK   = 8'h40;
+  localparam int         STREAM_BITS   = 1024;
+  localparam int         CODEBOOK_USED = 16;
+
+  int          batch_words;
+  int          stream_bit;
+  int          built_steps  [5];
+  logic [63:0] stream_words [128];
+  logic [63:0] codebook     [4][CODEBOOK_USED];
+
   // Reset and mode history, in samples
   int          core_reset_apb_samples;
   int          apb_reset_samples;
@@ -693,6 +705,7 @@ module iseq_tb;
     load_transfers = 0;
     load_taken = 1'b0;
     load_bubbles = 1'b0;
+    batch_words = 0;
     core_reset_apb_samples = 0;
     apb_reset_samples = 0;
     mbist_samples = 0;
@@ -1327,10 +1340,148 @@ module iseq_tb;
     load_end = count + 1;
   endtask
 
-  // Requests that meet on one slice, register or memory. No stream is
-  // loaded, so no instruction may appear.
+  // Records added to a batch at the start of the load source, which is
+  // offered from its first word
+  function automatic void put_word(input logic [63:0] word);
+    load_memory[batch_words] = word;
+    batch_words++;
+  endfunction
+
+  function automatic void put_header(input int slice, input int memory, input int address, input int count);
+    put_word(64'(slice) | (64'(memory) << 8) | (64'(address) << 16) | (64'(count) << 32));
+  endfunction
+
+  function automatic void send_batch();
+    load_next = 0;
+    load_end = batch_words;
+    batch_words = 0;
+  endfunction
+
+  // Fields go in LSB first. Every word is written whole when the stream
+  // first reaches it, so nothing of an earlier stream is left above the end.
+  function automatic void put_bits(input logic [63:0] value, input int count);
+    logic [63:0] field;
+    int          word;
+    int          offset;
+    field = count == 64 ? value : value & ((64'd1 << count) - 64'd1);
+    word = stream_bit / 64;
+    offset = stream_bit % 64;
+    stream_words[word] = (stream_words[word] & ((64'd1 << offset) - 64'd1)) | (field << offset);
+    stream_words[word + 1] = offset == 0 ? 64'd0 : field >> (64 - offset);
+    stream_bit += count;
+  endfunction
+
+  // New codebook entries and a stream of random classes for the stream
+  // slice, with its records added to the batch and its instructions placed
+  // at 256 times the variant in expect_memory. Long indices from 192 wrap
+  // to the entries that the short ones use, and padding bits are random.
+  task automatic build_stream(input int variant);
+    logic [255:0] instruction;
+    logic [7:0]   header;
+    logic [63:0]  value;
+    int           index;
+    int           start;
+    int           step;
+    for (int segment = 0; segment < 4; segment++) begin
+      put_header(STREAM_SLICE, segment, 0, CODEBOOK_USED);
+      for (int entry = 0; entry < CODEBOOK_USED; entry++) begin
+        codebook[segment][entry] = {$urandom, $urandom};
+        put_word(codebook[segment][entry]);
+      end
+    end
+
+    stream_bit = 0;
+    step = 0;
+    instruction = '0;
+    while (stream_bit < STREAM_BITS) begin
+      start = stream_bit;
+      header = 8'($urandom);
+      put_bits(64'(header), 8);
+      for (int segment = 0; segment < 4; segment++) begin
+        case (header[2 * segment +: 2])
+          2'b00: begin
+            index = $urandom_range(CODEBOOK_USED - 1);
+            put_bits(64'(index), 6);
+            value = codebook[segment][index];
+          end
+          2'b01: begin
+            index = 192 + $urandom_range(CODEBOOK_USED - 1);
+            put_bits(64'(index), 8);
+            value = codebook[segment][(index + 64) % 256];
+          end
+          2'b10: begin
+            value = {$urandom, $urandom};
+            put_bits(value, 64);
+          end
+          default: value = instruction[64 * segment +: 64];
+        endcase
+        instruction[64 * segment +: 64] = value;
+      end
+      put_bits({$urandom, $urandom}, (4 - (stream_bit - start) % 4) % 4);
+      expect_memory[256 * variant + step] = {16'(stream_bit - start), instruction};
+      step++;
+    end
+    built_steps[variant] = step;
+
+    put_header(STREAM_SLICE, 4, 0, (stream_bit + 63) / 64);
+    for (int word = 0; word < (stream_bit + 63) / 64; word++) put_word(stream_words[word]);
+  endtask
+
+  // One pass of a built stream on the stream slice
+  task automatic play_stream(input int variant);
+    apb_write(steps_address(STREAM_SLICE), 32'(built_steps[variant]));
+    stream_base[STREAM_SLICE] = 256 * variant;
+    stream_period[STREAM_SLICE] = built_steps[variant];
+    stream_steps[STREAM_SLICE] = built_steps[variant];
+    if (!enabled[STREAM_SLICE]) set_enable(enabled | STREAM_MASK);
+    strobe();
+    wait_idle(STREAM_MASK);
+  endtask
+
+  // A strobe offset clk cycles after a write that enables the stream slice
+  // has begun, if the write is still pending then. Either order is allowed,
+  // so the checker is told to expect the stream and is stopped again when no
+  // instruction comes within the strobe latency.
+  task automatic strobe_in_write(input int offset, output logic pending, output logic started);
+    started = 1'b0;
+    wait (psel);
+    repeat (offset) @(negedge clk);
+    pending = psel && !pready;
+    if (!pending) return;
+    enabled[STREAM_SLICE] = 1'b1;
+    cycle_start = 1'b1;
+    @(negedge clk);
+    cycle_start = 1'b0;
+    repeat (LATENCY_MAX + 1) begin
+      @(posedge clock_sample);
+      if (inst_valid[STREAM_SLICE]) started = 1'b1;
+    end
+    if (started) return;
+    @(negedge clk);
+    stop = STREAM_MASK;
+    @(negedge clk);
+    stop = 8'h00;
+  endtask
+
+  // A strobe sampled at the first or second clk edge after the pclk edge
+  // that completes the access
+  task automatic strobe_after_pready();
+    wait (psel && penable && pready);
+    @(posedge pclk);
+    strobe();
+  endtask
+
+  // Requests that meet on one slice, register or memory. Only the stream
+  // slice streams, and only streams that the bench has built, so no other
+  // instruction may appear.
   task automatic run_conflicts();
-    int taken_before;
+    int          taken_before;
+    int unsigned release_edge;
+    int unsigned start_edge;
+    logic        pending;
+    logic        started;
+    logic        toggling;
+    logic        record_waits;
     power_up();
     load_bubbles = 1'b1;
 
@@ -1387,6 +1538,124 @@ module iseq_tb;
     check_status(32'h0000_FF00, 32'h0003_FFFF);
     check_registers();
 
+    // The stream slice is loaded with a built stream. A record for memory 7
+    // of that slice waits after its header while the slice is enabled.
+    build_stream(0);
+    send_batch();
+    wait_load();
+    set_enable(STREAM_MASK);
+    put_header(STREAM_SLICE, 7, 0, 20);
+    for (int word = 0; word < 20; word++) put_word({$urandom, $urandom});
+    taken_before = load_transfers;
+    send_batch();
+    core_edges(40);
+    if (load_transfers != taken_before + 1) fail($sformatf("%0d words taken for a record to memory 7 of an enabled slice, expected the header alone", load_transfers - taken_before));
+    check_status(32'h0003_0000, 32'h0003_0000);
+    set_enable(8'h00);
+    wait_load();
+
+    // Records for memories 5 to 7 take every data word and write nothing,
+    // wherever they point
+    for (int memory = 5; memory <= 7; memory++) begin
+      put_header(STREAM_SLICE, memory, (memory - 5) * 248, 24);
+      for (int word = 0; word < 24; word++) put_word({$urandom, $urandom});
+    end
+    taken_before = load_transfers;
+    send_batch();
+    wait_load();
+    if (load_transfers != taken_before + 75) fail($sformatf("%0d words taken for three records to memories 5 to 7, expected 75", load_transfers - taken_before));
+    play_stream(0);
+
+    // scan_enable toggles at random times with test_mode low, through a
+    // reload, register writes and a restart in mid-stream, and changes
+    // nothing
+    set_enable(8'h00);
+    build_stream(1);
+    toggling = 1'b1;
+    fork
+      begin
+        send_batch();
+        wait_load();
+        play_stream(1);
+        strobe();
+        core_edges(16);
+        strobe();
+        wait_idle(STREAM_MASK);
+        toggling = 1'b0;
+      end
+      while (toggling) begin
+        #($urandom_range(300, 6000) / 1000.0);
+        scan_enable = !scan_enable;
+      end
+    join
+    scan_enable = 1'b0;
+
+    // A strobe sampled while a write that enables the slice is pending may
+    // start it or not, at any point of the write
+    for (int offset = 1; offset < 200; offset += offset < 12 ? 4 : 10) begin
+      set_enable(8'h00);
+      fork
+        apb_write(ADDRESS_ENABLE, {24'd0, STREAM_MASK});
+        strobe_in_write(offset, pending, started);
+      join
+      if (!pending) break;
+      if (started) $display("NOTE strobe %0d clk cycles into a pending enable write started the slice", offset);
+      else $display("NOTE strobe %0d clk cycles into a pending enable write was ignored", offset);
+      wait_idle(STREAM_MASK);
+    end
+
+    // A strobe sampled just after pready of that write starts the slice
+    set_enable(8'h00);
+    enabled = STREAM_MASK;
+    fork
+      apb_write(ADDRESS_ENABLE, {24'd0, STREAM_MASK});
+      strobe_after_pready();
+    join
+    wait_idle(STREAM_MASK);
+
+    // and one just after pready of a STEPS write uses the new count
+    stream_steps[STREAM_SLICE] = built_steps[1] / 2;
+    fork
+      apb_write(steps_address(STREAM_SLICE), 32'(built_steps[1] / 2));
+      strobe_after_pready();
+    join
+    wait_idle(STREAM_MASK);
+
+    // A strobe in flight when rst_n falls and one held across its rise
+    // start nothing. The first word offered after the release is taken as a
+    // header, both when load_valid is low in the first cycles and when a
+    // record has waited through the reset.
+    for (int round = 0; round < 2; round++) begin
+      record_waits = round == 1;
+      build_stream(2 + round);
+      apb_write(steps_address(STREAM_SLICE), 32'(stream_period[STREAM_SLICE]));
+      stream_steps[STREAM_SLICE] = stream_period[STREAM_SLICE];
+      strobe();
+      core_edges(4 * round);
+      load_bubbles = !record_waits;
+      taken_before = load_transfers;
+      fork
+        core_reset(5.0);
+        begin
+          #1.0;
+          if (record_waits) send_batch();
+          @(negedge clk);
+          cycle_start = 1'b1;
+          wait (rst_n);
+          release_edge = edges;
+          repeat (3) @(negedge clk);
+          cycle_start = 1'b0;
+        end
+      join
+      if (record_waits) check_first_transfer(taken_before, release_edge);
+      else send_batch();
+      load_bubbles = 1'b1;
+      wait_load();
+      wait_core_release();
+      check_status(32'h0000_0000, 32'h0003_FFFF);
+      play_stream(2 + round);
+    end
+
     // A strobe in the first cycles after a core reset meets every slice disabled
     apb_write(ADDRESS_ENABLE, 32'hFF);
     enabled = 8'hFF;
@@ -1396,32 +1665,68 @@ module iseq_tb;
     core_edges(20);
     check_status(32'h0000_0000, 32'h0703_FFFF);
 
-    // Registers read and written, and a strobe, while memory BIST runs
+    // Memory BIST runs from the rise of mbist_mode
     @(negedge clk);
     mbist_mode = 1'b1;
     core_edges(100);
     check_status(32'h0100_0000, 32'h0703_FFFF);
     apb_expect(ADDRESS_MBIST_FAIL0, 32'd0);
     apb_expect(ADDRESS_MBIST_FAIL1, 32'd0);
+
+    // A core reset during the run starts it again when the reset ends
+    core_reset(10.0);
+    start_edge = edges;
+    wait_core_release();
+    check_status(32'h0100_0000, 32'h0703_FFFF);
+
+    // Registers read and written, and a strobe, while memory BIST runs.
+    // The slices, enabled with steps, ignore the strobe and leave the
+    // memories to BIST, so the run still passes.
     apb_write(ADDRESS_ENABLE, 32'hFF);
     for (int slice = 0; slice < SLICES; slice++) apb_write(steps_address(slice), 32'd5);
     strobe();
     core_edges(40);
     check_status(32'h0100_0000, 32'h0703_FFFF);
     check_registers();
+    apb_write(ADDRESS_ENABLE, {24'd0, STREAM_MASK});
+    apb_write(steps_address(STREAM_SLICE), 32'd0);
+    wait_bist(start_edge);
 
-    // A core reset during the run starts it again when the reset ends, and
-    // a fall of mbist_mode ends a run without done
-    core_reset(10.0);
-    wait_core_release();
-    check_status(32'h0100_0000, 32'h0703_FFFF);
-    core_edges(500);
+    // The result of a finished run stands until the next start. Neither a
+    // write of 0 nor a 1 without its byte strobe is a start.
+    apb_write(ADDRESS_MBIST_CTRL, 32'd0);
+    apb_write(ADDRESS_MBIST_CTRL, 32'd1, 4'hE);
+    core_edges(100);
+    check_bist_pass();
+
+    // A start write clears mbist_done and the fail bits
+    apb_write(ADDRESS_MBIST_CTRL, 32'd1);
+    check_status(32'h0100_0000, 32'h0700_0000);
+    apb_expect(ADDRESS_MBIST_FAIL0, 32'd0);
+    apb_expect(ADDRESS_MBIST_FAIL1, 32'd0);
+
+    // A fall of mbist_mode ends a run without done
+    core_edges(100);
     @(negedge clk);
     mbist_mode = 1'b0;
     core_edges(20);
     check_status(32'h0000_0000, 32'h0703_FFFF);
     apb_expect(ADDRESS_MBIST_FAIL0, 32'd0);
     apb_expect(ADDRESS_MBIST_FAIL1, 32'd0);
+
+    // The slice enabled during the run starts only at the next strobe
+    enabled = STREAM_MASK;
+    stream_steps[STREAM_SLICE] = 0;
+    strobe();
+    core_edges(30);
+    check_status({16'd0, STREAM_MASK, 8'd0}, 32'h0003_FFFF);
+
+    // Its memories are loaded again before it streams
+    set_enable(8'h00);
+    build_stream(4);
+    send_batch();
+    wait_load();
+    play_stream(4);
 
     // The loader takes records again
     queue_record(2, 5, 4);
