@@ -27,26 +27,20 @@ top-signoff-shift-odd: $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.odb top-bumps
 	  --out $(TOP_DIR)/signoff_shift_odd -j $(THREADS) 2>&1 | tee $(TOP_DIR)/signoff_shift_odd.log
 
 # Every level from its sources to GDS, then sign-off and the project's own
-# checks. A failing step does not stop the ones after it, so that one run
-# lists every miss, and the summary names each step's result.
-SIGNOFF_STEPS := slice-final slice-signoff slice-signoff-shift top-final top-signoff \
-                 top-signoff-odd top-signoff-shift top-signoff-shift-odd handoff checks-final
+# checks. A failing step stops no other, so that one run lists every miss,
+# and the summary names each step's result. The slice's sign-off runs
+# beside the top's implementation, and the project's checks beside the
+# top's sign-off and its variants, which saves about an hour of a whole run.
+SIGNOFF_WAVES := slice-final \
+                 "slice-signoff,slice-signoff-shift top-final" \
+                 "top-signoff,top-signoff-odd,top-signoff-shift,top-signoff-shift-odd checks-final" \
+                 handoff
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)
-	@rm -f $(SIGNOFF_LOG)
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step \
-	       RECORD=$(RECORD) > $(BUILD)/signoff_$$step.out 2>&1; then result=PASS; \
-	  else result=FAIL; failed=$$((failed + 1)); fi; \
-	  verdict=$$(grep -h -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $(BUILD)/signoff_$$step.out | tail -n 1); \
-	  printf '%-4s  %-22s %6d s  %s\n' $$result $$step $$((SECONDS - start)) "$$verdict" | tee -a $(SIGNOFF_LOG); \
-	done; \
-	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed" | tee -a $(SIGNOFF_LOG); \
-	[ $$failed -eq 0 ]
+	SIGNOFF_MAKE="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RECORD=$(RECORD)" \
+	  scripts/signoff_steps.sh $(SIGNOFF_LOG) $(SIGNOFF_WAVES)
 
 # The project's own checks on the final databases of both levels
 FINAL_CHECKS := check-scan-flush-slice check-scan-flush-top check-four-state check-four-state-netlist \

@@ -73,6 +73,10 @@ set shift_delay_limit    6
 set port_skew_share      0.05
 set port_skew_floor      30.0
 set port_trim_threshold  22.0
+# A leaf whose port register is later than this at the tree gets a tap of
+# its own; the tree stage estimated T19's loader 15 ps early.
+set port_late_threshold  10.0
+set port_late_reach      160.0
 set clk_port_pattern     {load_valid load_data* cycle_start load_ready inst*}
 set pclk_port_pattern    {paddr* psel penable pwrite pwdata* pstrb* pprot* prdata* pready pslverr}
 
