@@ -140,11 +140,12 @@ shift      1              1                0               ``shift_clk0`` to ``3
 capture    1              0                0               ``capture_clk``
 =========  =============  ===============  ==============  ======================
 
-The other four combinations of the pins are not used, and their outcome is
-not specified. With ``test_mode`` low, every group clock is ``clk`` and every
-group clock gate is open by logic that needs no ``test_clk`` edge, so the
-core runs whether or not ``test_clk`` toggles. ``scan_enable`` then has no
-effect.
+With ``test_mode`` low, every group clock is ``clk`` and every group clock
+gate is open by logic that needs no ``test_clk`` edge, so the core runs
+whether or not ``test_clk`` toggles, and ``scan_enable`` has no effect. The
+two combinations with ``test_mode`` low and ``scan_enable`` high therefore
+behave as func and mbist. The two with ``test_mode`` and ``mbist_mode``
+both high are not used, and their outcome is not specified.
 
 3 Registers
 ===========

@@ -651,6 +651,13 @@ Run                  Content
                      streaming after BIST
 ``test=shift``       shift mode entered and left with the tester's waits, ``shift_phase`` checked
                      in every ``test_clk`` cycle
+``test=capture``     switches between shift and capture, judged by the order and count of every
+                     group's bus edges, after functional streaming and with random ``scan_in``
+``test=conflicts``   requests that meet: enables and strobes during records and pending writes,
+                     records and strobes across a core reset, an APB reset in mid-record,
+                     register access and strobes during BIST, fail bits across writes and a new
+                     start, ``scan_enable`` toggling with ``test_mode`` low, records for
+                     memories 5 to 7
 ===================  ===========================================================================
 
 The workload run measures the sustained throughput and gives the activity

@@ -50,6 +50,8 @@ S12   slice  fee7fa2               sign-off         -0.9     -0.001  +8.9     0 
 T17   top    febd79b on S12        cts, stopped     -793.8   -3.38   +3.7     --          --   1,781     10,309
 T18   top    8512f57 on S11        cts, stopped     +4.6     0       +4.8     --          --   1,710     9,579
 T19   top    e2d0dc0 on S11        route, sign-off  +8.8     0       -2.4     0           0    1,809     10,380
+T20a  top    239d541 on S11        global route     -0.6     -0.001  -24.4    --          --   --        --
+T20b  top    495abc1 on S11        global route     +5.5     0       +4.3     --          --   --        10,997
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -62,7 +64,8 @@ the machine's replacement cut off. S11's and T16's are sign-off's, from the
 first whole run of ``make signoff``; T16's DRC figure is the deck's on 267
 of 1,332 windows. S12's and T19's are sign-off's too, T19's DRC on the same
 windows; T17's and T18's are the flow's after the clock tree stage, and
-their area its cell area there.
+their area its cell area there. T20a's and T20b's are the flow's after
+global route and its repair, on T16's placement.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -93,3 +96,5 @@ Records:
 * T18 and T19: M7 over the slices, the leaf reach at the tree stage, the
   group balance, and T19's sign-off
 
+* T20a and T20b: the tree stage against extraction, the slice insertion,
+  the shift clocks and the late port leaves, to global route
