@@ -25,3 +25,6 @@ following documents.
 `Soria-ISEQ integration notes <integration.rst>`_
    Outline, pins, supplies, clocks, modes, resets and hand-off views for chip
    integration.
+
+`Soria-ISEQ release 1.0 <release.rst>`_
+   The release's commit, status, views and open items.

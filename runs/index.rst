@@ -51,6 +51,8 @@ T17   top    febd79b on S12        cts, stopped     -793.8   -3.38   +3.7     --
 T18   top    8512f57 on S11        cts, stopped     +4.6     0       +4.8     --          --   1,710     9,579
 T19   top    e2d0dc0 on S11        route, sign-off  +8.8     0       -2.4     0           0    1,809     10,380
 T20a  top    239d541 on S11        global route     -0.6     -0.001  -24.4    --          --   --        --
+S13   slice  239d541, whole run    sign-off         +14.4    0       +11.4    0           0    7,279     25,093
+T21   top    239d541, whole run    route, sign-off  -7.5     -0.022  +3.75    0           0    1,852     10,823
 T20b  top    495abc1 on S11        global route     +5.5     0       +4.3     --          --   --        10,997
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
@@ -65,7 +67,8 @@ first whole run of ``make signoff``; T16's DRC figure is the deck's on 267
 of 1,332 windows. S12's and T19's are sign-off's too, T19's DRC on the same
 windows; T17's and T18's are the flow's after the clock tree stage, and
 their area its cell area there. T20a's and T20b's are the flow's after
-global route and its repair, on T16's placement.
+global route and its repair, on T16's placement. S13's and T21's are
+sign-off's, from the second whole run; T21's area is sign-off's cell area.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -98,3 +101,4 @@ Records:
 
 * T20a and T20b: the tree stage against extraction, the slice insertion,
   the shift clocks and the late port leaves, to global route
+* S13 and T21: the whole run at commit 239d541

@@ -13,13 +13,13 @@ staggered-shift scan control. The target is ASAP7 at 1.125 GHz, SS 0.63 V
 
 ![Routed top level](doc/images/top_routed.png)
 
-The routed top (run T19): slices 0 to 3 in the north row and 4 to 7
+The routed top (run T21): slices 0 to 3 in the north row and 4 to 7
 mirrored in the south row, the spine between them and the bus registers in
 the edge channels. The channels beside the slices hold no rows or cells.
 Runs from the spine to the edge channels cross the slices on M7, the
-vertical lines over them, since the global router now sees M7 free there.
+vertical lines over them.
 
-The routed slice (run S11) is pictured in doc/images/slice_routed.png:
+The routed slice (run S13) is pictured in doc/images/slice_routed.png:
 stream SRAMs A and B at the south (spine) end, codebook SRAMs stacked above
 them on the west and east edges, the pointer, aligner and decoders in the
 centre column and the output registers along the north edge. Both pictures
@@ -28,26 +28,26 @@ DEF.
 
 ## Status
 
-**Not signed off.** The slice's figures come from the first whole run of
-`make signoff` (run S11, commit 4877a79, runs/t16_whole_signoff.rst). The
-top's come from run T19 (commit e2d0dc0 on S11's slice and T16's placed
-top, runs/t19_channel_runs.rst), except where a row names another run.
-T19 is no whole run: its clock tree, routing, ECO and finish stages ran on
-T16's placement, and commits fe24db3, 84cb3a8 and ffcf3b2 after it are
-routed in no run yet.
+**Not signed off.** Every figure below comes from the whole run of
+`make signoff RECORD=--record THREADS=12` at commit 239d541, run S13 for the
+slice and T21 for the top (runs/t21_whole_signoff.rst), unless a row names
+another run. Release 1.0 is that run (doc/release.rst). Commits after
+239d541 add the taps for late port leaves and the parallel steps of
+`make signoff` (495abc1, taken to global route only in run T20b), new bench
+cases and documents; they are in no whole run yet.
 
-- The slice is signed off: S11 gives SIGNOFF PASS (26 checks passed), and
-  its shift-workload power and IR variant passes. Run S12, with its scan
-  enable untimed in the flow, missed setup by 0.9 ps and broke the top's
-  shift timing, so that change was taken back (runs/s12_scan_enable_untimed.rst).
-- The top (T19) is routed with no router violation and no overflow, and
-  its ECO stage routed in one try. Its `signoff` run gives OPEN on slack
-  (hold -2.4 ps at FF in shift, 2 endpoints from `load_data[8]`) and
-  electrical (slew 0.3394 ns at 2 repeater inputs, where T16 read 0.539 ns
-  at 5), and FAIL on clocks (port skew 45.6 ps against 44.4 at one bus
-  register, and clock slew 62.3 ps against 60 at TT at 2 spine flops),
-  which T16 passed. Setup is met in every mode and corner, and LVS, equiv,
-  rtl, gatesim, power, IR and the bench pass.
+- The slice is signed off: S13 gives SIGNOFF PASS (27 checks passed), with
+  the figures of S11, and its shift-workload power and IR variant passes.
+- The top (T21) is routed with no router violation. Its `signoff` run
+  passes 26 checks, among them DRC, LVS, equiv, gatesim, bench, coverage,
+  mutants, power (208.18 mW) and IR (0.82%), and the clocks check's items
+  all pass (port skew 42.2 ps against 44.4, clock slew 42.6 ps at TT). It
+  is OPEN on slack, with setup at SS 7.5 ps short at 7 endpoints from
+  `load_data` into the loader, and on electrical, with slew 0.3419 ns and
+  0.3206 ns against 0.32 ns at two repeater inputs in the east strip. Hold
+  is met in every mode and corner (+3.75 ps at FF in shift). Its clocks
+  check read FAIL only because T19's pending row for it was still listed;
+  the row is removed.
 - The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. One has been made since: each
   group's chains now enter its first slice through an AND cell held open by
@@ -59,55 +59,56 @@ routed in no run yet.
 Closed:
 
 - Specification (doc/), reference model (model/), RTL of both levels (rtl/)
-  and the self-checking bench (tb/) with eleven runs.
+  and the self-checking bench (tb/) with twelve runs.
 - Constraints for func, mbist, shift and capture at both levels
   (constraints/), with `signoff --early` passing at both levels.
 - The slice from sources to GDS with `make slice-final` and its sign-off
-  (S9, S10, S11).
-- The top from synthesis to GDS with `make top-final`, an ECO stage on the
-  routed database included (T16, T19), with the DRC, equivalence, LVS,
-  power and IR checks passing.
-- `make signoff` from a clean checkout to GDS at both levels, hand-off
-  views, sign-off and the project's checks, recorded in runs/signoff.csv
-  for both levels.
+  (S9 to S11, S13).
+- `make signoff` from a clean checkout to GDS at both levels, every
+  sign-off run and variant, the project's checks and the hand-off views,
+  recorded in runs/signoff.csv for both levels (S13, T21).
 - The project's own checks, each shown failing on a bad input by
   `make checks-faults`: scan flush of the slice's eight chains and of the
   top's eight chains across the shift groups, the scan order hand-off file,
   four-state simulation, scan enable spacing and the group scan enables
   held low with `test_mode`, flat timing, shift-group offsets, Vt mix and
-  hold-buffer area. On T19's final netlists the top's scan flush passes
-  all eight chains (20,021 captured bits compared) and the four-state run
-  finds no unknown output or clock.
+  hold-buffer area. On T21's and S13's final databases every one passes
+  but flat timing: the shift-group offsets stand at 54.4 ps against 150
+  (151.5 ps in T19), and the top's hold buffers at 9.38% of its cell area.
 - Memory BIST on the final netlists of both levels (`make
   check-mbist-netlist-top`, `make check-mbist-netlist-slice`), every
   macro and background, with a planted stuck bit seen failing; it passes
-  on T19's netlists.
+  on T21's and S13's netlists.
 - CI (`.ci/run`) runs the bench, coverage and mutants beside the slice flow
   through global placement with its floorplan check, the scan enable
   spacing check, top synthesis and `signoff --early` at both levels. It
-  passed at commit 6927c57 on a clean clone under an empty HOME in about
-  15.5 minutes on the machine's 15 cores, within the 20-minute aim; the
-  top's bench, coverage and mutants take 12 of those minutes.
+  passed at commit 495abc1 on a clean clone under an empty HOME at 3 cores
+  in 29.6 minutes, beside the whole run; at 6927c57 it took about 15.5
+  minutes on the machine's 15 cores, within the 20-minute aim.
 
 Open (signoff/pending lists each with its figure; the bench has no open
 item, so there is no tb/pending):
 
-- Top sign-off (T19): hold at FF in shift by 2.4 ps on the path that also
-  misses flat setup, where the hold cells that FF needs cost setup at SS;
-  slew at the two east-edge scan hops (0.3394 ns), whose global route the
-  closure to the die's edge now puts on M7; port skew and clock slew at
-  the leaf reach buffer of the tree stage, which now gives each group of
-  far sinks its own buffer. The last two changes are not yet routed.
-- Flat timing across the hierarchy fails on T19 (setup -33.0 ps from
-  `load_data` into the loader, hold -3.9 ps at FF in shift at 123
-  instruction bus outputs): the slices' registers stand about 38 ps after
-  the top's at SS (T16), so the port budgets' reference comes later in the
-  flat block than at the top's sign-off.
-- Shift-group offsets: 151.5 ps against 150 in T19 (145.1 ps in T16, of
-  which 57.5 ps came from group 3's shift clock leaving its multiplexer
-  early). The top's hold buffers fell to 7.48% of its cell area in T19;
-  in T16 the bus registers' 1,280 hold cells were not needed by the final
-  database. See runs/t16_hold_and_balance.rst.
+- Top setup at SS from `load_data` into the loader (-7.5 ps, T21). The
+  loader's leaves are wire-heavy, so its registers stand later against the
+  clock's mean at FF than at SS, and the hold delay that FF needs on its
+  input paths costs setup at SS. The taps for late port leaves (495abc1)
+  address it and are routed in no run yet.
+- Slew at two repeater inputs (0.3419 ns, T21), the ends of 164 um runs
+  of M3 in the east strip, whose repeaters legalisation moved there from
+  the channels beside the slices.
+- Flat timing across the hierarchy fails on T21 with setup -12.8 ps at SS
+  on the same loader inputs and hold -1.3 ps at FF at three endpoints, 37
+  endpoints in all sessions (T19: -33.0 ps and -3.9 ps). The slices'
+  registers now stand at the top's mean, and what is left is the loader.
+- The top's hold buffers stand at 9.38% of its cell area against 10%, up
+  from 7.48% in T19, short of the aim of about 8%.
+- The route stage's hold repair works on global routing's estimate of the
+  clock trees, which stood 32 to 44 ps later than the tree stage's and
+  than extraction (run T20), so it buys hold that extraction does not ask
+  for; with the late-leaf taps it took 1,007 hold buffers at global route.
+- The ECO stage's first detailed routing stopped at DRT-1231 on the pin of
+  T16's first try, with its neighbourhood unchanged; the retry routed it.
 - The slice's scan enable is still timed at the core clock; a looser
   budget needs a setup exception at the top first.
 
@@ -118,10 +119,11 @@ The requirements' targets against what has been measured are given below.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5 (0c3f0d7), T3 (944c5b3) |
-| Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top setup +8.8 ps, hold +5.2 ps at SS and -2.4 ps at FF in shift (2 endpoints from load_data) | S11 (4877a79), T19 (e2d0dc0) |
-| Top after its clock trees (flow estimate) | as above | setup -3.5 ps, hold +4.7 ps at FF; global route +2.9 ps and +5.0 ps | T19 (e2d0dc0) |
-| Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 45.6 ps in func and mbist at SS (u_bus_register7.inst_data[40], early; 35.3 ps in T16) | S11, T19 (e2d0dc0) |
-| Cells in all | about 190,000 | 211,124 routed (8 x 25,093 slice cells + 10,380 top cells, fill and taps excluded) | S11, T19 (e2d0dc0) |
+| Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top setup -7.5 ps at SS in func and mbist (7 endpoints from load_data), hold +3.75 ps at FF in shift | S13, T21 (239d541) |
+| Top after its clock trees (flow estimate) | as above | setup +16.7 ps, hold +3.6 ps at FF; global route -0.6 ps and -24.4 ps, its hold repair blocked by the loader | T21 (239d541) |
+| Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 42.2 ps at SS (u_loader.pending_valid, late) | S13, T21 (239d541) |
+| Flat timing, both levels as one | setup and hold slack 0 ps or more | setup -12.8 ps at SS (loader inputs), hold -1.3 ps at FF; 37 endpoints (T19: -33.0 and -3.9 ps) | `make check-flat-timing` on T21 (239d541) |
+| Cells in all | about 190,000 | 211,567 routed (8 x 25,093 slice cells + 10,823 top cells, fill and taps excluded) | S13, T21 (239d541) |
 | Slice cells | about 22,000 | 22,203 at synthesis | S9 (4f92567) |
 | Top's own cells | about 12,500 | 7,471 at synthesis | T16 (4877a79) |
 | SRAM macros | 48 | 48 (6 per slice) | S5 (0c3f0d7) |
@@ -132,15 +134,15 @@ The requirements' targets against what has been measured are given below.
 | Buffer depth | 288 to 384 bits | 384 | S5 (0c3f0d7) |
 | Slice starting utilization | 56% | 55.93% at the floorplan | S5 (0c3f0d7) |
 | Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 (0c3f0d7) |
-| Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches; all 8 flush and capture clean on the final netlists (20,021 captured bits compared) | `check_scan_flush_top.py` on T19 (e2d0dc0) |
-| SLVT share | at most 35% of cells | slice 9.2%, top 7.5% | `check_vt_mix.tcl` on S11, T19 (e2d0dc0) |
-| Hold buffers | at most 10% of cell area | slice 4.37%; top 7.48% routed (1,327 cells; 9.65% in T16) | `check_hold_buffers.tcl` on S11, T19 (e2d0dc0) |
-| Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW (0.13% in S11); top 0.87% at the even bump parity and 0.75% at the odd, 208.1 mW with the slices | S10 (921a34b), S11; T19 and its odd-parity variant (e2d0dc0) |
-| Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.02% at 4.86 mW; top 0.70% and 0.71% at the two bump parities, 199.3 mW, with each slice counted at its functional 24.69 mW | S11 shift variant; T19 shift variants (e2d0dc0) |
-| DRC and LVS | clean | slice clean; top clean (DRC on the deck's 267 of 1,332 windows) | S11, T19 (e2d0dc0) |
-| Shift-group offsets | 1.25 ns, within 150 ps | 151.5 ps worst deviation (group 3, SS; 145.1 ps in T16) | `check_shift_offsets.tcl` on T19 (e2d0dc0) |
-| No unknown control output after reset | none | none, RTL and final netlists, test_clk at x, 0 and 1 | `make check-four-state` in CI at 1f910f2 (RTL); `make check-four-state-netlist` on T19 (e2d0dc0) |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice wires on M2 to M6, top on M2 to M7 (7,789 um on M7, 80 um in T16) | S9 (4f92567), T19 (e2d0dc0) |
+| Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches; all 8 flush and capture clean on the final netlists (20,021 captured bits compared) | `check_scan_flush_top.py` on T21 (239d541) |
+| SLVT share | at most 35% of cells | slice 9.2%, top 7.3% | `check_vt_mix.tcl` on S13, T21 (239d541) |
+| Hold buffers | at most 10% of cell area | slice 4.37%; top 9.38% routed (1,703 cells; 7.48% in T19) | `check_hold_buffers.tcl` on S13, T21 (239d541) |
+| Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top 0.82% at the even bump parity and 0.72% at the odd, 208.18 mW with the slices | S13; T21 and its odd-parity variant (239d541) |
+| Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.02% at 4.86 mW; top 0.70% and 0.71% at the two bump parities, 199.35 mW, with each slice counted at its functional 24.69 mW | S13 and T21 shift variants (239d541) |
+| DRC and LVS | clean | slice clean; top clean (DRC on the deck's 267 of 1,332 windows) | S13, T21 (239d541) |
+| Shift-group offsets | 1.25 ns, within 150 ps | 54.4 ps worst deviation (group 3, FF; 151.5 ps in T19) | `check_shift_offsets.tcl` on T21 (239d541) |
+| No unknown control output after reset | none | none, RTL and final netlists, test_clk at x, 0 and 1 | `make check-four-state` in CI at 495abc1 (RTL); `make check-four-state-netlist` on T21 (239d541) |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice wires on M2 to M6, top on M2 to M7 (7,622 um on M7) | S9 (4f92567), T21 (239d541) |
 
 The top's own logic comes to 7,471 cells at synthesis against the estimate
 of 12,500, with the buffer depth set to 384 bits by the slice's count. About
@@ -156,7 +158,7 @@ Verilog, Verilator, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, as `.ci/run` runs them (the test command) |
-| `make signoff` | both levels from sources to GDS, hand-off views, every sign-off run and variant, and the project's checks, with a summary in `build/signoff.log`; `RECORD=--record` writes runs/signoff.csv |
+| `make signoff` | both levels from sources to GDS, every sign-off run and variant, the project's checks and the hand-off views, with a summary in `build/signoff.log`; the slice's sign-off runs beside the top's implementation, and the checks beside the top's sign-off; `RECORD=--record` writes runs/signoff.csv |
 | `make slice-final`, `make top-final` | one level to GDS |
 | `make slice-signoff`, `make top-signoff` | one level's whole sign-off run |
 | `make handoff` | views of each level in `build/handoff/iseq_slice` and `build/handoff/iseq_top`: database, GDS, LEF, Liberty at SS, TT and FF (one corner a session, checked against flat timing), netlists with and without physical cells, SPEF of the kit's one extraction corner, constraints by mode, scan order, timing and IR reports, and `build/handoff/excerpt.txt` |
