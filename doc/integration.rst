@@ -13,11 +13,11 @@ copies. The ports and their behaviour are specified in the interface
 specification, and the sizes, clocking and budgets are derived in the design
 specification.
 
-The figures come from the first whole run of ``make signoff`` at commit
-4877a79, run T16 for the block and run S11 for the slice, unless another run
-is named. Figures that were read from T16's final database after the run are
-marked as such. The block is not yet signed off, and the open items that
-concern integration are listed in section 9.
+The figures come from the whole run of ``make signoff`` at commit 239d541
+(release 1.0), run T21 for the block and run S13 for the slice, unless
+another run is named. Figures that were read from T21's final database after
+the run are marked as such. The block is not yet signed off, and the open
+items that concern integration are listed in section 9.
 
 1 Outline and origin
 ====================
@@ -26,7 +26,7 @@ The block measures 357.696 x 361.260 um (129,221 um2). Its origin is the
 south-west corner of the outline, and the views describe it in orientation
 R0, with the instruction buses on the north and south edges and the other
 pins on the west edge. The slices stand in two rows inside it, as given in
-the following table (T16).
+the following table (T21).
 
 ===========  ===========  ============  ====================================
 Slices       Orientation  Origin y um   Origin x um
@@ -35,18 +35,18 @@ Slices       Orientation  Origin y um   Origin x um
 4 to 7       MX           9.990         7.344, 94.608, 181.872, 269.136
 ===========  ===========  ============  ====================================
 
-Each slice is 81.216 x 162.540 um (S11). The spine between the rows is 16.2
+Each slice is 81.216 x 162.540 um (S13). The spine between the rows is 16.2
 um high, and the north and south edge channels are 9.99 um.
 
 No chip wire may cross the block, because its abstract obstructs M1 to M9
-over the whole outline. Inside it, signals are routed on M2 to M7 (80.6 um
+over the whole outline. Inside it, signals are routed on M2 to M7 (7,622 um
 on M7), and M8 and M9 carry power only.
 
 2 Pins
 ======
 
 All signal pins lie on the outline. The pins are counted by edge and
-layer in the following table (T16).
+layer in the following table (T21).
 
 =====  =====  =====  ============================================  ========================================
 Edge   Layer  Pins   Ports                                         Span
@@ -77,7 +77,7 @@ Test     ``test_clk``, ``test_mode``, ``scan_enable``,                170.544 to
 Each bus leaves the edge beside its own slice, straight above or below the
 slice's output pins, at a pitch of 0.288 um. Bit 0 is the westmost pin of a
 bus and ``instK_valid`` stands east of bit 255. The buses take the x ranges
-given in the following table (T16).
+given in the following table (T21).
 
 =========  =========  ======================
 North      South      x (um)
@@ -133,15 +133,15 @@ given in the following table for both workloads and both parities.
 ======  ================  ======  ======  ======  ========  ===========================
 Level   Workload          Parity  VDD     VSS     Power     Run
 ======  ================  ======  ======  ======  ========  ===========================
-Top     functional peak   even    0.71%   0.84%   208.2 mW  T16
-Top     functional peak   odd     0.71%   0.72%   208.2 mW  T16, odd-parity variant
-Top     shift             even    0.70%   0.70%   199.3 mW  T16, shift variant
-Top     shift             odd     0.70%   0.71%   199.3 mW  T16, shift and odd variant
-Slice   functional peak   --      0.10%   0.13%   24.69 mW  S11
-Slice   shift             --      0.020%  0.019%  4.86 mW   S11, shift variant
+Top     functional peak   even    0.71%   0.82%   208.2 mW  T21
+Top     functional peak   odd     0.71%   0.72%   208.2 mW  T21, odd-parity variant
+Top     shift             even    0.70%   0.70%   199.3 mW  T21, shift variant
+Top     shift             odd     0.70%   0.71%   199.3 mW  T21, shift and odd variant
+Slice   functional peak   --      0.10%   0.13%   24.69 mW  S13
+Slice   shift             --      0.020%  0.019%  4.86 mW   S13, shift variant
 ======  ================  ======  ======  ======  ========  ===========================
 
-The worst sum of the two levels is 0.97%, against 2.4%. The top's shift
+The worst sum of the two levels is 0.95%, against 2.4%. The top's shift
 figures are an upper bound, because each slice counts in them with its
 functional 24.69 mW. All these figures are estimates (section 8). The drop in the package
 and the bumps lies outside the block's budget and has not been measured.
@@ -163,24 +163,27 @@ block runs from ``clk`` alone, from power-up.
 -------------------
 
 The delay from each clock pin to the registers that it reaches in the
-functional mode is given in the following table. The means are sign-off's
-(T16). The ranges were read from T16's final database with sign-off's
-parasitics and constraints at SS and FF, and the slice's internal tree comes
-from its timing views (S11).
+functional mode is given in the following table, as the latest arrival with
+the 5% late derate. The figures were read from T21's final database with its
+extracted parasitics and the flow's constraints at SS and FF, and the
+slice's internal tree from its routed database (S13).
 
-==============================  ======  =======================  =======  =======================
-Sinks                           Count   SS min, mean, max (ps)   TT mean  FF min, mean, max (ps)
-==============================  ======  =======================  =======  =======================
-``clk``, top registers          3,024   418.5, 465.6, 527.0      360.2    260.2, 302.1, 327.2
-``clk``, slice clock pins       8       339.9 to 354.7           --       210.9 to 230.4
-Slice clock pin to registers    --      136 to 191               --       88 to 123
-``pclk``, APB registers         70      87.3, 90.3, 93.7         66.5     50.2, 53.2, 56.2
-``test_clk``, test registers    --      45.8 (mean)              33.4     26.9 (mean)
-==============================  ======  =======================  =======  =======================
+==============================  ======  =======================  =======================
+Sinks                           Count   SS min, mean, max (ps)   FF min, mean, max (ps)
+==============================  ======  =======================  =======================
+``clk``, top registers          3,024   452.9, 501.5, 545.4      275.8, 320.9, 359.8
+``clk``, slice clock pins       8       328.3, 337.1, 343.8      199.6, 203.5, 207.3
+Slice clock pin to registers    2,217   151.7, 165.7, 175.8      96.6, 107.5, 116.6
+``pclk``, APB registers         70      96.4, 99.8, 103.4        54.8, 58.0, 61.1
+==============================  ======  =======================  =======================
 
-The slices' registers therefore see ``clk`` 476 to 546 ps after the pin at
-SS and 299 to 354 ps at FF. In the test modes the insertion of the shift and
-capture clocks is given in section 5.3.
+The slices' registers therefore see ``clk`` 480 to 520 ps after the pin at
+SS and 296 to 324 ps at FF, with the top's registers. Sign-off's mean
+arrivals, midway between early and late, are 466.2 ps at SS, 359.1 ps at TT
+and 299.9 ps at FF for ``clk``, 91.2, 67.0 and 53.6 ps for ``pclk``, and
+45.9, 33.5 and 27.0 ps for ``test_clk`` at its test registers (T21). In the
+test modes the insertion of the shift and capture clocks is given in
+section 5.3.
 
 4.3 Port budgets and their reference
 ------------------------------------
@@ -189,12 +192,11 @@ The external delays that the block allows at its ports in the functional
 modes are given in the design specification, section 7.3, and those of the
 test modes in section 5.3 below. Each budget counts from the mean arrival
 of its clock at the block's registers, not from the clock pin. Sign-off
-takes as reference the register nearest that mean at each corner (for
-``clk`` at SS in T16, ``u_mbist_mode_sync.first_stage``, and for ``pclk``
-``u_apb_bridge.held_address[0]``). Data for an input with a 445 ps budget
-must therefore reach the pin within 445 ps of the ``clk`` edge as it arrives
-at the block's registers, about 911 ps after the edge at the clock pin at
-SS. The chip's clock tree should treat the block's registers as sinks with
+takes as reference the register nearest that mean at each corner (in T21
+a bus register for ``clk`` and an APB register for ``pclk``, named in the
+hand-off's timing reports). Data for an input with a 445 ps budget must
+therefore reach the pin within 445 ps of the ``clk`` edge as it arrives at
+the block's registers, about 911 ps after the edge at the clock pin at SS. The chip's clock tree should treat the block's registers as sinks with
 the mean insertion delays of section 4.2. The constraints assume
 ``BUFx2_ASAP7_75t_R`` driving the inputs, ``BUFx4f_ASAP7_75t_R`` driving
 the clocks and 5 fF on each output.
@@ -224,7 +226,7 @@ A scan test enters, shifts, captures and leaves in the following order.
    ``test_mode`` passes a two-flop synchronizer, and the divider leaves
    reset when it has passed. ``shift_phase`` first rises at the second
    rising edge of ``test_clk`` after the edge that samples ``test_mode``
-   high, from either parity of that edge (T16, bench run ``test=shift``).
+   high, from either parity of that edge (T21, bench run ``test=shift``).
    The group clocks stay stopped until ``scan_enable`` rises.
 #. Raise ``scan_enable`` to shift, and lower it to capture. The tester waits
    16 ``test_clk`` cycles after each change, and counts the shift cycles
@@ -245,33 +247,34 @@ quarter of the shift current on each edge. Group g holds slices g and g+4
 and the top's flops assigned to it. The capture clock is common to all
 groups and rises with ``shift_clk0``. Measured from the rising edge of
 ``test_clk`` at which ``shift_phase`` rises, each group's clock rises and
-reaches its registers as given in the following table (T16, means over each
+reaches its registers as given in the following table (T21, means over each
 group's registers).
 
 ===============  ===========  =======  =======  =======  ==============================================
 Clock            Rising edge  SS (ps)  TT (ps)  FF (ps)  Ports timed on it
                               arrival  arrival  arrival
 ===============  ===========  =======  =======  =======  ==============================================
-``shift_clk0``   0            612.0    460.3    375.5    APB inputs and outputs, ``scan_in``,
+``shift_clk0``   0            613.3    460.6    375.2    APB inputs and outputs, ``scan_in``,
                                                          ``inst0``, ``inst4``
-``shift_clk1``   1.25 ns      568.7    428.8    351.1    ``cycle_start``, ``inst1``, ``inst5``
-``shift_clk2``   2.5 ns       589.6    448.5    369.9    ``inst2``, ``inst6``
-``shift_clk3``   3.75 ns      550.2    421.9    351.0    ``load_valid``, ``load_data``, ``load_ready``,
+``shift_clk1``   1.25 ns      601.6    450.5    365.9    ``cycle_start``, ``inst1``, ``inst5``
+``shift_clk2``   2.5 ns       614.6    468.1    386.1    ``inst2``, ``inst6``
+``shift_clk3``   3.75 ns      617.8    465.7    380.9    ``load_valid``, ``load_data``, ``load_ready``,
                                                          ``inst3``, ``inst7``, ``scan_out``
-``capture_clk``  0            614.8    464.6    380.9    all data ports, in capture
-``test_clk``     every edge   45.8     33.4     26.9     ``scan_enable``, ``shift_phase``
+``capture_clk``  0            616.5    464.2    379.2    all data ports, in capture
+``test_clk``     every edge   45.9     33.5     27.0     ``scan_enable``, ``shift_phase``
 ===============  ===========  =======  =======  =======  ==============================================
 
 The requirements hold every flop within 150 ps of its group's offset. The
-worst deviation in T16 is 145.1 ps, at group 3 at SS
-(``check_shift_offsets.tcl``).
+worst deviation in T21 is 54.4 ps, at group 3 at FF
+(``check_shift_offsets.tcl``). The tree buffers each shift clock ahead of
+its multiplexer, so that the four reach their groups together.
 
 The tester times each data port at 2.0 ns outside the block, counted from
 its clock's arrival at the group's registers. An input may change no
 earlier than that arrival and must be stable 2.0 ns after it, until the
 group's next edge. An output is valid from 3.0 ns after the arrival of its
 group's edge until the same edge of the next shift cycle. For ``scan_out``
-at SS this window runs from 7.3 to 9.3 ns after the rising edge of
+at SS this window runs from 7.4 to 9.4 ns after the rising edge of
 ``test_clk`` at which ``shift_phase`` rose. ``scan_enable`` and
 ``shift_phase`` are timed in the same way on ``test_clk``, whose period is
 2.5 ns, so ``shift_phase`` is valid from 0.5 ns after each rising edge of
@@ -285,10 +288,10 @@ from an assumed start.
 The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, each
 passing the four shift groups in turn with a ``DLLx1`` or ``DLLx2`` lockup latch
 at each of its three group crossings. The chains hold 2,597 to 2,606 flops
-(T16). The chain order file lists each flop with its position, group and
+(T21). The chain order file lists each flop with its position, group and
 the polarity at ``scan_out`` of the value that it captured, because the scan
 flops invert their output. The scan shift, capture and unload simulation on
-T16's final netlists passed all eight chains, with 20,021 captured bits
+T21's final netlists passed all eight chains, with 20,021 captured bits
 compared. ``scan_out`` and ``shift_phase`` are low outside the test modes.
 
 6 Memory BIST
@@ -370,36 +373,36 @@ following table.
 =======================================  ===================================  ==========================
 Figure                                   Value                                Run
 =======================================  ===================================  ==========================
-Power of the block, functional peak      208.2 mW, 197.5 mW of it in the      T16
+Power of the block, functional peak      208.2 mW, 197.5 mW of it in the      T21
                                          slices
-Power of the block, shift                199.3 mW, slices at their            T16, shift variant
+Power of the block, shift                199.3 mW, slices at their            T21, shift variant
                                          functional power
-Power of a slice, functional peak        24.69 mW                             S11
-Power of a slice, shift                  4.86 mW                              S11, shift variant
-Static IR drop, all rows of 3.3          0.019% to 0.84%                      T16, S11
+Power of a slice, functional peak        24.69 mW                             S13
+Power of a slice, shift                  4.86 mW                              S13, shift variant
+Static IR drop, all rows of 3.3          0.019% to 0.82%                      T21, S13
 =======================================  ===================================  ==========================
 
 Timing paths through an SRAM use its typical view, derated by 10% at SS and
 FF in place of slow and fast views, and their slack is therefore an
 estimate too. The
-slice's worst setup path (+14.4 ps) and worst hold path (+11.4 ps) in S11
+slice's worst setup path (+14.4 ps) and worst hold path (+11.4 ps) in S13
 pass no SRAM.
 
 9 Open items
 ============
 
-T16 is routed with no router violation and passes DRC (on 267 of the deck's
-1,332 windows), LVS, equivalence, power and IR, and the slice (S11) is
-signed off. T16's sign-off and the project's checks on T16 still miss the
-following, which signoff/pending lists with their figures.
+T21 is routed with no router violation and passes DRC (on 267 of the deck's
+1,332 windows), LVS, equivalence, power, IR and its clock checks, and the
+slice (S13) is signed off. T21's sign-off and the project's checks on T21
+still miss the following, which signoff/pending lists with their figures.
 
-* Hold at FF in the functional modes, by 0.7 ps at 3 of 7,054 endpoints,
+* Setup at SS in the functional modes, by 7.5 ps at 7 of 7,067 endpoints,
   from ``load_data`` into the loader.
-* Slew at five repeater inputs, 0.539 ns against 0.32 ns, at the ends of
-  wires 170 to 182 um long in the channels beside the slices.
-* Flat timing across the hierarchy misses setup by 20.1 ps from
+* Slew at two repeater inputs, 0.3419 ns and 0.3206 ns against 0.32 ns, at
+  the ends of 164 um runs in the east strip.
+* Flat timing across the hierarchy misses setup by 12.8 ps from
   ``load_data`` into the loader in the functional modes at SS, and hold by
-  0.2 ps at four bus outputs at FF in shift.
+  1.3 ps at FF at three endpoints.
 
 The first and third items bear on the ``load_data`` budget at the west
 edge. The drop in the package and the bumps, the dynamic drop, and the drop
