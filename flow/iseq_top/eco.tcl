@@ -48,6 +48,85 @@ global_route -start_incremental
 # run and raised its slew from 0.336 to 0.539 ns.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 
+# ============================================================================
+# Slew on extracted wires
+# ============================================================================
+
+# T21's two slew misses (0.3419 and 0.3206 ns against 0.32) were the far
+# ends of 164 um runs whose repeaters legalisation had moved from the rowless
+# channels beside the slices, so routing's electrical repair, on estimated
+# wires at the repeaters' first places, never saw them. Here the wires are
+# extracted: the driver of each net with a load pin within the margin of the
+# kit's limit takes the next larger drive of its own kind, in place (clock
+# nets are the tree's, and keep their cells). No
+# buffer is added, so every net keeps its extracted parasitics, and the
+# resized drivers are legalised and routed again below with the other
+# changed cells.
+set eco_slew_limit   320.0
+set eco_slew_share   0.95
+proc eco_slew_pins {threshold} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin  [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $threshold} {
+        lappend pins [list $name $slew]
+      }
+    }
+  }
+  return $pins
+}
+# The larger drive of each kind that may take a long run, of the same
+# threshold voltage; the drive numbers are the kit's cell names.
+set eco_larger_drives {
+  BUFx2 BUFx4f  BUFx3 BUFx6f  BUFx4 BUFx8  BUFx4f BUFx8  BUFx5 BUFx10  BUFx6f BUFx12f
+  INVx1 INVx3  INVx2 INVx4  INVx3 INVx6  INVx4 INVx8
+  SDFHx1 SDFHx3  SDFHx2 SDFHx4  DFFHQNx1 DFFHQNx3
+}
+proc eco_larger_drive {cell} {
+  if {![regexp {^(.+)(_ASAP7_75t_[A-Z]+)$} [get_name $cell] -> kind flavour] ||
+      ![dict exists $::eco_larger_drives $kind]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet [dict get $::eco_larger_drives $kind]$flavour] 0]
+}
+set slew_pins [eco_slew_pins [expr {$eco_slew_share * $eco_slew_limit}]]
+set slew_drivers [dict create]
+foreach entry $slew_pins {
+  lassign $entry name slew
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    puts [format "ECO slew: %s at %.1f ps has no cell driver; left" $name $slew]
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  if {[dict exists $slew_drivers [get_full_name $inst]]} {
+    continue
+  }
+  set cell [get_lib_cells -of_objects $inst]
+  set larger [eco_larger_drive $cell]
+  if {$larger eq ""} {
+    puts [format "ECO slew: %s at %.1f ps, driver %s (%s) has no larger drive; left" \
+      $name $slew [get_full_name $inst] [get_name $cell]]
+    continue
+  }
+  dict set slew_drivers [get_full_name $inst] 1
+  replace_cell $inst $larger
+  puts [format "ECO slew: %s at %.1f ps, driver %s from %s to %s" \
+    $name $slew [get_full_name $inst] [get_name $cell] [get_name $larger]]
+}
+puts [format "ECO slew: %d pins over %.0f ps, %d drivers resized" [llength $slew_pins] \
+  [expr {$eco_slew_share * $eco_slew_limit}] [dict size $slew_drivers]]
+
 # The cells that were there before stay where they are, and only new and
 # resized cells are legalised: a moved cell takes every net on it, a scan
 # enable net too, into detailed routing again. Should the new cells find no
