@@ -15,22 +15,7 @@ set tech  [$db getTech]
 set block [ord::get_db_block]
 set dbu   [$tech getDbUnitsPerMicron]
 
-set failures 0
-proc verdict {name problems} {
-  global failures
-  if {[llength $problems] == 0} {
-    puts "PASS $name"
-    return
-  }
-  puts "FAIL $name"
-  foreach problem [lrange $problems 0 19] {
-    puts "     $problem"
-  }
-  if {[llength $problems] > 20} {
-    puts "     ... [expr {[llength $problems] - 20}] more"
-  }
-  incr failures
-}
+source $project_dir/scripts/check_verdict.tcl
 
 proc um {value} {
   global dbu

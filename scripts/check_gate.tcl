@@ -11,22 +11,7 @@
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/platform.tcl
 
-set failures 0
-proc verdict {name problems} {
-  global failures
-  if {[llength $problems] == 0} {
-    puts "PASS $name"
-    return
-  }
-  puts "FAIL $name"
-  foreach problem [lrange $problems 0 19] {
-    puts "     $problem"
-  }
-  if {[llength $problems] > 20} {
-    puts "     ... [expr {[llength $problems] - 20}] more"
-  }
-  incr failures
-}
+source $project_dir/scripts/check_verdict.tcl
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
