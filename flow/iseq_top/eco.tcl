@@ -39,6 +39,25 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -start_incremental
 
 # ============================================================================
+# Setup repair
+# ============================================================================
+
+# In T21 setup at SS read -13.3 ps on the extracted wires from load_data
+# into the loader, through hold cells that global route's hold repair had
+# put in on estimated wires, and the ECO repaired hold alone. Where setup
+# misses here, cells are resized and swapped in Vt in place: no buffer is
+# added or removed, so every net keeps its extracted parasitics. The hold
+# repair below then keeps the setup margin. Tried on the routed slice with
+# a 40 ps margin: 69 cells resized, 64 of them in Vt, none added.
+set eco_setup_margin 5.0
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -repair_tns 100
+  puts "After the ECO's setup repair"
+  report_corner_slack
+}
+
+# ============================================================================
 # Hold repair
 # ============================================================================
 
