@@ -176,6 +176,32 @@ if {[info commands apply_stock_settings] eq ""} {
         set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
       }
     }
+    # The router's last column of cells at the die's east edge is wider
+    # than the others and kept its M3 capacity under the region adjustment:
+    # in T22 two runs of 164 um from the north edge channel to the spine
+    # took M3 at x = 356.88 um there, guides and wires alike, and read
+    # 0.3419 and 0.3207 ns of slew at their ends. East of each row's last
+    # slice the closed layers are therefore also obstructed, which both
+    # routers honour. No pin stands there: the slices' pins are on their
+    # north and south edges, and the top has none on its east edge.
+    set tech [[ord::get_db] getTech]
+    foreach {row names} $::slice_rows {
+      set box [[$block findInst [lindex $names end]] getBBox]
+      foreach name $channel_closed_layers {
+        set layer [$tech findLayer $name]
+        set found 0
+        foreach obstruction [$block getObstructions] {
+          set b [$obstruction getBBox]
+          if {[$b getTechLayer] eq $layer && [$b xMin] == [$box xMax] && [$b yMin] == [$box yMin] &&
+              [$b xMax] == [$die xMax] && [$b yMax] == [$box yMax]} {
+            set found 1
+          }
+        }
+        if {!$found} {
+          odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [$die xMax] [$box yMax]
+        }
+      }
+    }
   }
   rename detailed_route stock_detailed_route
   proc detailed_route {args} {
