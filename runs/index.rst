@@ -53,6 +53,9 @@ T19   top    e2d0dc0 on S11        route, sign-off  +8.8     0       -2.4     0 
 T20a  top    239d541 on S11        global route     -0.6     -0.001  -24.4    --          --   --        --
 S13   slice  239d541, whole run    sign-off         +14.4    0       +11.4    0           0    7,279     25,093
 T21   top    239d541, whole run    route, sign-off  -7.5     -0.022  +3.75    0           0    1,852     10,823
+S14   slice  94bfedb, whole run    sign-off         +14.4    0       +11.4    0           0    7,279     25,093
+T22   top    94bfedb, whole run    route, sign-off  +8.95    0       +3.54    0           0    1,876     11,034
+T22b  top    a161d93 on T22        global route     --       --      --       0           --   --        --
 T20b  top    495abc1 on S11        global route     +5.5     0       +4.3     --          --   --        10,997
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
@@ -102,3 +105,5 @@ Records:
 * T20a and T20b: the tree stage against extraction, the slice insertion,
   the shift clocks and the late port leaves, to global route
 * S13 and T21: the whole run at commit 239d541
+* S14 and T22: the whole run at commit 94bfedb
+* T22b: the runs of M3 at the die's east edge

@@ -23,17 +23,17 @@ iseq_top,bench_peak_start_ns,6230.41
 iseq_top,bench_shift_window_end_ns,20200.9
 iseq_top,bench_shift_window_start_ns,10200.9
 iseq_top,bench_strobe_latency_cycles,9
-iseq_top,cell_area_um2,1852.37
+iseq_top,cell_area_um2,1875.95
 iseq_top,core_area_um2,127654
 iseq_top,die_area_um2,129221
 iseq_top,excepted_endpoints,6680
 iseq_top,exceptions,24
-iseq_top,hold_slack_ns,0.00375
+iseq_top,hold_slack_ns,0.003535
 iseq_top,max_delays_ns,15.8889
 iseq_top,multicycles,1
 iseq_top,period_ns,0.88889
-iseq_top,power_mw,208.177
-iseq_top,setup_slack_ns,-0.007498
+iseq_top,power_mw,208.265
+iseq_top,setup_slack_ns,0.00895
 iseq_top,synth_cells,7471
-iseq_top,timed_endpoints,42958
-iseq_top,wire_length_um,140907
+iseq_top,timed_endpoints,42972
+iseq_top,wire_length_um,141464

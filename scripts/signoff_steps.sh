@@ -37,6 +37,6 @@ for wave in "$@"; do
   wait "${pids[@]}"
 done
 
-failed=$(find "$build" -maxdepth 1 -name 'signoff_*.failed' | wc -l)
+failed=$(find "$build/" -maxdepth 1 -name 'signoff_*.failed' | wc -l)
 echo "$failed of $total steps failed" | tee -a "$log"
 [ "$failed" -eq 0 ]

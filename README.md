@@ -13,13 +13,13 @@ staggered-shift scan control. The target is ASAP7 at 1.125 GHz, SS 0.63 V
 
 ![Routed top level](doc/images/top_routed.png)
 
-The routed top (run T21): slices 0 to 3 in the north row and 4 to 7
+The routed top (run T22): slices 0 to 3 in the north row and 4 to 7
 mirrored in the south row, the spine between them and the bus registers in
 the edge channels. The channels beside the slices hold no rows or cells.
 Runs from the spine to the edge channels cross the slices on M7, the
 vertical lines over them.
 
-The routed slice (run S13) is pictured in doc/images/slice_routed.png:
+The routed slice (run S14) is pictured in doc/images/slice_routed.png:
 stream SRAMs A and B at the south (spine) end, codebook SRAMs stacked above
 them on the west and east edges, the pointer, aligner and decoders in the
 centre column and the output registers along the north edge. Both pictures
@@ -28,26 +28,29 @@ DEF.
 
 ## Status
 
-**Not signed off.** Every figure below comes from the whole run of
-`make signoff RECORD=--record THREADS=12` at commit 239d541, run S13 for the
-slice and T21 for the top (runs/t21_whole_signoff.rst), unless a row names
-another run. Release 1.0 is that run (doc/release.rst). Commits after
-239d541 add the taps for late port leaves and the parallel steps of
-`make signoff` (495abc1, taken to global route only in run T20b), new bench
-cases and documents; they are in no whole run yet.
+**Not signed off.** The latest whole run of `make signoff RECORD=--record
+THREADS=12` is S14 and T22, with every stage's inputs at commit 94bfedb
+(runs/t22_whole_signoff.rst); runs/signoff.csv and the layout pictures come
+from it. Rows of the targets table below that name T21 or S13 are from the
+earlier whole run at 239d541, which release 1.0 describes (doc/release.rst).
+Commit a161d93 (M3 and M5 obstructed at the die's east edge, run T22b at
+global route) and the fix of the step summary's failed count come after
+T22 and are in no whole run yet.
 
-- The slice is signed off: S13 gives SIGNOFF PASS (27 checks passed), with
-  the figures of S11, and its shift-workload power and IR variant passes.
-- The top (T21) is routed with no router violation. Its `signoff` run
-  passes 26 checks, among them DRC, LVS, equiv, gatesim, bench, coverage,
-  mutants, power (208.18 mW) and IR (0.82%), and the clocks check's items
-  all pass (port skew 42.2 ps against 44.4, clock slew 42.6 ps at TT). It
-  is OPEN on slack, with setup at SS 7.5 ps short at 7 endpoints from
-  `load_data` into the loader, and on electrical, with slew 0.3419 ns and
-  0.3206 ns against 0.32 ns at two repeater inputs in the east strip. Hold
-  is met in every mode and corner (+3.75 ps at FF in shift). Its clocks
-  check read FAIL only because T19's pending row for it was still listed;
-  the row is removed.
+- The slice is signed off: S14 gives SIGNOFF PASS (27 checks passed), with
+  S13's figures, and its shift-workload power and IR variant passes.
+- The top (T22) meets setup and hold in every mode and corner at sign-off
+  (setup +8.95 ps, hold +3.54 ps; T21: -7.5 ps setup), passes DRC, LVS,
+  equiv, gatesim, bench, coverage, mutants, power (208.27 mW), IR and the
+  clocks check, and its power and IR variants pass. `signoff` reads SIGNOFF
+  FAIL: slack fails only because its pending row from T21 still stood (the
+  row is removed), and electrical is OPEN at one pin, `wire3809/A`, 0.3265
+  ns against 0.32 ns.
+- The project's checks on T22 and S14 all pass (flat timing 0.0 ps worst,
+  T21: -12.8 ps; shift-group offsets 39.5 ps) except the top's hold-buffer
+  area, 10.31% against 10%.
+- `make handoff` fails in T22 at the top's model check: one clock driver
+  has no parasitics in the hand-off SPEF. Not traced.
 - The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. One has been made since: each
   group's chains now enter its first slice through an AND cell held open by
@@ -89,28 +92,25 @@ Closed:
 Open (signoff/pending lists each with its figure; the bench has no open
 item, so there is no tb/pending):
 
-- Top setup at SS from `load_data` into the loader (-7.5 ps, T21). The
-  loader's leaves are wire-heavy, so its registers stand later against the
-  clock's mean at FF than at SS, and the hold delay that FF needs on its
-  input paths costs setup at SS. The taps for late port leaves (495abc1)
-  address it and are routed in no run yet.
-- Slew at two repeater inputs (0.3419 ns, T21), the ends of 164 um runs
-  of M3 in the east strip, whose repeaters legalisation moved there from
-  the channels beside the slices.
-- Flat timing across the hierarchy fails on T21 with setup -12.8 ps at SS
-  on the same loader inputs and hold -1.3 ps at FF at three endpoints, 37
-  endpoints in all sessions (T19: -33.0 ps and -3.9 ps). The slices'
-  registers now stand at the top's mean, and what is left is the loader.
-- The top's hold buffers stand at 9.38% of its cell area against 10%, up
-  from 7.48% in T19, short of the aim of about 8%.
-- The route stage's hold repair works on global routing's estimate of the
-  clock trees, which stood 32 to 44 ps later than the tree stage's and
-  than extraction (run T20), so it buys hold that extraction does not ask
-  for; with the late-leaf taps it took 1,007 hold buffers at global route.
-- The ECO stage's first detailed routing stopped at DRT-1231 on the pin of
-  T16's first try, with its neighbourhood unchanged; the retry routed it.
-- The slice's scan enable is still timed at the core clock; a looser
-  budget needs a setup exception at the top first.
+- Slew at `wire3809/A` (0.3265 ns, T22), the end of a 164 um run of M3 in
+  the global router's last column at the die's east edge, which kept its
+  M3 capacity under the channel closure; commit a161d93 obstructs M3 and M5
+  there (T22b, global route only).
+- The top's hold buffers at 10.31% of its cell area (T22), most of them
+  from global route's repair on an estimate of the clock trees that stands
+  later than extraction (run T20).
+- The hand-off's top model check (one driver without parasitics, T22).
+- The ECO stage's first detailed routing stops at DRT-1231 on the same pin
+  in every run; the retry routes it. Cause not found.
+- The slice's scan enable is still timed at the core clock.
+- `duplicates` still lists shared lines between stage scripts of the two
+  levels (floorplan, pdn, place, cts, global_place, scan_stitch) and the
+  views scripts; they were left, since changing a stage script reruns its
+  stages.
+- CI passed at commit 500f7d8 on a clean clone under an empty HOME at 3
+  cores in 25.7 minutes beside the whole run; the later commits change the
+  top's stages after placement, a step script and documents, none of which
+  CI runs.
 
 ## Targets
 
@@ -119,10 +119,10 @@ The requirements' targets against what has been measured are given below.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placement milestone | WNS no worse than -44 ps | slice +8.0 ps, top +5.4 ps (ideal clocks) | S5 (0c3f0d7), T3 (944c5b3) |
-| Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top setup -7.5 ps at SS in func and mbist (7 endpoints from load_data), hold +3.75 ps at FF in shift | S13, T21 (239d541) |
+| Timing at sign-off, every mode, SS and FF | setup and hold slack 0 ps or more | slice setup +14.4 ps, hold +11.4 ps; top setup +8.95 ps, hold +3.54 ps | S14, T22 (94bfedb) |
 | Top after its clock trees (flow estimate) | as above | setup +16.7 ps, hold +3.6 ps at FF; global route -0.6 ps and -24.4 ps, its hold repair blocked by the loader | T21 (239d541) |
 | Port registers | within 44 ps of the clock's mean | slice 8.8 ps; top 42.2 ps at SS (u_loader.pending_valid, late) | S13, T21 (239d541) |
-| Flat timing, both levels as one | setup and hold slack 0 ps or more | setup -12.8 ps at SS (loader inputs), hold -1.3 ps at FF; 37 endpoints (T19: -33.0 and -3.9 ps) | `make check-flat-timing` on T21 (239d541) |
+| Flat timing, both levels as one | setup and hold slack 0 ps or more | 0.0 ps worst (hold, func, FF), 16 checks (T21: -12.8 ps) | `make check-flat-timing` on T22 (94bfedb) |
 | Cells in all | about 190,000 | 211,567 routed (8 x 25,093 slice cells + 10,823 top cells, fill and taps excluded) | S13, T21 (239d541) |
 | Slice cells | about 22,000 | 22,203 at synthesis | S9 (4f92567) |
 | Top's own cells | about 12,500 | 7,471 at synthesis | T16 (4877a79) |
@@ -136,11 +136,11 @@ The requirements' targets against what has been measured are given below.
 | Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 (0c3f0d7) |
 | Top scan chains | 8 through every group | 8 of 2,597 to 2,606 flops, each with 3 lockup latches; all 8 flush and capture clean on the final netlists (20,021 captured bits compared) | `check_scan_flush_top.py` on T21 (239d541) |
 | SLVT share | at most 35% of cells | slice 9.2%, top 7.3% | `check_vt_mix.tcl` on S13, T21 (239d541) |
-| Hold buffers | at most 10% of cell area | slice 4.37%; top 9.38% routed (1,703 cells; 7.48% in T19) | `check_hold_buffers.tcl` on S13, T21 (239d541) |
+| Hold buffers | at most 10% of cell area | slice 4.37%; top 10.31%, over the limit (1,895 cells; 9.38% in T21) | `check_hold_buffers.tcl` on S14, T22 (94bfedb) |
 | Static IR drop, functional peak | slice 0.3%, top 2.1% | slice 0.126% at 24.69 mW; top 0.82% at the even bump parity and 0.72% at the odd, 208.18 mW with the slices | S13; T21 and its odd-parity variant (239d541) |
 | Static IR drop, shift | slice 0.3%, top 2.1% | slice 0.02% at 4.86 mW; top 0.70% and 0.71% at the two bump parities, 199.35 mW, with each slice counted at its functional 24.69 mW | S13 and T21 shift variants (239d541) |
 | DRC and LVS | clean | slice clean; top clean (DRC on the deck's 267 of 1,332 windows) | S13, T21 (239d541) |
-| Shift-group offsets | 1.25 ns, within 150 ps | 54.4 ps worst deviation (group 3, FF; 151.5 ps in T19) | `check_shift_offsets.tcl` on T21 (239d541) |
+| Shift-group offsets | 1.25 ns, within 150 ps | 39.5 ps worst deviation (group 0, SS; 54.4 ps in T21) | `check_shift_offsets.tcl` on T22 (94bfedb) |
 | No unknown control output after reset | none | none, RTL and final netlists, test_clk at x, 0 and 1 | `make check-four-state` in CI at 495abc1 (RTL); `make check-four-state-netlist` on T21 (239d541) |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | slice wires on M2 to M6, top on M2 to M7 (7,622 um on M7) | S9 (4f92567), T21 (239d541) |
 
