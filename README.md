@@ -107,10 +107,9 @@ item, so there is no tb/pending):
   levels (floorplan, pdn, place, cts, global_place, scan_stitch) and the
   views scripts; they were left, since changing a stage script reruns its
   stages.
-- CI passed at commit 500f7d8 on a clean clone under an empty HOME at 3
-  cores in 25.7 minutes beside the whole run; the later commits change the
-  top's stages after placement, a step script and documents, none of which
-  CI runs.
+- CI passed at commit 130d397 on a clean clone under an empty HOME at 15
+  cores in 12.8 minutes (12 of 12 runs), and at 500f7d8 at 3
+  cores in 25.7 minutes beside the whole run.
 
 ## Targets
 
