@@ -665,6 +665,44 @@ foreach cluster $clusters {
   incr late_taps
 }
 
+# A tap that takes every leaf of a branch leaves the branch's buffer driving
+# nothing. T22's tree kept one such buffer, whose net had no wires and so no
+# parasitics, and the hand-off's model check stopped on it. Buffers on clock
+# nets that reach no pin are taken out, up the tree until none is left.
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {1} {
+    set found {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] != 1} {
+        continue
+      }
+      set inst [[lindex $iterms 0] getInst]
+      if {[[lindex $iterms 0] isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend found [list $inst $net]
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach pair $found {
+      lassign $pair inst net
+      lappend removed [$inst getName]
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "Clock buffers without loads removed: [llength $removed] [lsort $removed]"
+}
+remove_unloaded_clock_buffers
+estimate_parasitics -placement
+
 # ============================================================================
 # Port registers
 # ============================================================================
