@@ -56,6 +56,8 @@ T21   top    239d541, whole run    route, sign-off  -7.5     -0.022  +3.75    0 
 S14   slice  94bfedb, whole run    sign-off         +14.4    0       +11.4    0           0    7,279     25,093
 T22   top    94bfedb, whole run    route, sign-off  +8.95    0       +3.54    0           0    1,876     11,034
 T22b  top    a161d93 on T22        global route     --       --      --       0           --   --        --
+T23   top    e094f2d, whole run    route, ECO       +7.2     0       -8.8     0           0    --        --
+T23a  top    e094f2d tree          global route     -2.5     -0.003  +4.8     --          --   1,832     11,197
 T20b  top    495abc1 on S11        global route     +5.5     0       +4.3     --          --   --        10,997
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
@@ -72,6 +74,9 @@ windows; T17's and T18's are the flow's after the clock tree stage, and
 their area its cell area there. T20a's and T20b's are the flow's after
 global route and its repair, on T16's placement. S13's and T21's are
 sign-off's, from the second whole run; T21's area is sign-off's cell area.
+T23's are the ECO stage's on the routed top's extracted wires, before its
+repairs. T23a's are the flow's after global route and its repair, with
+HB1xp67 and HB2xp67 as hold cells, and its area the cell area there.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -107,3 +112,5 @@ Records:
 * S13 and T21: the whole run at commit 239d541
 * S14 and T22: the whole run at commit 94bfedb
 * T22b: the runs of M3 at the die's east edge
+* T23: the whole run at commit e094f2d, to its ECO stage
+* T23a: the top's hold cells and its unloaded clock buffer

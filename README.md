@@ -29,13 +29,16 @@ DEF.
 ## Status
 
 **Not signed off.** The latest whole run of `make signoff RECORD=--record
-THREADS=12` is S14 and T22, with every stage's inputs at commit 94bfedb
-(runs/t22_whole_signoff.rst); runs/signoff.csv and the layout pictures come
-from it. Rows of the targets table below that name T21 or S13 are from the
-earlier whole run at 239d541, which release 1.0 describes (doc/release.rst).
-Commit a161d93 (M3 and M5 obstructed at the die's east edge, run T22b at
-global route) and the fix of the step summary's failed count come after
-T22 and are in no whole run yet.
+THREADS=12` with sign-off figures is S14 and T22, with every stage's inputs
+at commit 94bfedb (runs/t22_whole_signoff.rst); runs/signoff.csv and the
+layout pictures come from it. Rows of the targets table below that name T21
+or S13 are from the earlier whole run at 239d541, which release 1.0
+describes (doc/release.rst). The whole run at e094f2d (T23,
+runs/t23_whole_run.rst), which adds commit a161d93's obstruction at the
+die's east edge, had reached its ECO stage when this README was written:
+its slice sign-off passes again and its top has no sign-off figure yet.
+Commits 5026552 and c28a290 (run T23a) come after it and are in no whole
+run.
 
 - The slice is signed off: S14 gives SIGNOFF PASS (27 checks passed), with
   S13's figures, and its shift-workload power and IR variant passes.
@@ -49,8 +52,9 @@ T22 and are in no whole run yet.
 - The project's checks on T22 and S14 all pass (flat timing 0.0 ps worst,
   T21: -12.8 ps; shift-group offsets 39.5 ps) except the top's hold-buffer
   area, 10.31% against 10%.
-- `make handoff` fails in T22 at the top's model check: one clock driver
-  has no parasitics in the hand-off SPEF. Not traced.
+- `make handoff` fails in T22 at the top's model check: one clock buffer
+  had lost every leaf to the tree stage's late leaf taps, so its net had no
+  load, no wire and no parasitics (run T23a).
 - The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. One has been made since: each
   group's chains now enter its first slice through an AND cell held open by
@@ -94,14 +98,20 @@ item, so there is no tb/pending):
 
 - Slew at `wire3809/A` (0.3265 ns, T22), the end of a 164 um run of M3 in
   the global router's last column at the die's east edge, which kept its
-  M3 capacity under the channel closure; commit a161d93 obstructs M3 and M5
-  there (T22b, global route only).
-- The top's hold buffers at 10.31% of its cell area (T22), most of them
-  from global route's repair on an estimate of the clock trees that stands
-  later than extraction (run T20).
-- The hand-off's top model check (one driver without parasitics, T22).
+  M3 capacity under the channel closure. Commit a161d93 obstructs M3 and M5
+  there (T22b); in T23 the ECO stage found no pin over 304 ps on the
+  extracted wires before its repairs (T22: two). T23's sign-off is not read
+  yet.
+- The top's hold buffers at 10.31% of its cell area (T22). The repair took
+  HB4xp67 alone, about 35 ps at FF, for endpoints that missed by a few ps;
+  on T22's extracted wires the hold slack through its hold cells averaged
+  46 to 61 ps. With HB1xp67 and HB2xp67 alone (commit c28a290) the share
+  was 8.2% at global route on the same tree (run T23a); no whole run has
+  them yet.
+- The hand-off's top model check (T22): its cause is removed from the tree
+  stage by commit 5026552 (run T23a), in no whole run yet.
 - The ECO stage's first detailed routing stops at DRT-1231 on the same pin
-  in every run; the retry routes it. Cause not found.
+  in every run, T23 too; the retry routes it. Cause not found.
 - The slice's scan enable is still timed at the core clock.
 - `duplicates` still lists shared lines between stage scripts of the two
   levels (floorplan, pdn, place, cts, global_place, scan_stitch) and the
