@@ -117,9 +117,10 @@ item, so there is no tb/pending):
   levels (floorplan, pdn, place, cts, global_place, scan_stitch) and the
   views scripts; they were left, since changing a stage script reruns its
   stages.
-- CI passed at commit 130d397 on a clean clone under an empty HOME at 15
-  cores in 12.8 minutes (12 of 12 runs), and at 500f7d8 at 3
-  cores in 25.7 minutes beside the whole run.
+- CI passed at commit c28a290 on a clean clone under an empty HOME at 3
+  cores in 28.7 minutes (12 of 12 runs), beside the whole run's ECO stage;
+  at commit 130d397 it took 12.8 minutes at 15 cores. The commits after
+  c28a290 change only records, pending rows and this README.
 
 ## Targets
 
