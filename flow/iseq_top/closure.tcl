@@ -100,10 +100,10 @@ set hold_buffer_limit    0.10
 # With all four freed, the repair took HB4xp67 alone (T22: 1,893 of 1,895
 # hold cells), about 35 ps at FF and 53 ps at SS, where most endpoints
 # missed by a few ps: on T22's extracted wires the hold slack through its
-# hold cells was 46 to 61 ps on average. On T22's tree, HB1xp67 and HB2xp67
-# took 2,060 cells and 150.2 um2 to global route (8.2%), against 1,857 and
-# about 189 um2 with all four; HB1xp67 alone took 3,405 and 198.8 um2
-# (run T23a).
+# hold cells was 46 to 61 ps on average. On the tree of T22 and T23,
+# HB1xp67 and HB2xp67 took 2,060 cells and 150.2 um2 to global route
+# (8.2%), against 1,857 and about 189 um2 with all four; HB1xp67 alone
+# took 3,405 and 198.8 um2 (run T23a).
 set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 if {[info commands repair_timing_only] eq ""} {
   rename repair_timing repair_timing_only

@@ -684,18 +684,15 @@ proc remove_unloaded_clock_buffers {} {
       }
       set inst [[lindex $iterms 0] getInst]
       if {[[lindex $iterms 0] isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend found [list $inst $net]
+        lappend found $inst
       }
     }
     if {[llength $found] == 0} {
       break
     }
-    foreach pair $found {
-      lassign $pair inst net
+    foreach inst $found {
       lappend removed [$inst getName]
-      [$inst findITerm A] disconnect
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+      bypass_buffer $inst
     }
   }
   puts "Clock buffers without loads removed: [llength $removed] [lsort $removed]"
