@@ -58,6 +58,8 @@ T22   top    94bfedb, whole run    route, sign-off  +8.95    0       +3.54    0 
 T22b  top    a161d93 on T22        global route     --       --      --       0           --   --        --
 T23   top    e094f2d, whole run    route, ECO       +7.2     0       -8.8     0           0    --        --
 T23a  top    e094f2d tree          global route     -2.5     -0.003  +4.8     --          --   1,832     11,197
+S15   slice  ea35e1e, whole run    sign-off         +13.5    0       +11.6    0           0    7,279     25,093
+T24   top    ea35e1e, whole run    route, sign-off  +15.55   0       +4.67    0           0    1,839     11,285
 T20b  top    495abc1 on S11        global route     +5.5     0       +4.3     --          --   --        10,997
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
@@ -77,6 +79,8 @@ sign-off's, from the second whole run; T21's area is sign-off's cell area.
 T23's are the ECO stage's on the routed top's extracted wires, before its
 repairs. T23a's are the flow's after global route and its repair, with
 HB1xp67 and HB2xp67 as hold cells, and its area the cell area there.
+S15's and T24's are sign-off's, from the whole run at ea35e1e; T24's area
+is sign-off's cell area.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -114,3 +118,5 @@ Records:
 * T22b: the runs of M3 at the die's east edge
 * T23: the whole run at commit e094f2d, to its ECO stage
 * T23a: the top's hold cells and its unloaded clock buffer
+* S15 and T24: the whole run at commit ea35e1e, its flat timing misses
+  and the ECO stage's DRT-1231 traced
