@@ -39,8 +39,8 @@ Every slack, slew, capacitance, clock and port-skew item of the top's
 sign-off passes. The electrical row was removed from signoff/pending
 after this run (commit b1d52eb), and ``make top-signoff RECORD=--record``
 ran again on the same databases (8 threads): SIGNOFF PASS iseq_top, 29
-checks passed, with the same figures. This is the top's first SIGNOFF
-PASS. That second sign-off emptied the top's sign-off folder while the
+checks passed, with the same figures. No earlier run record has a
+SIGNOFF PASS for the top. That second sign-off emptied the top's sign-off folder while the
 whole run's hand-off step was reading it, so the hand-off's top reports
 failed for want of ``report.json`` and ``make handoff`` was run again
 afterwards (section 6).
