@@ -13,9 +13,13 @@ copies. The ports and their behaviour are specified in the interface
 specification, and the sizes, clocking and budgets are derived in the design
 specification.
 
-The figures come from the whole run of ``make signoff`` at commit 239d541
-(release 1.0), run T21 for the block and run S13 for the slice, unless
-another run is named. Figures that were read from T21's final database after
+Release 1.0 is the whole run of ``make signoff`` at commit ea35e1e, run
+T24 for the block and run S15 for the slice (the release note). The IR
+drop and the open items below come from it. The other figures come from
+the earlier whole run at commit 239d541, run T21 for the block and run S13
+for the slice, unless another run is named, and have not been read again
+from T24, whose floorplan and pins are T21's and whose slice has S13's
+cells and area, but whose tree stage and repairs differ from T21's. Figures that were read from T21's final database after
 the run are marked as such. The block is not yet signed off, and the open
 items that concern integration are listed in section 9.
 
@@ -133,12 +137,12 @@ given in the following table for both workloads and both parities.
 ======  ================  ======  ======  ======  ========  ===========================
 Level   Workload          Parity  VDD     VSS     Power     Run
 ======  ================  ======  ======  ======  ========  ===========================
-Top     functional peak   even    0.71%   0.82%   208.2 mW  T21
-Top     functional peak   odd     0.71%   0.72%   208.2 mW  T21, odd-parity variant
-Top     shift             even    0.70%   0.70%   199.3 mW  T21, shift variant
-Top     shift             odd     0.70%   0.71%   199.3 mW  T21, shift and odd variant
-Slice   functional peak   --      0.10%   0.13%   24.69 mW  S13
-Slice   shift             --      0.020%  0.019%  4.86 mW   S13, shift variant
+Top     functional peak   even    0.71%   0.81%   208.2 mW  T24
+Top     functional peak   odd     0.71%   0.72%   208.2 mW  T24, odd-parity variant
+Top     shift             even    0.70%   0.70%   199.4 mW  T24, shift variant
+Top     shift             odd     0.70%   0.71%   199.4 mW  T24, shift and odd variant
+Slice   functional peak   --      0.10%   0.13%   24.69 mW  S15
+Slice   shift             --      0.020%  0.019%  4.86 mW   S15, shift variant
 ======  ================  ======  ======  ======  ========  ===========================
 
 The worst sum of the two levels is 0.95%, against 2.4%. The top's shift
@@ -391,22 +395,23 @@ pass no SRAM.
 9 Open items
 ============
 
-T21 is routed with no router violation and passes DRC (on 267 of the deck's
-1,332 windows), LVS, equivalence, power, IR and its clock checks, and the
-slice (S13) is signed off. T21's sign-off and the project's checks on T21
-still miss the following, which signoff/pending lists with their figures.
+T24 is routed with no router violation, and its sign-off reads SIGNOFF
+PASS (29 checks: setup +15.55 ps and hold +4.67 ps over every mode and
+corner, slew, DRC on 267 of the deck's 1,332 windows, LVS, equivalence,
+power, IR and the clock checks among them); the slice (S15) is signed off.
+The project's checks on T24 still miss the following, which
+signoff/pending lists with its figures.
 
-* Setup at SS in the functional modes, by 7.5 ps at 7 of 7,067 endpoints,
-  from ``load_data`` into the loader.
-* Slew at two repeater inputs, 0.3419 ns and 0.3206 ns against 0.32 ns, at
-  the ends of 164 um runs in the east strip.
-* Flat timing across the hierarchy misses setup by 12.8 ps from
-  ``load_data`` into the loader in the functional modes at SS, and hold by
-  1.3 ps at FF at three endpoints.
+* Flat timing across the hierarchy misses hold at FF by 3.9 ps in shift
+  mode at ``u_apb_bridge.held_address[0]`` from ``paddr[2]``, and by 2.5
+  ps at ``u_spine0.fail[11]`` from slice 4's ``bist_fail[5]``, 30
+  endpoints in all. For the first, flat timing refers the port budgets of
+  ``shift_clk0`` to a register about 12 ps earlier than sign-off on the
+  slices' views does.
 
-The first and third items bear on the ``load_data`` budget at the west
-edge. The drop in the package and the bumps, the dynamic drop, and the drop
-of a copy whose origin lies between bump sites have not been measured.
+The first bears on the hold budget of the APB inputs in shift mode. The
+drop in the package and the bumps, the dynamic drop, and the drop of a copy
+whose origin lies between bump sites have not been measured.
 
 10 Hand-off views
 =================
