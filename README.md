@@ -97,8 +97,10 @@ Closed:
 - CI (`.ci/run`) runs the bench, coverage and mutants beside the slice flow
   through global placement with its floorplan check, the scan enable
   spacing check, top synthesis and `signoff --early` at both levels.
-  It passed at commit ad0fcd4 on a clean clone under an empty HOME at 15
-  cores in 12.6 minutes (12 of 12 runs), within the 20-minute aim; at 3
+  It passed at commit a288301 on a clean clone under an empty HOME at 15
+  cores in 11.9 minutes (12 of 12 runs), within the 20-minute aim, and at
+  ad0fcd4 in 12.6 minutes; the commit after a288301 changes only this
+  line; at 3
   cores, beside a whole run, it took 28.7 minutes at commit c28a290.
 
 Open (signoff/pending lists each with its figure; the bench has no open
