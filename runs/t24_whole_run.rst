@@ -146,7 +146,24 @@ difference between the two references: on ``shift_clk0`` the mean over
 every register lies about 12 ps before the top's own, so the registers
 of slices 0 and 4 arrive earlier on average than the top's. Why they do
 in shift mode, where the tree stage balances the slices' taps for
-``clk``, was not traced. T22 read 0.0 ps at its worst flat endpoint,
+``clk``, was not traced. A second probe read the flat design of T24 in
+shift mode at FF (the flat check's own set-up) and took the mean clock
+arrival, midway between early and late, of each shift clock's registers
+by level:
+
+=============  =================  =================  =================
+Clock          Top registers      First slice        Second slice
+=============  =================  =================  =================
+shift_clk0     779 at 376.3 ps    slice 0: 361.2 ps  slice 4: 360.3 ps
+shift_clk1     741 at 365.8 ps    slice 1: 364.3 ps  slice 5: 364.1 ps
+shift_clk2     804 at 382.8 ps    slice 2: 372.9 ps  slice 6: 372.9 ps
+shift_clk3     770 at 377.4 ps    slice 3: 375.9 ps  slice 7: 374.2 ps
+=============  =================  =================  =================
+
+Each slice has 2,217 registers on its group's clock. Over group 0 the mean
+is 363.1 ps, 13.2 ps before the top's own, in line with the two
+references; group 2's slices sit 10 ps early, groups 1 and 3 within 4 ps.
+T22 read 0.0 ps at its worst flat endpoint,
 with HB4xp67 hold cells whose slack through them averaged 46 to 61 ps
 (run T23a); with HB1xp67 and HB2xp67 the repair stops nearer the flow's
 5 ps margin on the views, which leaves less room for this difference.

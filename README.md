@@ -99,8 +99,8 @@ Closed:
   spacing check, top synthesis and `signoff --early` at both levels.
   It passed at commit a288301 on a clean clone under an empty HOME at 15
   cores in 11.9 minutes (12 of 12 runs), within the 20-minute aim, and at
-  ad0fcd4 in 12.6 minutes; the commit after a288301 changes only this
-  line; at 3
+  ad0fcd4 in 12.6 minutes; the commits after a288301 change only this
+  line and a run record; at 3
   cores, beside a whole run, it took 28.7 minutes at commit c28a290.
 
 Open (signoff/pending lists each with its figure; the bench has no open
@@ -110,7 +110,9 @@ item, so there is no tb/pending):
   analyses refer `shift_clk0`'s port budgets to different registers: the
   one nearest the mean over every register in flat timing, about 12 ps
   earlier than the one nearest the top's own mean on the views, because the
-  slices' registers arrive earlier than the top's in shift mode. Why they
+  slices' registers arrive earlier than the top's in shift mode (slices 0
+  and 4 about 15 ps before the top's registers on `shift_clk0`, slices 2
+  and 6 about 10 ps on `shift_clk2`, T24's flat design at FF). Why they
   do, and the 8.2 ps between slice 4's view and its netlist on the second
   path, are not traced. T22 passed at 0.0 ps with HB4xp67 hold cells that
   overshot by 46 to 61 ps on average.
