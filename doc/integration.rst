@@ -19,8 +19,9 @@ drop and the open items below come from it. The other figures come from
 the earlier whole run at commit 239d541, run T21 for the block and run S13
 for the slice, unless another run is named, and have not been read again
 from T24, whose floorplan and pins are T21's and whose slice has S13's
-cells and area, but whose tree stage and repairs differ from T21's. Figures that were read from T21's final database after
-the run are marked as such. The block is not yet signed off, and the open
+cells and area, but whose tree stage and repairs differ from T21's.
+Figures that were read from T21's final database after the run are marked
+as such. The block is not yet signed off, and the open
 items that concern integration are listed in section 9.
 
 1 Outline and origin

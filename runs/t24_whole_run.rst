@@ -32,7 +32,7 @@ top variants                 power and IR pass: odd parity 515 s, shift 484 s, s
                              at odd parity 463 s
 checks-final                 13 of 14 pass; flat timing fails (-3.9 ps, hold at FF)
 handoff                      failed in the whole run (see below); run again, it
-                             passes (section 6)
+                             passes (section 5)
 ===========================  ===========================================================
 
 Every slack, slew, capacitance, clock and port-skew item of the top's
@@ -43,7 +43,7 @@ checks passed, with the same figures. No earlier run record has a
 SIGNOFF PASS for the top. That second sign-off emptied the top's sign-off folder while the
 whole run's hand-off step was reading it, so the hand-off's top reports
 failed for want of ``report.json`` and ``make handoff`` was run again
-afterwards (section 6).
+afterwards (section 5).
 
 1 Slice (S15)
 =============
@@ -113,6 +113,15 @@ Hold buffers           slice 4.37%; top 8.52% (2,149 cells, 156.7 of 1,838.7
 Flat timing            FAIL: -3.9 ps worst, hold at FF, 30 failing endpoints
 =====================  ======================================================
 
+The hold-buffer check counts 2,149 hold cells on the final top, while the
+stage logs report 961 inserted at the tree stage, 713 at global route and
+23 in the ECO (1,697); the two counts were not reconciled in this run.
+
+The probes named below were scratch scripts outside the repository: a copy
+of the ECO stage's script stopped before its detailed routing, a views STA
+session built from sign-off's own timing script, and a flat session built
+on the flat check's set-up (``scripts/flat_setup.tcl``).
+
 Flat timing, from ``build/checks/flat_timing.log``::
 
     mode     corner check      WNS ps       TNS ps  failing  worst endpoints (slack ps)
@@ -141,8 +150,8 @@ about 346 ps. In flat timing the reference is the register nearest the
 mean over every register of the clock, the slices' included, and the
 data leave at 334 ps. The capture clock (401.4 ps late, 20.1 ps of common
 path) and the two HB2xp67 hold cells (34 ps) are the same in both to
-within 1 ps. The 12.7 ps between the two slacks is therefore the
-difference between the two references: on ``shift_clk0`` the mean over
+within 1 ps. Nearly all of the 12.7 ps between the two slacks is
+therefore the difference between the two references: on ``shift_clk0`` the mean over
 every register lies about 12 ps before the top's own, so the registers
 of slices 0 and 4 arrive earlier on average than the top's. Why they do
 in shift mode, where the tree stage balances the slices' taps for
@@ -197,7 +206,7 @@ router raises in its incremental routing and not in pin access. The
 stage's retry, which routes the pin's nets again, routed clean in 35
 minutes. The cause inside the router is not found.
 
-6 Hand-off
+5 Hand-off
 ==========
 
 In the whole run the hand-off step passed the model checks of both
@@ -215,7 +224,7 @@ databases and passed every step:
 runs/t24_handoff_excerpt.txt holds the excerpt of the timing and IR
 reports that ``make handoff`` writes.
 
-7 Not in this run
+6 Not in this run
 =================
 
 The slice's scan enable is still timed at the core clock. Flat timing's

@@ -32,8 +32,7 @@ DEF.
 THREADS=12` is S15 and T24, from a clean clone of commit ea35e1e into an
 empty build folder (runs/t24_whole_run.rst); runs/signoff.csv, the layout
 pictures and the figures below that name S15 or T24 come from it. Rows of
-the targets table that name an earlier run were not measured again by
-T24's steps.
+the targets table that name an earlier run keep that run's figure.
 
 - The slice is signed off: S15 gives SIGNOFF PASS (27 checks passed),
   setup +13.5 ps and hold +11.6 ps, and its shift-workload power and IR
@@ -99,9 +98,9 @@ Closed:
   spacing check, top synthesis and `signoff --early` at both levels.
   It passed at commit a288301 on a clean clone under an empty HOME at 15
   cores in 11.9 minutes (12 of 12 runs), within the 20-minute aim, and at
-  ad0fcd4 in 12.6 minutes; the commits after a288301 change only this
-  line and a run record; at 3
-  cores, beside a whole run, it took 28.7 minutes at commit c28a290.
+  ad0fcd4 in 12.6 minutes; the commits after a288301 change only
+  documents. At 3 cores, beside a whole run, it took 28.7 minutes at
+  commit c28a290.
 
 Open (signoff/pending lists each with its figure; the bench has no open
 item, so there is no tb/pending):
@@ -154,10 +153,10 @@ The requirements' targets against what has been measured are given below.
 | Slice cells | about 22,000 | 22,203 at synthesis | S9 (4f92567) |
 | Top's own cells | about 12,500 | 7,471 at synthesis | T16 (4877a79) |
 | SRAM macros | 48 | 48 (6 per slice) | S5 (0c3f0d7) |
-| Issue rate, every streaming run | at least 100% | 100% in every run | S9 (4f92567) |
-| Strobe to first instruction | at most 12 cycles | 9 to 11 cycles | S9 (4f92567) |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0% | S9 (4f92567) |
-| Coverage | 90% of lines and branches | 99.1% of lines, 99.0% of branches | S9 (4f92567) |
+| Issue rate, every streaming run | at least 100% | 100% in every run (the top's goals check) | T24 (ea35e1e) |
+| Strobe to first instruction | at most 12 cycles | 11 cycles at worst (the top's goals check) | T24 (ea35e1e) |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0%; top 93.3% and 85.0% (survivors listed under Open) | S15, T24 (ea35e1e) |
+| Coverage | 90% of lines and branches | slice 99.1% of lines, 99.0% of branches; top 99.6% and 99.5% | S15, T24 (ea35e1e) |
 | Buffer depth | 288 to 384 bits | 384 | S5 (0c3f0d7) |
 | Slice starting utilization | 56% | 55.93% at the floorplan | S5 (0c3f0d7) |
 | Scan chains per slice | 8, within 5% | 8 of 277 or 278 flops | S5 (0c3f0d7) |
