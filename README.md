@@ -101,6 +101,9 @@ Closed:
   ad0fcd4 in 12.6 minutes; the commits after a288301 change only
   documents. At 3 cores, beside a whole run, it took 28.7 minutes at
   commit c28a290.
+  On a clean clone of commit 03a1f83 with a planted fault (the reference
+  model exits at import), `.ci/run` reported `FAIL model_self_test`, ran
+  the other 11 checks to the end and exited with status 2.
 
 Open (signoff/pending lists each with its figure; the bench has no open
 item, so there is no tb/pending):
