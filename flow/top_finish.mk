@@ -15,7 +15,8 @@ top-final:        $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.png
 $(eval $(call content_stamp,top_tree,flow/iseq_top/cts.tcl flow/iseq_top/clock_reports.tcl $(filter-out %/flow_tree.sdc %/scan_enable.sdc %/capture_clock.sdc,$(TOP_CLOSURE)) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_cts,flow/iseq_top/cts_repair.tcl flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_route,flow/route.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
-$(eval $(call content_stamp,top_eco,flow/iseq_top/eco_extract.tcl flow/iseq_top/eco.tcl constraints/iseq_top/flow_eco.sdc $(TOP_CLOSURE) $(TOP_FLOW)))
+$(eval $(call content_stamp,top_eco,flow/iseq_top/eco_extract.tcl flow/iseq_top/eco.tcl constraints/iseq_top/flow_eco.sdc \
+  constraints/iseq_top/slice_view_derates.sdc flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_finish,flow/finish.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 
 $(TOP_DIR)/7_1_tree.odb: $(TOP_DIR)/6_place.odb $(SLICE_LIBS) $(SLICE_INSERTION) $(call stamp,top_tree)

@@ -7,6 +7,7 @@ set constraints [file dirname [info script]]
 source $constraints/core_clocks.sdc
 source $constraints/test_clock.sdc
 source $constraints/derates.sdc
+source $constraints/slice_view_derates.sdc
 
 # Scan and memory BIST are off, and every group multiplexer selects clk
 set_case_analysis 0 [get_ports test_mode]

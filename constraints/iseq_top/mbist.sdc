@@ -7,6 +7,7 @@ set constraints [file dirname [info script]]
 source $constraints/core_clocks.sdc
 source $constraints/test_clock.sdc
 source $constraints/derates.sdc
+source $constraints/slice_view_derates.sdc
 
 # Memory BIST runs on clk, and every group multiplexer selects it
 set_case_analysis 0 [get_ports test_mode]

@@ -7,6 +7,7 @@ set constraints [file dirname [info script]]
 source $constraints/test_clock.sdc
 source $constraints/shift_clocks.sdc
 source $constraints/derates.sdc
+source $constraints/slice_view_derates.sdc
 
 # Scan shift with memory BIST off. clk and pclk stop at the group
 # multiplexers and are not defined here. scan_enable stays free, because

@@ -56,12 +56,19 @@ set slice_tap_reach      100.0
 # With the group gate's ICGx1 the slice pins' slew at global route was
 # 158 ps at SS; ICGx3 gave 58 ps and ICGx4 46 ps, against sign-off's 60 ps
 # at TT.
-set slice_tap_master     ICGx4_ASAP7_75t_L
-# Buffers ahead of an early tap, each 17 to 24 ps at SS in T12's tree
-# stage, at most four
-set tap_delay_cell       BUFx2_ASAP7_75t_L
-set tap_delay_step       20.0
-set tap_delay_limit      4
+# The taps and the buffers ahead of them are of the lowest threshold, whose
+# delay at FF is the largest share of that at SS (in the kit's tables, at
+# 20 ps of input slew at SS and 12 at FF: ICGx4 0.54 to 0.57 against 0.51
+# to 0.54 in LVT, BUFx12f 0.59 to 0.60 against BUFx2's 0.49 to 0.53), nearer
+# the groups' trees, whose registers took 0.61 to 0.63 in run T24's tree
+# stage. With ICGx4 and BUFx2 in LVT, the slices balanced at SS stood up to
+# 12 ps early at FF there.
+set slice_tap_master     ICGx4_ASAP7_75t_SL
+# Buffers ahead of an early tap, each about 17 ps at SS in the kit's
+# tables, at most six
+set tap_delay_cell       BUFx12f_ASAP7_75t_SL
+set tap_delay_step       17.0
+set tap_delay_limit      6
 set slice_tap_tolerance  25.0
 # Buffers ahead of a shift clock's multiplexer, at most
 set shift_delay_limit    6

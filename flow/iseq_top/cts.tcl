@@ -321,6 +321,8 @@ foreach pass {1 2 3 4} {
     lassign [arrival_spread [tree_sinks $nets] clk slow] count mean
     set group_nets($group)   [ungated_nets $mux]
     set group_target($group) [expr {$mean - [dict get $slice_insertion slow]}]
+    lassign [arrival_spread [tree_sinks $nets] clk fast] count fast_mean
+    set group_fast_target($group) [expr {$fast_mean - [dict get $slice_insertion fast]}]
     incr group
   }
 
@@ -397,34 +399,64 @@ dict for {name tap} $nearest {
 
 # A tap strong enough for its pin's slew is quicker than the group gate, so
 # some slices find no tree net ahead of the gates late enough for their
-# target. Such a tap gets buffers ahead of it, one at a time, while the pin
-# that it clocks is early by more than half a buffer's delay. Gives the
-# buffers and the last error.
-proc delay_tap {tap pin target prefix} {
-  global tap_delay_cell tap_delay_step tap_delay_limit dbu
+# target. Such a tap gets buffers ahead of it, one at a time, while each
+# brings the pin that it clocks nearer its targets at SS and FF, the larger
+# error counting. The taps' cells take a smaller share of their SS delay at
+# FF than the groups' trees with their longer wires, so that in run T24,
+# balanced at SS alone, slices 0 and 4 stood 12 ps early at FF and put the
+# mean that flat timing takes 13 ps before the top's registers. A buffer
+# that does not bring the pin nearer is taken out again. Gives the buffers
+# and the last errors at SS and FF.
+proc tap_errors {pin targets} {
+  sta::find_timing_cmd 1
+  lmap corner {slow fast} {
+    expr {[clock_arrival [sta::find_pin $pin] clk $corner] - [dict get $targets $corner]}
+  }
+}
+
+proc larger_error {errors} {
+  tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]
+}
+
+proc delay_tap {tap pin targets prefix} {
+  global tap_delay_cell tap_delay_limit dbu
+  set block [ord::get_db_block]
   set location [lmap value [$tap getLocation] {expr {$value / double($dbu)}}]
-  for {set count 0} {1} {incr count} {
-    sta::find_timing_cmd 1
-    set error [expr {[clock_arrival [sta::find_pin $pin] clk slow] - $target}]
-    if {$error > -$tap_delay_step / 2.0 || $count == $tap_delay_limit} {
-      break
-    }
-    insert_buffer -buffer_cell $tap_delay_cell -net [[[$tap findITerm CLK] getNet] getName] \
+  set errors [tap_errors $pin $targets]
+  for {set count 0} {$count < $tap_delay_limit} {incr count} {
+    set input [[$tap findITerm CLK] getNet]
+    insert_buffer -buffer_cell $tap_delay_cell -net [$input getName] \
       -load_pins [get_pins [$tap getName]/CLK] -location $location \
       -buffer_name ${prefix}$count -net_name ${prefix}$count
     detailed_placement
     estimate_parasitics -placement
+    set trial [tap_errors $pin $targets]
+    if {[larger_error $trial] < [larger_error $errors]} {
+      set errors $trial
+      continue
+    }
+    set buffer [$block findInst ${prefix}$count]
+    set output [[$tap findITerm CLK] getNet]
+    [$tap findITerm CLK] disconnect
+    [$tap findITerm CLK] connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    detailed_placement
+    estimate_parasitics -placement
+    break
   }
-  list $count $error
+  list $count {*}$errors
 }
 
 estimate_parasitics -placement
 foreach {row names} $slice_rows {
   set group 0
   foreach name $names {
-    lassign [delay_tap [$block findInst ${name}_clock_tap] $name/clk $group_target($group) \
-      ${name}_tap_delay] count error
-    puts [format "Slice %-9s %d buffers ahead of its tap, %+.1f ps from its target" $name $count $error]
+    lassign [delay_tap [$block findInst ${name}_clock_tap] $name/clk \
+      [dict create slow $group_target($group) fast $group_fast_target($group)] ${name}_tap_delay] \
+      count error fast_error
+    puts [format "Slice %-9s %d buffers ahead of its tap, %+.1f ps from its target at SS, %+.1f at FF" \
+      $name $count $error $fast_error]
     incr group
   }
 }
@@ -466,6 +498,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   lassign [arrival_spread [tree_sinks [group_nets $apb_mux_of_group]] clk slow] count group_mean
   set nets [ungated_nets $apb_mux_of_group]
   set target [expr {$group_mean - $apb_insertion}]
+  lassign [arrival_spread $apb_clock_pins pclk fast] count apb_fast_mean
+  lassign [arrival_spread [tree_sinks [group_nets $apb_mux_of_group]] clk fast] count group_fast_mean
+  set fast_target [expr {$group_fast_mean - $apb_fast_mean \
+    + [clock_arrival [sta::find_pin $apb_clock_mux/A1] pclk fast]}]
 
   set best [nearest_tree_net $nets $mux_x $mux_y $target $apb_rejected Inf]
   if {$best eq ""} {
@@ -498,8 +534,10 @@ puts [format "APB test clock tapped from %s, %+.1f ps from its target" {*}$apb_n
 # early without them.
 detailed_placement
 estimate_parasitics -placement
-lassign [delay_tap $apb_buffer $apb_clock_mux/B1 $target apb_clock_tap_delay] count error
-puts [format "APB test clock: %d buffers ahead of its tap, %+.1f ps from its target" $count $error]
+lassign [delay_tap $apb_buffer $apb_clock_mux/B1 [dict create slow $target fast $fast_target] \
+  apb_clock_tap_delay] count error fast_error
+puts [format "APB test clock: %d buffers ahead of its tap, %+.1f ps from its target at SS, %+.1f at FF" \
+  $count $error $fast_error]
 
 detailed_placement
 estimate_parasitics -placement
