@@ -420,7 +420,6 @@ proc larger_error {errors} {
 
 proc delay_tap {tap pin targets prefix} {
   global tap_delay_cell tap_delay_limit dbu
-  set block [ord::get_db_block]
   set location [lmap value [$tap getLocation] {expr {$value / double($dbu)}}]
   set errors [tap_errors $pin $targets]
   for {set count 0} {$count < $tap_delay_limit} {incr count} {
@@ -435,12 +434,7 @@ proc delay_tap {tap pin targets prefix} {
       set errors $trial
       continue
     }
-    set buffer [$block findInst ${prefix}$count]
-    set output [[$tap findITerm CLK] getNet]
-    [$tap findITerm CLK] disconnect
-    [$tap findITerm CLK] connect $input
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    bypass_buffer [[[[$tap findITerm CLK] getNet] getFirstOutput] getInst]
     detailed_placement
     estimate_parasitics -placement
     break
