@@ -228,7 +228,7 @@ for {set round 0} {$round < $group_balance_rounds} {incr round} {
 puts "Group balance buffers: $balance_buffers"
 
 # ============================================================================
-# Slice clock taps
+# Clock taps
 # ============================================================================
 
 # Each slice gets a tap at its clock pin, fed from the tree net ahead of its
@@ -303,6 +303,236 @@ proc nearest_tree_net {nets x y target excluded reach} {
   return $best
 }
 
+# ============================================================================
+# Late port leaves
+# ============================================================================
+
+# The loader's registers stand at the west end of group 3's tree, whose
+# gate sits 150 um east of them, and reach them through two more buffer
+# levels and long leaf wires. In T19 they stood 40.5 ps after the clock's
+# mean at SS once extracted, where the tree stage had estimated 25.5, and
+# their input paths could not take at SS the hold delay that they needed at
+# FF. Every leaf that clocks a port register later than the threshold is
+# therefore moved to a tap of its own, a clone of its group's gate beside
+# the leaves, fed from the group's tree ahead of the gates so that their
+# registers meet the clock's mean, and padded by buffers while early.
+proc leaf_sinks {leaves} {
+  set pins {}
+  foreach leaf $leaves {
+    lappend pins {*}[tree_sinks [list [[$leaf findITerm Y] getNet]]]
+  }
+  return $pins
+}
+
+sta::find_timing_cmd 1
+lassign [arrival_spread [clock_registers clk] clk slow] count clk_mean
+set net_group [dict create]
+foreach mux $group_muxes group {0 1 2 3} {
+  foreach net [group_nets $mux] {
+    dict set net_group [$net getName] $group
+  }
+}
+set late_leaves [dict create]
+foreach pin [dict values [port_registers $clk_port_pattern]] {
+  if {[clock_arrival $pin clk slow] - $clk_mean <= $port_late_threshold} {
+    continue
+  }
+  set net    [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clkbuf_(leaf|reach)_} [[$driver getInst] getName]]
+      || ![dict exists $net_group [$net getName]]} {
+    continue
+  }
+  set group [dict get $net_group [$net getName]]
+  if {![dict exists $late_leaves $group] || [$driver getInst] ni [dict get $late_leaves $group]} {
+    dict lappend late_leaves $group [$driver getInst]
+  }
+}
+
+# Leaves are taken together while within the leaf reach of a cluster's
+# first leaf, so that one tap serves each place.
+set clusters {}
+dict for {group leaves} $late_leaves {
+  while {[llength $leaves] > 0} {
+    lassign [[lindex $leaves 0] getLocation] first_x first_y
+    set near {}
+    set rest {}
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $leaf_reach} {
+        lappend near $leaf
+      } else {
+        lappend rest $leaf
+      }
+    }
+    lappend clusters [list $group $near]
+    set leaves $rest
+  }
+}
+
+set late_taps 0
+foreach cluster $clusters {
+  lassign $cluster group leaves
+  set sum_x 0
+  set sum_y 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set tap_x [expr {round($sum_x / double([llength $leaves]))}]
+  set tap_y [expr {round($sum_y / double([llength $leaves]))}]
+  set tap [create_tap late_leaf_tap_$late_taps $group $slice_tap_master]
+  set tap_net [odb::dbNet_create $block late_leaf_clock_$late_taps]
+  $tap_net setSigType CLOCK
+  [$tap findITerm GCLK] connect $tap_net
+  set parents {}
+  foreach leaf $leaves {
+    lappend parents [[$leaf findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $tap_net
+  }
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+
+  set nets [ungated_nets [lindex $group_muxes $group]]
+  set rejected {}
+  set correction 0.0
+  set nearest {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    sta::find_timing_cmd 1
+    set best [nearest_tree_net $nets $tap_x $tap_y [expr {$clk_mean - $correction}] $rejected \
+      $port_late_reach]
+    if {$best eq ""} {
+      break
+    }
+    [$tap findITerm CLK] disconnect
+    [$tap findITerm CLK] connect $best
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    lassign [arrival_spread [leaf_sinks $leaves] clk slow] sinks mean
+    set error [expr {$mean - $clk_mean}]
+    puts [format "Late leaf tap %d pass %d: %d sinks at %6.1f ps, clock mean %6.1f, from %s" \
+      $late_taps $pass $sinks $mean $clk_mean [$best getName]]
+    if {$nearest eq "" || abs([padded_error $error]) < abs([padded_error [lindex $nearest 1]])} {
+      set nearest [list [$best getName] $error]
+    }
+    if {abs([padded_error $error]) <= $tap_delay_step / 2.0} {
+      break
+    }
+    set correction [expr {$correction + $error}]
+    lappend rejected [$best getName]
+  }
+  # A tap that cannot come near the mean is taken out again, and its
+  # leaves stay as the tree builder left them.
+  if {$nearest eq "" || abs([padded_error [lindex $nearest 1]]) > $slice_tap_tolerance} {
+    foreach leaf $leaves parent $parents {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $parent
+    }
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+    estimate_parasitics -placement
+    puts [format "Late leaves %s of group %d left as built: no tree net within %.0f um brings them near the clock mean (%s)" \
+      [lmap leaf $leaves {$leaf getName}] $group $port_late_reach $nearest]
+    continue
+  }
+  [$tap findITerm CLK] disconnect
+  [$tap findITerm CLK] connect [$block findNet [lindex $nearest 0]]
+  estimate_parasitics -placement
+
+  set location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+  for {set count 0} {$count < $tap_delay_limit} {incr count} {
+    sta::find_timing_cmd 1
+    lassign [arrival_spread [leaf_sinks $leaves] clk slow] sinks mean
+    if {$mean - $clk_mean > -$tap_delay_step / 2.0} {
+      break
+    }
+    insert_buffer -buffer_cell $tap_delay_cell -net [[[$tap findITerm CLK] getNet] getName] \
+      -load_pins [get_pins [$tap getName]/CLK] -location $location \
+      -buffer_name late_leaf_tap_delay${late_taps}_$count -net_name late_leaf_tap_delay${late_taps}_$count
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  sta::find_timing_cmd 1
+  lassign [arrival_spread [leaf_sinks $leaves] clk slow] sinks mean
+  puts [format "Late leaf tap %d of group %d at (%.0f, %.0f): %s, %d sinks, from %s with %d buffers, %+.1f ps from the clock mean" \
+    $late_taps $group {*}$location [lmap leaf $leaves {$leaf getName}] $sinks [lindex $nearest 0] $count \
+    [expr {$mean - $clk_mean}]]
+  incr late_taps
+}
+
+# A tap that takes every leaf of a branch leaves the branch's buffer driving
+# nothing. T22's tree kept one such buffer, whose net had no wires and so no
+# parasitics, and the hand-off's model check stopped on it. Buffers on clock
+# nets that reach no pin are taken out, up the tree until none is left.
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {1} {
+    set found {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] != 1} {
+        continue
+      }
+      set inst [[lindex $iterms 0] getInst]
+      if {[[lindex $iterms 0] isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach inst $found {
+      lappend removed [$inst getName]
+      bypass_buffer $inst
+    }
+  }
+  puts "Clock buffers without loads removed: [llength $removed] [lsort $removed]"
+}
+remove_unloaded_clock_buffers
+estimate_parasitics -placement
+
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# Sign-off holds each port register within 5% of the period of its clock's
+# mean arrival. T12's earliest bus register stood 28.9 ps early here and
+# 45.7 ps early at sign-off, so a register earlier than the trim threshold
+# gets a buffer ahead of its clock pin.
+sta::find_timing_cmd 1
+lassign [arrival_spread [clock_registers clk] clk slow] count clk_mean
+set trimmed 0
+foreach pin [dict values [port_registers $clk_port_pattern]] {
+  set offset [expr {[clock_arrival $pin clk slow] - $clk_mean}]
+  if {$offset >= -$port_trim_threshold} {
+    continue
+  }
+  set name [string map {. _ [ _ ] _ $ _} [get_full_name [$pin instance]]]_clock_trim
+  set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] {expr {$value / double($dbu)}}]
+  insert_buffer -buffer_cell $tap_delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins $pin -location $location -buffer_name $name -net_name $name
+  incr trimmed
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Port registers trimmed: $trimmed, earlier than [format %.1f $port_trim_threshold] ps before clk's mean of [format %.1f $clk_mean] ps"
+
+# ============================================================================
+# Slice and APB taps
+# ============================================================================
+
+# The taps meet their groups' trees as the late leaves and the trimmed port
+# registers leave them. Placed before those, in tree trial T25a, slices 0
+# and 4 ended 12 ps early at SS and 10 at FF, where they had stood within
+# 5.4 ps of their targets.
 set correction [dict create]
 set rejected   [dict create]
 set nearest    [dict create]
@@ -535,228 +765,6 @@ puts [format "APB test clock: %d buffers ahead of its tap, %+.1f ps from its tar
 
 detailed_placement
 estimate_parasitics -placement
-
-# ============================================================================
-# Late port leaves
-# ============================================================================
-
-# The loader's registers stand at the west end of group 3's tree, whose
-# gate sits 150 um east of them, and reach them through two more buffer
-# levels and long leaf wires. In T19 they stood 40.5 ps after the clock's
-# mean at SS once extracted, where the tree stage had estimated 25.5, and
-# their input paths could not take at SS the hold delay that they needed at
-# FF. Every leaf that clocks a port register later than the threshold is
-# therefore moved to a tap of its own, a clone of its group's gate beside
-# the leaves, fed from the group's tree ahead of the gates so that their
-# registers meet the clock's mean, and padded by buffers while early.
-proc leaf_sinks {leaves} {
-  set pins {}
-  foreach leaf $leaves {
-    lappend pins {*}[tree_sinks [list [[$leaf findITerm Y] getNet]]]
-  }
-  return $pins
-}
-
-sta::find_timing_cmd 1
-lassign [arrival_spread [clock_registers clk] clk slow] count clk_mean
-set net_group [dict create]
-foreach mux $group_muxes group {0 1 2 3} {
-  foreach net [group_nets $mux] {
-    dict set net_group [$net getName] $group
-  }
-}
-set late_leaves [dict create]
-foreach pin [dict values [port_registers $clk_port_pattern]] {
-  if {[clock_arrival $pin clk slow] - $clk_mean <= $port_late_threshold} {
-    continue
-  }
-  set net    [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^clkbuf_(leaf|reach)_} [[$driver getInst] getName]]
-      || ![dict exists $net_group [$net getName]]} {
-    continue
-  }
-  set group [dict get $net_group [$net getName]]
-  if {![dict exists $late_leaves $group] || [$driver getInst] ni [dict get $late_leaves $group]} {
-    dict lappend late_leaves $group [$driver getInst]
-  }
-}
-
-# Leaves are taken together while within the leaf reach of a cluster's
-# first leaf, so that one tap serves each place.
-set clusters {}
-dict for {group leaves} $late_leaves {
-  while {[llength $leaves] > 0} {
-    lassign [[lindex $leaves 0] getLocation] first_x first_y
-    set near {}
-    set rest {}
-    foreach leaf $leaves {
-      lassign [$leaf getLocation] x y
-      if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $leaf_reach} {
-        lappend near $leaf
-      } else {
-        lappend rest $leaf
-      }
-    }
-    lappend clusters [list $group $near]
-    set leaves $rest
-  }
-}
-
-set late_taps 0
-foreach cluster $clusters {
-  lassign $cluster group leaves
-  set sum_x 0
-  set sum_y 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set tap_x [expr {round($sum_x / double([llength $leaves]))}]
-  set tap_y [expr {round($sum_y / double([llength $leaves]))}]
-  set tap [create_tap late_leaf_tap_$late_taps $group $slice_tap_master]
-  set tap_net [odb::dbNet_create $block late_leaf_clock_$late_taps]
-  $tap_net setSigType CLOCK
-  [$tap findITerm GCLK] connect $tap_net
-  set parents {}
-  foreach leaf $leaves {
-    lappend parents [[$leaf findITerm A] getNet]
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $tap_net
-  }
-  $tap setLocation $tap_x $tap_y
-  $tap setPlacementStatus PLACED
-  detailed_placement
-  estimate_parasitics -placement
-
-  set nets [ungated_nets [lindex $group_muxes $group]]
-  set rejected {}
-  set correction 0.0
-  set nearest {}
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    sta::find_timing_cmd 1
-    set best [nearest_tree_net $nets $tap_x $tap_y [expr {$clk_mean - $correction}] $rejected \
-      $port_late_reach]
-    if {$best eq ""} {
-      break
-    }
-    [$tap findITerm CLK] disconnect
-    [$tap findITerm CLK] connect $best
-    estimate_parasitics -placement
-    sta::find_timing_cmd 1
-    lassign [arrival_spread [leaf_sinks $leaves] clk slow] sinks mean
-    set error [expr {$mean - $clk_mean}]
-    puts [format "Late leaf tap %d pass %d: %d sinks at %6.1f ps, clock mean %6.1f, from %s" \
-      $late_taps $pass $sinks $mean $clk_mean [$best getName]]
-    if {$nearest eq "" || abs([padded_error $error]) < abs([padded_error [lindex $nearest 1]])} {
-      set nearest [list [$best getName] $error]
-    }
-    if {abs([padded_error $error]) <= $tap_delay_step / 2.0} {
-      break
-    }
-    set correction [expr {$correction + $error}]
-    lappend rejected [$best getName]
-  }
-  # A tap that cannot come near the mean is taken out again, and its
-  # leaves stay as the tree builder left them.
-  if {$nearest eq "" || abs([padded_error [lindex $nearest 1]]) > $slice_tap_tolerance} {
-    foreach leaf $leaves parent $parents {
-      [$leaf findITerm A] disconnect
-      [$leaf findITerm A] connect $parent
-    }
-    odb::dbInst_destroy $tap
-    odb::dbNet_destroy $tap_net
-    estimate_parasitics -placement
-    puts [format "Late leaves %s of group %d left as built: no tree net within %.0f um brings them near the clock mean (%s)" \
-      [lmap leaf $leaves {$leaf getName}] $group $port_late_reach $nearest]
-    continue
-  }
-  [$tap findITerm CLK] disconnect
-  [$tap findITerm CLK] connect [$block findNet [lindex $nearest 0]]
-  estimate_parasitics -placement
-
-  set location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
-  for {set count 0} {$count < $tap_delay_limit} {incr count} {
-    sta::find_timing_cmd 1
-    lassign [arrival_spread [leaf_sinks $leaves] clk slow] sinks mean
-    if {$mean - $clk_mean > -$tap_delay_step / 2.0} {
-      break
-    }
-    insert_buffer -buffer_cell $tap_delay_cell -net [[[$tap findITerm CLK] getNet] getName] \
-      -load_pins [get_pins [$tap getName]/CLK] -location $location \
-      -buffer_name late_leaf_tap_delay${late_taps}_$count -net_name late_leaf_tap_delay${late_taps}_$count
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  sta::find_timing_cmd 1
-  lassign [arrival_spread [leaf_sinks $leaves] clk slow] sinks mean
-  puts [format "Late leaf tap %d of group %d at (%.0f, %.0f): %s, %d sinks, from %s with %d buffers, %+.1f ps from the clock mean" \
-    $late_taps $group {*}$location [lmap leaf $leaves {$leaf getName}] $sinks [lindex $nearest 0] $count \
-    [expr {$mean - $clk_mean}]]
-  incr late_taps
-}
-
-# A tap that takes every leaf of a branch leaves the branch's buffer driving
-# nothing. T22's tree kept one such buffer, whose net had no wires and so no
-# parasitics, and the hand-off's model check stopped on it. Buffers on clock
-# nets that reach no pin are taken out, up the tree until none is left.
-proc remove_unloaded_clock_buffers {} {
-  set block [ord::get_db_block]
-  set removed {}
-  while {1} {
-    set found {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
-        continue
-      }
-      set iterms [$net getITerms]
-      if {[llength $iterms] != 1} {
-        continue
-      }
-      set inst [[lindex $iterms 0] getInst]
-      if {[[lindex $iterms 0] isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend found $inst
-      }
-    }
-    if {[llength $found] == 0} {
-      break
-    }
-    foreach inst $found {
-      lappend removed [$inst getName]
-      bypass_buffer $inst
-    }
-  }
-  puts "Clock buffers without loads removed: [llength $removed] [lsort $removed]"
-}
-remove_unloaded_clock_buffers
-estimate_parasitics -placement
-
-# ============================================================================
-# Port registers
-# ============================================================================
-
-# Sign-off holds each port register within 5% of the period of its clock's
-# mean arrival. T12's earliest bus register stood 28.9 ps early here and
-# 45.7 ps early at sign-off, so a register earlier than the trim threshold
-# gets a buffer ahead of its clock pin.
-sta::find_timing_cmd 1
-lassign [arrival_spread [clock_registers clk] clk slow] count clk_mean
-set trimmed 0
-foreach pin [dict values [port_registers $clk_port_pattern]] {
-  set offset [expr {[clock_arrival $pin clk slow] - $clk_mean}]
-  if {$offset >= -$port_trim_threshold} {
-    continue
-  }
-  set name [string map {. _ [ _ ] _ $ _} [get_full_name [$pin instance]]]_clock_trim
-  set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] {expr {$value / double($dbu)}}]
-  insert_buffer -buffer_cell $tap_delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins $pin -location $location -buffer_name $name -net_name $name
-  incr trimmed
-}
-detailed_placement
-estimate_parasitics -placement
-puts "Port registers trimmed: $trimmed, earlier than [format %.1f $port_trim_threshold] ps before clk's mean of [format %.1f $clk_mean] ps"
 
 # ============================================================================
 # Shift clocks
