@@ -706,3 +706,51 @@ The sizes and margins in this document are derived from the plan and the
 kit's data, and those marked as estimates are replaced by measured figures
 as the runs produce them. The measured figures of every run are kept in the
 run records.
+
+9.3 Surviving mutants
+---------------------
+
+The mutants check passes at both levels, and nine of the sampled mutants
+survive the bench (T24 and S15). Each was applied by hand to a scratch
+copy of the RTL, limited to its one instance, with a counter that showed
+the mutation taking effect, and every bench run passed on it. None of them
+can be seen at the ports in normal operation, for the reasons in the
+following table, so no bench case can kill it. The scratch copies, counters
+and formal runs are not part of the repository.
+
+=============================================  ======================================================
+Mutant                                         Why no port sees it
+=============================================  ======================================================
+top: clock-gate enable of slice 7's            The memory's chip enable still follows the access, so
+codebook 3 stuck at 1                          the extra edges write nothing. They only change the read
+                                               data, which is sampled once, in the cycle after a real
+                                               read, before it changes.
+top: slice 3's pointer, ``literals[0]``        For three bits, ``literals >= 2`` does not depend on
+stuck at 1 in ``literals >= 2``                bit 0.
+top: APB bridge, load condition of             ``access_strobe`` is read only with ``access_valid``,
+``access_strobe`` inverted                     and the held strobes are stable for two core edges
+                                               around the request's handover. A bounded formal check
+                                               to 400 steps with the core clock running passed; with
+                                               the core clock stopped across several ``pclk`` edges
+                                               the difference appears, and the core clock is
+                                               specified running.
+top: reset value of slice 3's ``bist_en_q``    ``bist_en_q`` and ``bist_mode_q`` reset together, and
+inverted                                       every reader of ``bist_en_q`` is gated by
+                                               ``bist_mode_q``.
+top: slice 2's decoder, ``classes[3]`` stuck   Codebook 1 reads on every valid codeword. The extra
+at 0                                           reads return data that no output uses, and writes
+                                               take the memory in both designs.
+slice: codebook 1's ``access`` stuck at 1      Extra reads in functional mode. In BIST the extra
+                                               writes fall outside a run's elements, where a March
+                                               C- element rewrites every row before it is read, or
+                                               after the last compare, and a reload is required
+                                               after BIST.
+slice: codebook 0's functional address bit 1   Loads and reads of codebook 0 both pass this input,
+inverted                                       so the rows are permuted consistently. BIST does not
+                                               use it.
+slice: decoder, ``codebook_read[0]`` stuck     Extra reads of codebook 0, as for the top's
+at 1                                           ``classes[3]`` mutant.
+slice: fetch, ``restart`` condition inverted   With six slots, each slot takes words of one parity,
+for slot 2's ``data_b`` load                   so memory B never fills slot 2. A k-induction proof
+                                               showed that no B read targets an even slot.
+=============================================  ======================================================

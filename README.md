@@ -124,18 +124,19 @@ item, so there is no tb/pending):
   router's `pin_access` alone finds access for every pin, so the error
   comes from the router's incremental routing. Its cause is not found.
 - The slice's scan enable is still timed at the core clock.
-- Surviving mutants. The mutants check passes at both levels, but these
-  mutants survive the bench and have no test that kills them yet (T24's
-  and S15's sign-off notes): at the top, the clock-gate enable of slice 7's
-  codebook 3 stuck at 1, one `literals` bit of slice 3's pointer stuck at
-  1, the APB bridge's `access_strobe` condition inverted, the reset value
-  of slice 3's `bist_en_q` inverted and `classes[3]` stuck at 0 in slice
-  2's decoder; at the slice, codebook 1's `access` stuck at 1, codebook 0's
-  functional address bit 1 inverted, `codebook_read[0]` stuck at 1 and the
-  fetch's `restart` condition inverted. Several of them change only when a
-  memory is clocked or read, or permute a codebook's addresses for writes
-  and reads alike; that reading is not proven, and each needs a bench
-  case or a proof of equivalence.
+- Surviving mutants. The mutants check passes at both levels, and nine
+  sampled mutants survive the bench (five at the top, four in the slice).
+  Each was applied by hand to a scratch copy of the RTL, with a counter
+  that showed it taking effect, and none is visible at the ports: extra
+  memory clocks or reads whose data no output uses, a bit that a
+  comparison ignores, a reset value that a mode bit masks, a consistent
+  address permutation and a fetch case that cannot occur (k-induction).
+  The specification, section 9.3, gives each with its reason. No bench
+  case was added for them. One formal probe of the APB bridge's mutant
+  found a difference only with the core clock stopped across several
+  `pclk` edges around a reset, where the bridge's core side may also stay
+  in reset; that case is outside the specification and was not tested
+  further.
 - `duplicates` still lists shared lines between stage scripts of the two
   levels (floorplan, pdn, place, cts, global_place, scan_stitch) and the
   views scripts; they were left, since changing a stage script reruns its
