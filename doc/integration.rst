@@ -201,7 +201,12 @@ takes as reference the register nearest that mean at each corner (in T21
 a bus register for ``clk`` and an APB register for ``pclk``, named in the
 hand-off's timing reports). Data for an input with a 445 ps budget must
 therefore reach the pin within 445 ps of the ``clk`` edge as it arrives at
-the block's registers, about 911 ps after the edge at the clock pin at SS. The chip's clock tree should treat the block's registers as sinks with
+the block's registers, about 911 ps after the edge at the clock pin at SS.
+
+The chip sees the block flat, so its mean counts the slices' registers
+too, which sign-off on the slices' views leaves out. The top's ECO stage
+therefore refers the hold budgets of the test-mode inputs to the register
+nearest the mean over every register (run T25). The chip's clock tree should treat the block's registers as sinks with
 the mean insertion delays of section 4.2. The constraints assume
 ``BUFx2_ASAP7_75t_R`` driving the inputs, ``BUFx4f_ASAP7_75t_R`` driving
 the clocks and 5 fF on each output.
@@ -443,3 +448,11 @@ Scan order              every chain flop by flop, with lockup latches and
 Timing, IR              sign-off's reports by mode and corner, port budgets,
                         and the drop by workload and bump parity
 ======================  ====================================================
+
+A Liberty view has one table for each clock-to-output arc, and
+write_timing_model fills it from the late analysis. On the slice, the
+early analysis of the same netlist read 4.1 to 7.3% less over its outputs
+(run T25), and the top's sign-off and ECO derate the slice views' delay
+arcs early by 0.88 for that reason. Hold at the chip on the block's own
+views is optimistic by a like share unless the same derate is applied.
+The share for the top's own outputs has not been measured.

@@ -105,18 +105,25 @@ proc at_flat_mean_arrival {clock} {
     return [list -clock $clock -reference_pin $pin]
 }
 
-set capture_clock [at_flat_mean_arrival capture_clk]
+# Hold must meet both references, the flat mean's and sign-off's on the
+# views. In run T25, repaired to the flat one alone, sign-off missed hold
+# by 0.07 ps at FF in shift from load_valid, since for shift_clk3 the top's
+# own mean lay 7.5 ps before the flat mean. The hold budget on the flat
+# reference comes earlier by that register's distance from the flat mean.
 foreach {group inputs} {
     0 {psel pwrite paddr penable pwdata pstrb pprot scan_in}
     1 {cycle_start}
     3 {load_valid load_data}
 } {
-    # The hold budget comes earlier by the reference's distance from the
-    # flat mean, so that repair asks at least what flat timing does.
-    foreach reference [list [at_flat_mean_arrival shift_clk$group] $capture_clock] {
-        set early [expr {-$::flat_reference_offset([lindex $reference 1])}]
-        set_input_delay {*}$reference -max $tester_delay -add_delay [get_ports $inputs]
-        set_input_delay {*}$reference -min $early        -add_delay [get_ports $inputs]
+    foreach clock [list shift_clk$group capture_clk] {
+        set flat_reference [at_flat_mean_arrival $clock]
+        set early [expr {-$::flat_reference_offset($clock)}]
+        set_input_delay {*}$flat_reference -max $tester_delay -add_delay [get_ports $inputs]
+        set_input_delay {*}$flat_reference -min $early        -add_delay [get_ports $inputs]
+        set own_reference [at_mean_arrival $clock]
+        if {$own_reference ne $flat_reference} {
+            set_input_delay {*}$own_reference -min 0.0 -add_delay [get_ports $inputs]
+        }
     }
 }
 
