@@ -13,15 +13,15 @@ copies. The ports and their behaviour are specified in the interface
 specification, and the sizes, clocking and budgets are derived in the design
 specification.
 
-Release 1.0 is the whole run of ``make signoff`` at commit ea35e1e, run
-T24 for the block and run S15 for the slice (the release note). The IR
-drop and the open items below come from it. The other figures come from
-the earlier whole run at commit 239d541, run T21 for the block and run S13
-for the slice, unless another run is named, and have not been read again
-from T24, whose floorplan and pins are T21's and whose slice has S13's
-cells and area, but whose tree stage and repairs differ from T21's.
-Figures that were read from T21's final database after the run are marked
-as such. The block is not yet signed off, and the open
+Release 1.0 is the whole run of ``make signoff`` at commit 8afc7fa, run
+T25 for the block, on S15's slice (the release note). The IR drop and the
+open items below come from it. The other figures come from the earlier
+whole run at commit 239d541, run T21 for the block and run S13 for the
+slice, unless another run is named, and have not been read again from
+T25, whose floorplan and pins are T21's and whose slice has S13's cells
+and area, but whose tree stage and repairs differ from T21's. Figures that
+were read from T21's final database after the run are marked as such. The
+block is not yet signed off, and the open
 items that concern integration are listed in section 9.
 
 1 Outline and origin
@@ -138,10 +138,10 @@ given in the following table for both workloads and both parities.
 ======  ================  ======  ======  ======  ========  ===========================
 Level   Workload          Parity  VDD     VSS     Power     Run
 ======  ================  ======  ======  ======  ========  ===========================
-Top     functional peak   even    0.71%   0.81%   208.2 mW  T24
-Top     functional peak   odd     0.71%   0.72%   208.2 mW  T24, odd-parity variant
-Top     shift             even    0.70%   0.70%   199.4 mW  T24, shift variant
-Top     shift             odd     0.70%   0.71%   199.4 mW  T24, shift and odd variant
+Top     functional peak   even    0.71%   0.81%   208.5 mW  T25
+Top     functional peak   odd     0.71%   0.72%   208.5 mW  T25, odd-parity variant
+Top     shift             even    0.70%   0.70%   199.5 mW  T25, shift variant
+Top     shift             odd     0.70%   0.71%   199.5 mW  T25, shift and odd variant
 Slice   functional peak   --      0.10%   0.13%   24.69 mW  S15
 Slice   shift             --      0.020%  0.019%  4.86 mW   S15, shift variant
 ======  ================  ======  ======  ======  ========  ===========================
@@ -401,23 +401,18 @@ pass no SRAM.
 9 Open items
 ============
 
-T24 is routed with no router violation, and its sign-off reads SIGNOFF
-PASS (29 checks: setup +15.55 ps and hold +4.67 ps over every mode and
-corner, slew, DRC on 267 of the deck's 1,332 windows, LVS, equivalence,
-power, IR and the clock checks among them); the slice (S15) is signed off.
-The project's checks on T24 still miss the following, which
-signoff/pending lists with its figures.
+T25 is routed with no router violation, and the project's checks pass
+on it, flat timing across the hierarchy among them (4.1 ps worst slack).
+Its sign-off passes 28 checks (setup +22.66 ps, slew, DRC on 267 of the
+deck's 1,332 windows, LVS, equivalence, power, IR and the clock checks
+among them) and misses one hold endpoint, which signoff/pending lists.
 
-* Flat timing across the hierarchy misses hold at FF by 3.9 ps in shift
-  mode at ``u_apb_bridge.held_address[0]`` from ``paddr[2]``, and by 2.5
-  ps at ``u_spine0.fail[11]`` from slice 4's ``bist_fail[5]``, 30
-  endpoints in all. For the first, flat timing refers the port budgets of
-  ``shift_clk0`` to a register about 12 ps earlier than sign-off on the
-  slices' views does.
+* Hold at FF in shift misses by 0.071 ps from ``load_valid`` into
+  ``u_loader.record_address[8]``. It bears on the hold budget of the load
+  inputs in shift mode, against the tester's timing of section 5.3.
 
-The first bears on the hold budget of the APB inputs in shift mode. The
-drop in the package and the bumps, the dynamic drop, and the drop of a copy
-whose origin lies between bump sites have not been measured.
+The drop in the package and the bumps, the dynamic drop, and the drop of
+a copy whose origin lies between bump sites have not been measured.
 
 10 Hand-off views
 =================

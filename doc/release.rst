@@ -7,43 +7,40 @@ Soria-ISEQ release 1.0
 =======================
 
 Release 1.0 is the block as ``make signoff`` builds it from commit
-ea35e1e, in the whole run recorded as S15 for the slice and T24 for the
-top, from a clean clone into an empty build folder. Every figure below
-comes from that run. The documents that describe it landed after that
-commit and change no stage's input. The earlier whole runs (S13 and T21 at
-commit 239d541, S14 and T22 at 94bfedb) are superseded; their records stay
-under runs/.
+8afc7fa, in the whole run recorded as T25. That run used T24's build
+folder, whose content stamps kept every stage before the top's clock tree
+(those stages' inputs are the same at ea35e1e and 8afc7fa), rebuilt the top
+from its clock tree and signed off both levels again. Every figure below
+comes from it. The earlier whole runs (S13 and T21 at commit 239d541, S14
+and T22 at 94bfedb, S15 and T24 at ea35e1e) are superseded; their records
+stay under runs/.
 
 1 Status
 ========
 
 The block is not signed off, so ``signoff run --release`` was not run at
 either level. The slice is signed off (SIGNOFF PASS, 27 checks). The top's
-sign-off passes every check's items: setup +15.55 ps and hold +4.67 ps over
-every mode and corner, slew 0.2485 ns at worst against 0.32 ns, DRC, LVS,
-equivalence, gate-level simulation, the bench, power (208.23 mW) and IR
-(0.81% at the even bump parity, 0.72% at the odd) among them. In the whole
-run it read SIGNOFF FAIL only because the pending row for electrical still
-stood. With the row removed (commit b1d52eb), ``make top-signoff`` on the
-same databases read SIGNOFF PASS iseq_top, 29 checks passed.
-
-One of the project's own checks fails on the final databases and stops
-the release, as given in the following table.
+sign-off reads SIGNOFF FAIL on one item, given in the following table,
+and passes its 28 other checks: setup +22.66 ps, slew 0.2348 ns at worst
+against 0.32 ns, DRC, LVS, equivalence, gate-level simulation, the bench,
+power (208.53 mW) and IR (0.81% at the even bump parity, 0.72% at the
+odd) among them.
 
 =====================  =============================================  ==================
-Check                  T24                                            Limit
+Check                  T25                                            Limit
 =====================  =============================================  ==================
-Flat timing, hold at   -3.9 ps in shift at                            0 ps
-FF                     ``u_apb_bridge.held_address[0]`` from
-                       ``paddr[2]``; -2.5 ps in func, mbist and
-                       capture at ``u_spine0.fail[11]``; 30
-                       endpoints in all
+Sign-off hold at FF,   -0.071 ps at ``u_loader.record_address[8]``    0 ps
+shift mode             from ``load_valid``, 1 of 10,212 endpoints
 =====================  =============================================  ==================
 
-The other project checks pass on the final databases of both levels: scan
-flush of every chain, memory BIST with a planted fault, four-state,
-shift-group offsets (37.4 ps against 150), Vt mix and hold-buffer area
-(top 8.52% against 10%).
+Commit f129b13 has the ECO stage repair the test-mode input budgets to
+sign-off's reference as well as to the flat one, which is the cause of
+this miss (run record T25, section 4).
+
+Every project check passes on the final databases of both levels: flat
+timing (4.1 ps worst slack), scan flush of every chain, memory BIST with a
+planted fault, four-state, shift-group offsets (52.7 ps against 150), Vt
+mix and hold-buffer area (top 6.42% against 10%).
 
 2 Views
 =======
@@ -74,7 +71,4 @@ IR reports, both workloads, parities   ``ir/``
 ============
 
 signoff/pending lists each open item with its figure and cause, and the
-README gives what is known of each. The worst flat timing miss comes from
-the difference between the port budgets' reference in flat timing and on
-the slices' views in shift mode; the cause of the second, between one slice
-output's view and its netlist, is not traced (run T24).
+README gives what is known of each.

@@ -61,6 +61,8 @@ T23a  top    e094f2d tree          global route     -2.5     -0.003  +4.8     --
 S15   slice  ea35e1e, whole run    sign-off         +13.5    0       +11.6    0           0    7,279     25,093
 T24   top    ea35e1e, whole run    route, sign-off  +15.55   0       +4.67    0           0    1,839     11,285
 T20b  top    495abc1 on S11        global route     +5.5     0       +4.3     --          --   --        10,997
+T25a  top    b79e7fb on T24        tree             --       --      --       --          --   --        --
+T25   top    8afc7fa on T24        route, sign-off  +22.66   0       -0.071   0           0    1,809     10,723
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -81,6 +83,9 @@ repairs. T23a's are the flow's after global route and its repair, with
 HB1xp67 and HB2xp67 as hold cells, and its area the cell area there.
 S15's and T24's are sign-off's, from the whole run at ea35e1e; T24's area
 is sign-off's cell area.
+T25a is the tree stage alone, whose slice balance its record gives. T25's
+figures are sign-off's, from the whole run at 8afc7fa on T24's placement;
+its area is sign-off's cell area.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -118,5 +123,7 @@ Records:
 * T22b: the runs of M3 at the die's east edge
 * T23: the whole run at commit e094f2d, to its ECO stage
 * T23a: the top's hold cells and its unloaded clock buffer
+* T25a and T25: flat timing's two hold misses at their causes, the
+  slices' taps at SS and FF and the slice views' early derate
 * S15 and T24: the whole run at commit ea35e1e, its flat timing misses
   and the ECO stage's DRT-1231 traced

@@ -23,17 +23,17 @@ iseq_top,bench_peak_start_ns,6230.41
 iseq_top,bench_shift_window_end_ns,20200.9
 iseq_top,bench_shift_window_start_ns,10200.9
 iseq_top,bench_strobe_latency_cycles,9
-iseq_top,cell_area_um2,1838.67
+iseq_top,cell_area_um2,1808.78
 iseq_top,core_area_um2,127654
 iseq_top,die_area_um2,129221
 iseq_top,excepted_endpoints,6680
 iseq_top,exceptions,24
-iseq_top,hold_slack_ns,0.004673
+iseq_top,hold_slack_ns,-7.1e-05
 iseq_top,max_delays_ns,15.8889
 iseq_top,multicycles,1
 iseq_top,period_ns,0.88889
-iseq_top,power_mw,208.232
-iseq_top,setup_slack_ns,0.015552
+iseq_top,power_mw,208.525
+iseq_top,setup_slack_ns,0.02266
 iseq_top,synth_cells,7471
-iseq_top,timed_endpoints,42972
-iseq_top,wire_length_um,141947
+iseq_top,timed_endpoints,42964
+iseq_top,wire_length_um,142129
