@@ -48,7 +48,7 @@ name an earlier run keep that run's figure.
   alone, which for `shift_clk3` lies 7.5 ps after sign-off's; commit
   f129b13 repairs them to both, and its run had not finished when this
   was written.
-- Flat timing passes for the first time: 4.1 ps worst slack, hold at FF
+- Flat timing passes with 4.1 ps worst slack, hold at FF
   in capture (T24: -3.9 ps, 30 failing endpoints). The slices' taps are
   now balanced at SS and FF, the slice views' clock-to-output arcs are
   derated early to the early analysis, and the ECO's test-port hold
