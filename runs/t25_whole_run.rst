@@ -110,6 +110,7 @@ top-signoff                  SIGNOFF FAIL: 28 passed, slack fails on one hold en
 top variants                 power and IR pass: odd parity 618 s, shift 632 s, shift at
                              the odd parity 550 s
 checks-final                 14 of 14 pass, flat timing among them
+handoff                      every view and report built, model checks pass (322 s)
 ===========================  ===========================================================
 
 Figures in ps, SS / FF, from the stage logs:
@@ -199,3 +200,29 @@ Flat timing, from ``build/checks/flat_timing.log``::
 The shift-group offsets grew from 37.4 to 52.7 ps; the shift clocks'
 buffers ahead of their multiplexers are now BUFx12f in SLVT, balanced at
 SS as before. This was not traced further.
+
+5 Hand-off
+==========
+
+``make handoff`` built every view and report of both levels in the same
+run. The timing models agree with flat timing of their own netlists on
+every checked arc, 33 of 33 at the top and 27 of 27 at the slice, within
+1% or 0.5 ps. runs/t25_handoff_excerpt.txt holds the excerpt of its
+timing and IR reports, whose one failing line is sign-off's hold miss in
+shift at FF.
+
+6 Not run or not traced
+=======================
+
+* The ECO's fix of commit f129b13 has not yet passed sign-off. Its run,
+  T26, repeats the ECO on T25's routed database; its first try stopped at
+  DRT-1231 on the same pin as T25's, ``u_loader.remaining[7]$_DFFE_PP_/SI``,
+  in its second optimization iteration, and the retry was running when
+  this was written.
+* The views' early derate of 0.88 is the slice's measured ratio at SS.
+  At FF it is about 2% more pessimistic than the early analysis, which
+  costs hold cells; a derate for each corner was not tried.
+* The share by which the top's own views overstate its clock-to-output
+  arcs for hold was not measured.
+* The growth of the shift-group offsets from 37.4 to 52.7 ps was not
+  traced.

@@ -53,8 +53,10 @@ name an earlier run keep that run's figure.
   now balanced at SS and FF, the slice views' clock-to-output arcs are
   derated early to the early analysis, and the ECO's test-port hold
   budgets count from the mean that flat timing takes.
-- `make handoff` builds every view and report of both levels. Its T25
-  result is given in the run record.
+- `make handoff` builds every view and report of both levels from T25
+  and S15, and both levels' timing models agree with flat timing of their
+  own netlists on every checked arc (top 33 of 33, slice 27 of 27). The
+  excerpt of its reports is runs/t25_handoff_excerpt.txt.
 - The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. One has been made since: each
   group's chains now enter its first slice through an AND cell held open by
