@@ -98,9 +98,10 @@ Closed:
   cores in 11.9 minutes (12 of 12 runs), within the 20-minute aim, and at
   ad0fcd4 in 12.6 minutes; the commits after a288301 change only
   documents. At 3 cores, beside a whole run, it took 28.7 minutes at
-  commit c28a290 and about 28 minutes at commit 0e3ca19 (12 of 12 runs),
-  which holds T25's flow and constraint changes. Commit f129b13 after it
-  changes only the ECO stage's constraints, which CI does not run.
+  commit c28a290, and 12 of 12 runs passed at commit 0e3ca19 and at
+  commit 0dbe2a0 on clean clones under an empty HOME, in about 28 minutes
+  each at 3 cores beside the T25 and T26 runs. The commits after 0dbe2a0
+  change only documents.
   On a clean clone of commit 03a1f83 with a planted fault (the reference
   model exits at import), `.ci/run` reported `FAIL model_self_test`, ran
   the other 11 checks to the end and exited with status 2.
