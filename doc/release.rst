@@ -35,7 +35,10 @@ shift mode             from ``load_valid``, 1 of 10,212 endpoints
 
 Commit f129b13 has the ECO stage repair the test-mode input budgets to
 sign-off's reference as well as to the flat one, which is the cause of
-this miss (run record T25, section 4).
+this miss (run record T25, section 4). Run T26 repeated the ECO stage at
+that commit on T25's routed database, and its sign-off passes slack in
+every mode and corner. Release 1.0 stays T25 until a whole run at
+f129b13 or later repeats it.
 
 Every project check passes on the final databases of both levels: flat
 timing (4.1 ps worst slack), scan flush of every chain, memory BIST with a

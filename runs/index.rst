@@ -63,6 +63,7 @@ T24   top    ea35e1e, whole run    route, sign-off  +15.55   0       +4.67    0 
 T20b  top    495abc1 on S11        global route     +5.5     0       +4.3     --          --   --        10,997
 T25a  top    b79e7fb on T24        tree             --       --      --       --          --   --        --
 T25   top    8afc7fa on T24        route, sign-off  +22.66   0       -0.071   0           0    1,809     10,723
+T26   top    f129b13 on T25        ECO, sign-off    +17.9    0       +3.1     0           --   1,809     10,732
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -85,7 +86,8 @@ S15's and T24's are sign-off's, from the whole run at ea35e1e; T24's area
 is sign-off's cell area.
 T25a is the tree stage alone, whose slice balance its record gives. T25's
 figures are sign-off's, from the whole run at 8afc7fa on T24's placement;
-its area is sign-off's cell area.
+its area is sign-off's cell area. T26's are sign-off's, from the ECO
+stage run again at f129b13 on T25's routed database.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -125,5 +127,6 @@ Records:
 * T23a: the top's hold cells and its unloaded clock buffer
 * T25a and T25: flat timing's two hold misses at their causes, the
   slices' taps at SS and FF and the slice views' early derate
+* T26: the ECO repaired to both the flat and sign-off's reference
 * S15 and T24: the whole run at commit ea35e1e, its flat timing misses
   and the ECO stage's DRT-1231 traced

@@ -1,0 +1,65 @@
+.. ===========================================================================
+.. t26_eco_both_references.rst : T26, the ECO on both references
+.. ===========================================================================
+
+===========================================
+T26: the ECO repaired to both references
+===========================================
+
+T25's sign-off missed hold by 0.071 ps at FF in shift, from ``load_valid``
+into ``u_loader.record_address[8]``. Its ECO had repaired the test-mode
+input budgets to the register nearest the flat mean alone, and for
+``shift_clk3`` the top's own mean, from which sign-off counts them, lay
+7.5 ps earlier at FF. Commit f129b13 makes the ECO meet both references.
+On T25's routed database, before any repair, the ECO's session with the
+new constraints read that endpoint at -2.70 ps on ``shift_clk3``, where
+T25's had seen none.
+
+T26 is ``make top-final`` at commit f129b13 over a copy of T25's build
+folder, whose content stamps redid the top from its ECO stage, then
+``make top-signoff RECORD=--record`` and the project's checks named
+below, each run alone. It is not a whole run: the power and IR variants,
+the hand-off and the slice's checks were not run again, and the four-state
+and MBIST netlist checks and the shift-group offsets ran as listed.
+
+The ECO's first try stopped at DRT-1231 on ``u_loader.remaining[7]$_DFFE_PP_/SI``
+in its second optimization iteration, the same pin as in T25, on the same
+routed database with 127 hold cells where T25 had 186. The retry routed
+clean in 50 minutes, 45 of them in detailed routing.
+
+=================================  ==============  ==============
+ECO stage, ps, SS / FF             Setup           Hold
+=================================  ==============  ==============
+Before the ECO (extracted)         +20.6 / +194.3  -9.5 / -16.4
+After the ECO's hold repair        +16.5 / +194.3  +12.4 / +5.0
+Finish (extracted)                 +15.3 / +194.1  +10.8 / +2.8
+=================================  ==============  ==============
+
+Sign-off's slack check passes all 72 items. Over its reports the worst
+setup slack is +17.9 ps (func, SS) and the worst hold slack +3.1 ps
+(capture, FF). Every check that had ended when this was written passed
+(rebuilt, size, structure, design, placement, grid, equivalence,
+crossings, parasitics, macros, electrical, corners, slack, clocks,
+exceptions, constrained, RTL, SDC, gate-level simulation, coverage, bench,
+routing, LVS and mutants); power, IR and DRC were still running.
+
+The project's checks on T26's final netlists:
+
+=====================  ======================================================
+Check                  T26
+=====================  ======================================================
+Flat timing            PASS: 3.1 ps worst slack (hold, capture, FF); func
+                       setup +10.2 ps at SS
+Scan flush, top        8 of 8 chains, 20,021 captured bits compared, 0 wrong
+Four-state, netlist    0 unknown outputs
+MBIST, top netlist     clean run and planted fault as expected
+Shift-group offsets    52.7 ps worst deviation (group 3, SS), limit 150 ps
+Vt mix, top            8.0% SLVT, limit 35%
+Hold buffers, top      6.45% (1,600 cells, 116.7 of 1,809.4 um2), limit 10%
+=====================  ======================================================
+
+The hold-buffer check counts 1,600 cells, where T25's databases and the
+ECO's log (127 inserted on T25's 1,405) give 1,532; the difference was not
+traced. Not run on T26: the power and IR variants, the hand-off, the scan
+enable spacing and scan order checks, and the slice's checks, whose inputs
+are unchanged from T25.

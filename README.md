@@ -48,6 +48,15 @@ name an earlier run keep that run's figure.
   alone, which for `shift_clk3` lies 7.5 ps after sign-off's; commit
   f129b13 repairs them to both, and its run had not finished when this
   was written.
+- The ECO was run again at commit f129b13 on T25's routed database (run
+  T26, runs/t26_eco_both_references.rst; not a whole run). Its sign-off
+  passes slack in every mode and corner (72 of 72 items) and every other
+  check that had ended when this was written (power, IR and DRC were still running): setup +17.9 ps and hold
+  +3.1 ps at worst. Flat
+  timing passes on it with 3.1 ps, and the scan flush, four-state, MBIST,
+  shift-offset, Vt and hold-buffer checks pass on its netlists (hold
+  buffers 6.45%). A whole run at f129b13 has not been made, so the block
+  is not signed off.
 - Flat timing passes with 4.1 ps worst slack, hold at FF
   in capture (T24: -3.9 ps, 30 failing endpoints). The slices' taps are
   now balanced at SS and FF, the slice views' clock-to-output arcs are
@@ -109,8 +118,8 @@ Closed:
 Open (signoff/pending lists each with its figure; the bench has no open
 item, so there is no tb/pending):
 
-- The top's sign-off hold miss of 0.071 ps in shift at FF (T25, above),
-  with the fix of commit f129b13 not yet run through sign-off.
+- One whole run of `make signoff` at commit f129b13 or later, which has
+  to repeat T25's results with T26's ECO before the block is signed off.
 - The ECO stage's first detailed routing stopped at DRT-1231 in every run
   since T22: on `u_bus_register5.inst_data[211]$_DFF_P_/SE` up to T24,
   and on `u_loader.remaining[7]$_DFFE_PP_/SI` in its second optimization
