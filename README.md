@@ -50,10 +50,10 @@ name an earlier run keep that run's figure.
   was written.
 - The ECO was run again at commit f129b13 on T25's routed database (run
   T26, runs/t26_eco_both_references.rst; not a whole run). Its sign-off
-  passes slack in every mode and corner (72 of 72 items) and every other
-  check that had ended when this was written (power, IR and DRC were still running): setup +17.9 ps and hold
-  +3.1 ps at worst. Flat
-  timing passes on it with 3.1 ps, and the scan flush, four-state, MBIST,
+  passes slack in every mode and corner (72 of 72 items; setup +17.9 ps
+  and hold +3.1 ps at worst) and every other check that had ended when
+  this was written; power, IR and DRC were still running. Flat timing
+  passes on it with 3.1 ps, and the scan flush, four-state, MBIST,
   shift-offset, Vt and hold-buffer checks pass on its netlists (hold
   buffers 6.45%). A whole run at f129b13 has not been made, so the block
   is not signed off.
