@@ -63,7 +63,7 @@ T24   top    ea35e1e, whole run    route, sign-off  +15.55   0       +4.67    0 
 T20b  top    495abc1 on S11        global route     +5.5     0       +4.3     --          --   --        10,997
 T25a  top    b79e7fb on T24        tree             --       --      --       --          --   --        --
 T25   top    8afc7fa on T24        route, sign-off  +22.66   0       -0.071   0           0    1,809     10,723
-T26   top    f129b13 on T25        ECO, sign-off    +17.9    0       +3.1     0           --   1,809     10,732
+T26   top    f129b13 on T25        ECO, sign-off    +17.9    0       +3.1     0           0    1,809     10,732
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes

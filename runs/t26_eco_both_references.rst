@@ -37,11 +37,15 @@ Finish (extracted)                 +15.3 / +194.1  +10.8 / +2.8
 
 Sign-off's slack check passes all 72 items. Over its reports the worst
 setup slack is +17.9 ps (func, SS) and the worst hold slack +3.1 ps
-(capture, FF). Every check that had ended when this was written passed
-(rebuilt, size, structure, design, placement, grid, equivalence,
-crossings, parasitics, macros, electrical, corners, slack, clocks,
-exceptions, constrained, RTL, SDC, gate-level simulation, coverage, bench,
-routing, LVS and mutants); power, IR and DRC were still running.
+(capture, FF). Sign-off reads SIGNOFF FAIL iseq_top, 26 passed, DRC
+(267 windows) and LVS among them; power, IR and levels failed to run::
+
+    ERROR power        0 of 1 items passed, 476 s
+            error run: macro.report: there is no file build/iseq_slice/signoff/report.json
+
+T26's build folder was copied from T25's without the slice's sign-off
+folders, and these three checks read the slice's report. It is a fault of
+the run's set-up, not of the design, and it is not a pass.
 
 The project's checks on T26's final netlists:
 

@@ -51,8 +51,10 @@ name an earlier run keep that run's figure.
 - The ECO was run again at commit f129b13 on T25's routed database (run
   T26, runs/t26_eco_both_references.rst; not a whole run). Its sign-off
   passes slack in every mode and corner (72 of 72 items; setup +17.9 ps
-  and hold +3.1 ps at worst) and every other check that had ended when
-  this was written; power, IR and DRC were still running. Flat timing
+  and hold +3.1 ps at worst) and 25 other checks, DRC and LVS among them,
+  but reads SIGNOFF FAIL: power, IR and levels could not run, because
+  T26's build folder, copied from T25's, left out the slice's sign-off
+  report that they read. Flat timing
   passes on it with 3.1 ps, and the scan flush, four-state, MBIST,
   shift-offset, Vt and hold-buffer checks pass on its netlists (hold
   buffers 6.45%). A whole run at f129b13 has not been made, so the block
