@@ -45,7 +45,10 @@ setup slack is +17.9 ps (func, SS) and the worst hold slack +3.1 ps
 
 T26's build folder was copied from T25's without the slice's sign-off
 folders, and these three checks read the slice's report. It is a fault of
-the run's set-up, not of the design, and it is not a pass.
+the run's set-up, not of the design, and it is not a pass. With S15's
+report copied in, ``signoff run signoff/iseq_top.toml --only
+power,ir,levels`` passed all three on T26's databases (power 208.53 mW,
+IR 0.713% on VDD and 0.806% on VSS), which reads SIGNOFF PARTIAL.
 
 The project's checks on T26's final netlists:
 

@@ -54,7 +54,9 @@ name an earlier run keep that run's figure.
   and hold +3.1 ps at worst) and 25 other checks, DRC and LVS among them,
   but reads SIGNOFF FAIL: power, IR and levels could not run, because
   T26's build folder, copied from T25's, left out the slice's sign-off
-  report that they read. Flat timing
+  report that they read. Run again alone with S15's report in place
+  (`signoff run --only power,ir,levels`), all three pass (208.53 mW, IR
+  0.81%); that is two sign-off runs, not one SIGNOFF PASS. Flat timing
   passes on it with 3.1 ps, and the scan flush, four-state, MBIST,
   shift-offset, Vt and hold-buffer checks pass on its netlists (hold
   buffers 6.45%). A whole run at f129b13 has not been made, so the block
