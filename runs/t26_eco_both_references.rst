@@ -12,8 +12,7 @@ input budgets to the register nearest the flat mean alone, and for
 ``shift_clk3`` the top's own mean, from which sign-off counts them, lay
 7.5 ps earlier at FF. Commit f129b13 makes the ECO meet both references.
 On T25's routed database, before any repair, the ECO's session with the
-new constraints read that endpoint at -2.70 ps on ``shift_clk3``, where
-T25's had seen none.
+new constraints read that endpoint at -2.70 ps on ``shift_clk3``.
 
 T26 is ``make top-final`` at commit f129b13 over a copy of T25's build
 folder, whose content stamps redid the top from its ECO stage, then
@@ -24,7 +23,8 @@ and MBIST netlist checks and the shift-group offsets ran as listed.
 
 The ECO's first try stopped at DRT-1231 on ``u_loader.remaining[7]$_DFFE_PP_/SI``
 in its second optimization iteration, the same pin as in T25, on the same
-routed database with 127 hold cells where T25 had 186. The retry routed
+routed database, after a hold repair that logged 127 insertions where
+T25's logged 186. The retry routed
 clean in 50 minutes, 45 of them in detailed routing.
 
 =================================  ==============  ==============
