@@ -46,8 +46,7 @@ name an earlier run keep that run's figure.
   electrical, clocks, power (208.53 mW) and IR (0.81%) among them. The
   ECO repaired the test-port hold budgets to the flat mean's reference
   alone, which for `shift_clk3` lies 7.5 ps after sign-off's; commit
-  f129b13 repairs them to both, and its run had not finished when this
-  was written.
+  f129b13 repairs them to both (run T26, next item).
 - The ECO was run again at commit f129b13 on T25's routed database (run
   T26, runs/t26_eco_both_references.rst; not a whole run). Its sign-off
   passes slack in every mode and corner (72 of 72 items; setup +17.9 ps
@@ -91,8 +90,8 @@ Closed:
 - The top's slew at the die's east edge: with that column's M3 and M5
   obstructed (commit a161d93), T25's worst slew is 0.2348 ns (T24:
   0.2485 ns).
-- The top's hold-buffer share: 6.42% (1,591 cells) in T25 with HB1xp67 and HB2xp67
-  as the only hold cells (T24: 8.52%).
+- The top's hold-buffer share: 6.42% (1,591 cells) in T25 with HB1xp67
+  and HB2xp67 as the only hold cells (T24: 8.52%).
 - Flat timing across the hierarchy: 4.1 ps worst slack in T25.
 - The project's own checks, each shown failing on a bad input by
   `make checks-faults`: scan flush of the slice's eight chains and of the
