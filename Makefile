@@ -253,6 +253,7 @@ include flow/checks.mk
 include flow/netlist_tests.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/probes.mk
 
 # Landing checks; .ci/run calls this
 .PHONY: ci

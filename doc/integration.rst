@@ -361,9 +361,19 @@ Reset               Domain        Holds in reset
 Inside each domain the flops are reset synchronously, and the domain's clock
 must run for a reset to act. A pulse of ``rst_n`` or ``presetn`` shorter than
 a clock period is held inside for two edges of the domain's clock after its
-release. Memory
-contents and the slices' head registers are not reset. After power-up the
-block is brought up in the following order.
+release. Memory contents and the slices' head registers are not reset.
+
+Either reset holds both ends of the APB bridge, so ``clk`` must also run
+at the release of ``presetn``, and for three ``pclk`` periods after it.
+If ``clk`` is stopped across the release of either reset and an even
+number of APB accesses has completed since the reset before, the
+``pclk`` end leaves reset without the core end. The core end then stays
+in reset, and every later access waits without ``pready`` until a reset
+is released with ``clk`` running. ``make probe-apb-reset-clock`` shows
+both outcomes on the bridge's RTL. The RTL is frozen, so this stands as
+a rule for integration and is listed in section 9.
+
+After power-up the block is brought up in the following order.
 
 #. Assert ``rst_n`` and ``presetn`` with ``clk`` and ``pclk`` running, then
    release them.

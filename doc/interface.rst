@@ -390,6 +390,12 @@ performs it, so the access has no effect. An APB reset alone that arrives
 after the core end has performed a write leaves that write in place, so
 software must treat a write ended by an APB reset as done or not done.
 
+These guarantees hold with ``clk`` running at each reset's release and
+for three ``pclk`` periods after it. With ``clk`` stopped across the
+release, and an even number of accesses completed since the reset
+before, the core end stays in reset and every later access waits without
+``pready`` until a reset is released with ``clk`` running.
+
 The ``pclk`` end leaves reset at the third ``pclk`` edge after both resets
 have ended, provided that the core end has been reset by then. Until it
 leaves reset, ``pready`` and ``pslverr`` are high in every access phase, so

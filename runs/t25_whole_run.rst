@@ -12,8 +12,11 @@ mode and by -2.5 ps from ``u_slice4/bist_fail[5]`` into
 ``u_spine0.fail[11]``, where sign-off on the slices' views read +8.8 and
 +5.7 ps. Both gaps were traced to their causes, the tree stage and the
 constraints were changed (commits 3ed034c, b79e7fb and 8afc7fa), and the
-top was rebuilt from its tree stage on T24's placement. The probes named
-here were scratch scripts outside the repository.
+top was rebuilt from its tree stage on T24's placement. The probes of
+section 2 were scratch scripts outside the repository. The ratios of
+section 1 come from a scratch script too, which is now committed as
+``make probe-slice-view-ratio``; run on S15's routed slice after T26, it
+gave the same table.
 
 1 The slice view's clock-to-output arcs
 =======================================
