@@ -421,6 +421,11 @@ among them) and misses one hold endpoint, which signoff/pending lists.
   ``u_loader.record_address[8]``. It bears on the hold budget of the load
   inputs in shift mode, against the tester's timing of section 5.3.
 
+* ``clk`` must run at the release of ``rst_n`` and of ``presetn`` and for
+  three ``pclk`` periods after it (section 7). Otherwise the APB bridge
+  can be left waiting until the next reset. The design does not guard
+  against it.
+
 The drop in the package and the bumps, the dynamic drop, and the drop of
 a copy whose origin lies between bump sites have not been measured.
 
