@@ -65,8 +65,12 @@ Vt mix, top            8.0% SLVT, limit 35%
 Hold buffers, top      6.45% (1,600 cells, 116.7 of 1,809.4 um2), limit 10%
 =====================  ======================================================
 
-The hold-buffer check counts 1,600 cells, where T25's databases and the
-ECO's log (127 inserted on T25's 1,405) give 1,532; the difference was not
+The hold-buffer check counts 1,600 cells. The ECO's own line in
+``8_1_eco_2.log`` reads "ECO: 195 new cells, 0 resized, 0 moved", which
+with the 1,405 of T25's routed database gives the same 1,600, and a count
+by name on T26's routed and final databases gives 1,600 too. Only the
+resizer's RSZ-0032 line reports fewer (127 hold buffers). In T25 the two
+lines agreed (186). Why the resizer's figure is lower in T26 was not
 traced. Not run on T26: the power and IR variants, the hand-off, the scan
 enable spacing and scan order checks, and the slice's checks, whose inputs
 are unchanged from T25.
