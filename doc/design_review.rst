@@ -37,7 +37,7 @@ failing cases are listed in the following table.
        one-hot select at the pointer. ``BUFFER_BITS`` is 384.
      - bench runs ``test=lengths`` and ``test=literals``, each printing
        ``issue_rate_pct``
-     - T25, S15
+     - T27, S16
    * - R2
      - A strobe arrives mid-stream and the first step is four literals.
        Fetching the head again from the SRAMs puts the first instruction at
@@ -47,7 +47,7 @@ failing cases are listed in the following table.
        and copied into the buffer on every strobe. Fetch resumes at the next
        word.
      - bench run ``test=strobes``, printing ``strobe_latency_cycles``
-     - T25, S15
+     - T27, S16
    * - R3
      - The bench goals read the workload run alone, whose short steps never
        stall and whose strobes never come mid-stream, so R1 and R2 would pass
@@ -58,7 +58,7 @@ failing cases are listed in the following table.
        limits hold the minimum rate over all runs at 100% or more and the
        worst strobe latency at 12 cycles or fewer.
      - ``signoff`` bench check, reading both figures from every run
-     - T25
+     - T27
    * - R4
      - After an odd number of APB accesses both handshake toggles are 1. A
        core reset alone clears the acknowledge, so the next write completes
@@ -69,7 +69,7 @@ failing cases are listed in the following table.
        handshake stay in reset while either domain is in reset. An access in
        that time ends at once with ``pslverr`` and has no effect.
      - bench run ``test=resets``
-     - T25, S15
+     - T27, S16
    * - R5
      - With the test clock stopped, the inverted shift clocks of groups 2 and
        3 are high. Switching the group multiplexers to the capture clock
@@ -84,7 +84,7 @@ failing cases are listed in the following table.
      - bench run ``test=capture`` (edge order and counts at every switch),
        and the scan shift, capture and unload netlist simulation through
        every chain
-     - T25
+     - T27
    * - R6
      - A slice reloaded after its stream ended issues the old head at the next
        strobe and then fetches the new stream in mid-step. A record into a
@@ -95,7 +95,7 @@ failing cases are listed in the following table.
        slice waits with ``load_ready`` low and a status bit set. Every write
        to a head word also writes the head register.
      - bench run ``test=loader``
-     - T25, S15
+     - T27, S16
    * - R7
      - ``rst_n`` falls 300 ps before an edge with ``load_valid`` high. The
        registered ``load_ready`` is still 1 at that edge, so the source
@@ -104,7 +104,7 @@ failing cases are listed in the following table.
      - Every ready output is gated by its domain's asynchronously asserted
        reset ahead of the pin.
      - bench run ``test=resets``
-     - T25, S15
+     - T27, S16
    * - R8
      - The SRAM Liberty charges each clock edge whether or not the macro
        reads, 3.03 mW per SRAM with a running clock. At about 1.6 W/mm2 and
@@ -117,7 +117,7 @@ failing cases are listed in the following table.
        budget is split 0.3% to the slice and 2.1% to the top.
      - early IR run of the top grid at functional-peak power with both bump
        parities, recorded in the run records before closure
-     - T25 and its odd-parity variant
+     - T27 and its odd-parity variant
    * - R9
      - The locked cell ceilings are twice the plan's estimates, so a slice of
        66,000 cells would pass the size check.
@@ -126,7 +126,7 @@ failing cases are listed in the following table.
        size itself is held by ``BUFFER_BITS`` and by the project's own count
        against the estimates.
      - cell count against the estimates in the README
-     - T25, S15
+     - T27, S16
    * - R10
      - A 350 um step on a 50 um bump checkerboard puts the origin of the next
        copy on a VSS bump.
@@ -134,7 +134,7 @@ failing cases are listed in the following table.
      - Straps of both rails lie under every bump site, and IR is analysed at
        both parities (with R8).
      - as R8
-     - T25 and its odd-parity variant
+     - T27 and its odd-parity variant
    * - R11
      - A four-literal step at a 60-bit offset, after steps of 28 and 32 bits,
        hangs a 320-bit buffer when the whole step must be present before it
@@ -144,7 +144,7 @@ failing cases are listed in the following table.
        its own bits present.
      - bench run ``test=lengths`` at all 16 nibble offsets, and this exact
        case in ``test=literals``
-     - T25, S15
+     - T27, S16
    * - R12
      - ``scan_enable`` reaches the flops before the group clocks stop. The
        tester lowers ``scan_enable`` at 4.0 ns and group 0 receives a
@@ -155,7 +155,7 @@ failing cases are listed in the following table.
      - bench run ``test=capture``, the scan shift, capture and unload
        netlist simulation, and the scan enable spacing testbench
        (``make check-scan-enable-spacing``)
-     - T25, CI ``scan_enable_spacing``
+     - T27, CI ``scan_enable_spacing``
    * - R13
      - The functional clock passes through the sequencer's gates, whose state
        is undefined until ``test_clk`` has toggled.
@@ -164,7 +164,7 @@ failing cases are listed in the following table.
        are held open by logic that needs no ``test_clk`` edge.
      - bench run ``test=workload``, with ``test_clk`` static from power-up,
        and the four-state simulation
-     - T25, CI ``four_state``
+     - T27, CI ``four_state``
    * - R14
      - A short core reset lets a pending APB write take effect after the
        reset.
@@ -174,7 +174,7 @@ failing cases are listed in the following table.
        the core end likewise.
      - bench run ``test=resets``, with ``rst_n`` low for 3 ns during a
        pending write
-     - T25, S15
+     - T27, S16
    * - R15
      - The scan ports run on a divided clock whose phase is not visible at
        the block boundary.
@@ -182,21 +182,22 @@ failing cases are listed in the following table.
      - The divider is held in reset while ``test_mode`` is low, and the
        ``shift_phase`` output shows the phase.
      - bench run ``test=shift``, checking ``shift_phase``
-     - T25, S15
+     - T27, S16
 
-The last column names the run that last passed each covering test. T25
-is the top's part of the whole run of ``make signoff`` at commit 8afc7fa,
-which rebuilt the top from its clock tree on T24's placement and signed
-off S15's slice again. In it every bench run named above passed on the RTL
-and on the synthesized and final netlists of its level, and the top's
-goals check read an issue rate of 100% and a worst strobe latency of 11
-cycles over all runs. The scan shift, capture and unload simulation passed
-all eight chains of S15's final netlist and of T25's final netlist with
-the routed slices, with 20,021 captured bits compared. The scan enable
-spacing testbench gave 3.750 ns at the closest switch in three seeds, and
-the four-state run found no unknown output or clock on T25's final
-netlists. Both also run on the RTL on every landing, as the CI checks
-named. For R8 and R10, T25 gave 0.81% at the functional peak and the even
-bump parity and 0.72% at the odd parity, and 0.70 to 0.71% in shift at both parities, against 2.1%, and S15
-gave 0.13% at the slice, against 0.3%. These IR figures rest on the SRAM's
-typical-only model and are estimates.
+The last column names the run that last passed each covering test. S16
+and T27 are the whole run of ``make signoff`` at commit 2f2df51, from a
+clean clone into an empty build folder, in which both levels read SIGNOFF
+PASS. In it every bench run named above passed on the RTL and on the
+synthesized and final netlists of its level, and the top's goals check
+read an issue rate of 100% and a worst strobe latency of 11 cycles over
+all runs. The scan shift, capture and unload simulation passed all eight
+chains of S16's final netlist and of T27's final netlist with the routed
+slices, with 20,021 captured bits compared. The scan enable spacing
+testbench gave 3.750 ns at the closest switch in three seeds, and the
+four-state run found no unknown output or clock on T27's final netlists.
+Both also run on the RTL on every landing, as the CI checks named. For R8
+and R10, T27 gave 0.80% at the functional peak and the even bump parity
+and 0.72% at the odd parity, and 0.70 and 0.71% in shift at the two
+parities, against 2.1%, and S16 gave 0.13% at the slice,
+against 0.3%. These IR figures rest on the SRAM's typical-only model and
+are estimates.

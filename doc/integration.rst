@@ -13,16 +13,16 @@ copies. The ports and their behaviour are specified in the interface
 specification, and the sizes, clocking and budgets are derived in the design
 specification.
 
-Release 1.0 is the whole run of ``make signoff`` at commit 8afc7fa, run
-T25 for the block, on S15's slice (the release note). The IR drop and the
-open items below come from it. The other figures come from the earlier
-whole run at commit 239d541, run T21 for the block and run S13 for the
-slice, unless another run is named, and have not been read again from
-T25, whose floorplan and pins are T21's and whose slice has S13's cells
-and area, but whose tree stage and repairs differ from T21's. Figures that
-were read from T21's final database after the run are marked as such. The
-block is not yet signed off, and the open
-items that concern integration are listed in section 9.
+Release 1.0 is the whole run of ``make signoff`` at commit 2f2df51, runs
+S16 and T27, in which both levels are signed off (the release note). The
+IR drop and the open items below come from it. The other figures come
+from the earlier whole run at commit 239d541, run T21 for the block and
+run S13 for the slice, unless another run is named, and have not been
+read again from T27, whose floorplan and pins are T21's and whose slice
+has S13's cells and area, but whose tree stage and repairs differ from
+T21's. Figures that were read from T21's final database after the run are
+marked as such. The open items that concern integration are listed in
+section 9.
 
 1 Outline and origin
 ====================
@@ -138,18 +138,19 @@ given in the following table for both workloads and both parities.
 ======  ================  ======  ======  ======  ========  ===========================
 Level   Workload          Parity  VDD     VSS     Power     Run
 ======  ================  ======  ======  ======  ========  ===========================
-Top     functional peak   even    0.71%   0.81%   208.5 mW  T25
-Top     functional peak   odd     0.71%   0.72%   208.5 mW  T25, odd-parity variant
-Top     shift             even    0.70%   0.70%   199.5 mW  T25, shift variant
-Top     shift             odd     0.70%   0.71%   199.5 mW  T25, shift and odd variant
-Slice   functional peak   --      0.10%   0.13%   24.69 mW  S15
-Slice   shift             --      0.020%  0.019%  4.86 mW   S15, shift variant
+Top     functional peak   even    0.71%   0.80%   208.5 mW  T27
+Top     functional peak   odd     0.71%   0.72%   208.5 mW  T27, odd-parity variant
+Top     shift             even    0.70%   0.70%   199.5 mW  T27, shift variant
+Top     shift             odd     0.70%   0.71%   199.5 mW  T27, shift and odd variant
+Slice   functional peak   --      0.10%   0.13%   24.69 mW  S16
+Slice   shift             --      0.020%  0.019%  4.86 mW   S16, shift variant
 ======  ================  ======  ======  ======  ========  ===========================
 
-The worst sum of the two levels is 0.95%, against 2.4%. The top's shift
-figures are an upper bound, because each slice counts in them with its
-functional 24.69 mW. All these figures are estimates (section 8). The drop in the package
-and the bumps lies outside the block's budget and has not been measured.
+The worst sum of the two levels is 0.93% (VSS, T27 and S16), against
+2.4%. The top's shift figures are an upper bound, because each slice
+counts in them with its functional 24.69 mW. All these figures are
+estimates (section 8). The drop in the package and the bumps lies outside
+the block's budget and has not been measured.
 
 4 Clocks
 ========
@@ -206,8 +207,9 @@ the block's registers, about 911 ps after the edge at the clock pin at SS.
 The chip sees the block flat, so its mean counts the slices' registers
 too, which sign-off on the slices' views leaves out. The top's ECO stage
 therefore refers the hold budgets of the test-mode inputs to the register
-nearest the mean over every register (run T25). The chip's clock tree should treat the block's registers as sinks with
-the mean insertion delays of section 4.2. The constraints assume
+nearest the mean over every register, and to sign-off's reference as
+well (runs T25 and T26). The chip's clock tree should treat the block's
+registers as sinks with the mean insertion delays of section 4.2. The constraints assume
 ``BUFx2_ASAP7_75t_R`` driving the inputs, ``BUFx4f_ASAP7_75t_R`` driving
 the clocks and 5 fF on each output.
 
@@ -411,15 +413,11 @@ pass no SRAM.
 9 Open items
 ============
 
-T25 is routed with no router violation, and the project's checks pass
-on it, flat timing across the hierarchy among them (4.1 ps worst slack).
-Its sign-off passes 28 checks (setup +22.66 ps, slew, DRC on 267 of the
-deck's 1,332 windows, LVS, equivalence, power, IR and the clock checks
-among them) and misses one hold endpoint, which signoff/pending lists.
-
-* Hold at FF in shift misses by 0.071 ps from ``load_valid`` into
-  ``u_loader.record_address[8]``. It bears on the hold budget of the load
-  inputs in shift mode, against the tester's timing of section 5.3.
+T27 is routed with no router violation and reads SIGNOFF PASS, with
+setup +22.64 ps, hold +3.87 ps, slew 0.2348 ns against 0.32, DRC on 267
+of the deck's 1,332 windows and LVS clean. The project's checks pass on
+it, flat timing across the hierarchy among them (4.8 ps worst slack).
+signoff/pending is empty. The items below concern integration.
 
 * ``clk`` must run at the release of ``rst_n`` and of ``presetn`` and for
   three ``pclk`` periods after it (section 7). Otherwise the APB bridge

@@ -7,43 +7,39 @@ Soria-ISEQ release 1.0
 =======================
 
 Release 1.0 is the block as ``make signoff`` builds it from commit
-8afc7fa, in the whole run recorded as T25. That run used T24's build
-folder, whose content stamps kept every stage before the top's clock tree
-(those stages' inputs are the same at ea35e1e and 8afc7fa), rebuilt the top
-from its clock tree and signed off both levels again. Every figure below
+2f2df51, in the whole run recorded as S16 and T27. That run began from a
+clean clone of the commit in an empty build folder, and every figure below
 comes from it. The earlier whole runs (S13 and T21 at commit 239d541, S14
-and T22 at 94bfedb, S15 and T24 at ea35e1e) are superseded; their records
-stay under runs/.
+and T22 at 94bfedb, S15 and T24 at ea35e1e, and T25 at 8afc7fa) are
+superseded; their records stay under runs/. The commits after 2f2df51
+change documents, records and probe targets only.
 
 1 Status
 ========
 
-The block is not signed off, so ``signoff run --release`` was not run at
-either level. The slice is signed off (SIGNOFF PASS, 27 checks). The top's
-sign-off reads SIGNOFF FAIL on one item, given in the following table,
-and passes its 28 other checks: setup +22.66 ps, slew 0.2348 ns at worst
-against 0.32 ns, DRC, LVS, equivalence, gate-level simulation, the bench,
-power (208.53 mW) and IR (0.81% at the even bump parity, 0.72% at the
-odd) among them.
+Both levels are signed off. The results of the release run are given in
+the following table.
 
-=====================  =============================================  ==================
-Check                  T25                                            Limit
-=====================  =============================================  ==================
-Sign-off hold at FF,   -0.071 ps at ``u_loader.record_address[8]``    0 ps
-shift mode             from ``load_valid``, 1 of 10,212 endpoints
-=====================  =============================================  ==================
+=====================  ====================================================
+Item                   S16 (slice) and T27 (top)
+=====================  ====================================================
+Sign-off, slice        SIGNOFF PASS, 27 checks; setup +14.4 ps, hold +11.5 ps
+Sign-off, top          SIGNOFF PASS, 29 checks; setup +22.64 ps, hold
+                       +3.87 ps, slew 0.2348 ns (limit 0.32 ns)
+Power and IR, top      208.53 mW; 0.80% at the even bump parity, 0.72% at
+                       the odd, 0.70% and 0.71% in shift (limit 2.1%)
+Power and IR, slice    24.69 mW; 0.13% (limit 0.3%)
+DRC and LVS            clean at both levels
+Flat timing            4.8 ps worst slack
+Project checks         every one passes: scan flush of every chain, memory
+                       BIST with a planted fault, four-state, scan enable
+                       spacing, shift-group offsets (53.0 ps, limit 150),
+                       Vt mix, hold-buffer area (top 6.46%, limit 10%)
+Hand-off               every view and report built; models against flat
+                       timing 33 of 33 (top) and 27 of 27 (slice) arcs
+=====================  ====================================================
 
-Commit f129b13 has the ECO stage repair the test-mode input budgets to
-sign-off's reference as well as to the flat one, which is the cause of
-this miss (run record T25, section 4). Run T26 repeated the ECO stage at
-that commit on T25's routed database, and its sign-off passes slack in
-every mode and corner. Release 1.0 stays T25 until a whole run at
-f129b13 or later repeats it.
-
-Every project check passes on the final databases of both levels: flat
-timing (4.1 ps worst slack), scan flush of every chain, memory BIST with a
-planted fault, four-state, shift-group offsets (52.7 ps against 150), Vt
-mix and hold-buffer area (top 6.42% against 10%).
+``signoff run --release`` has not yet been run at either level.
 
 2 Views
 =======
@@ -73,5 +69,6 @@ IR reports, both workloads, parities   ``ir/``
 3 Open items
 ============
 
-signoff/pending lists each open item with its figure and cause, and the
-README gives what is known of each.
+signoff/pending is empty. The README lists what remains open outside
+sign-off, with its figures, and the integration notes, section 9, the
+items that concern integration.

@@ -64,6 +64,8 @@ T20b  top    495abc1 on S11        global route     +5.5     0       +4.3     --
 T25a  top    b79e7fb on T24        tree             --       --      --       --          --   --        --
 T25   top    8afc7fa on T24        route, sign-off  +22.66   0       -0.071   0           0    1,809     10,723
 T26   top    f129b13 on T25        ECO, sign-off    +17.9    0       +3.1     0           0    1,809     10,732
+S16   slice  2f2df51, whole run    sign-off         +14.4    0       +11.5    0           0    7,279     25,093
+T27   top    2f2df51, whole run    route, sign-off  +22.64   0       +3.87    0           0    1,810     10,735
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -87,7 +89,9 @@ is sign-off's cell area.
 T25a is the tree stage alone, whose slice balance its record gives. T25's
 figures are sign-off's, from the whole run at 8afc7fa on T24's placement;
 its area is sign-off's cell area. T26's are sign-off's, from the ECO
-stage run again at f129b13 on T25's routed database.
+stage run again at f129b13 on T25's routed database. S16's and T27's are
+sign-off's, from the whole run at 2f2df51 from a clean clone; T27's area
+is sign-off's cell area.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -130,3 +134,5 @@ Records:
 * T26: the ECO repaired to both the flat and sign-off's reference
 * S15 and T24: the whole run at commit ea35e1e, its flat timing misses
   and the ECO stage's DRT-1231 traced
+* S16 and T27: the whole run at commit 2f2df51, in which both levels
+  are signed off
