@@ -12,7 +12,8 @@ clean clone of the commit in an empty build folder, and every figure below
 comes from it. The earlier whole runs (S13 and T21 at commit 239d541, S14
 and T22 at 94bfedb, S15 and T24 at ea35e1e, and T25 at 8afc7fa) are
 superseded; their records stay under runs/. The commits after 2f2df51
-change documents, records and probe targets only.
+change documents and records and add two probe targets; no stage script,
+constraint or RTL file has changed.
 
 1 Status
 ========
@@ -39,7 +40,11 @@ Hand-off               every view and report built; models against flat
                        timing 33 of 33 (top) and 27 of 27 (slice) arcs
 =====================  ====================================================
 
-``signoff run --release`` has not yet been run at either level.
+``signoff run --release`` was run at each level at commit 8a6d878, whose
+stage scripts, constraints and RTL are those of 2f2df51, on the release
+run's build folder. Both read SIGNOFF PASS with the release bars applied:
+iseq_slice with 28 checks passed and iseq_top with 30, the record check
+among them. CI passed 12 of 12 runs at the same commit.
 
 2 Views
 =======

@@ -35,8 +35,9 @@ runs/t27_whole_run.rst). Every power and IR variant and every project
 check passed in the same run. runs/signoff.csv, the layout pictures and
 the figures below that name S16 or T27 come from it. Rows of the targets
 table that name an earlier run keep that run's figure. The commits after
-2f2df51 change documents, records and probe targets only, and no input
-of a flow stage.
+2f2df51 change documents and records and add two probe targets
+(`flow/probes.mk`, included by the Makefile); no stage script,
+constraint or RTL file has changed.
 
 - The slice (S16) reads SIGNOFF PASS with 27 checks passed: setup
   +14.4 ps, hold +11.5 ps, power 24.69 mW, IR 0.13%. Its shift-workload
@@ -54,7 +55,8 @@ of a flow stage.
   run, and both levels' timing models agree with flat timing of their
   own netlists on every checked arc (top 33 of 33, slice 27 of 27). The excerpt of its
   reports is runs/t27_handoff_excerpt.txt.
-- signoff/pending is empty.
+- signoff/pending is empty. `signoff run --release` passes at both levels
+  on the run's build folder at commit 8a6d878 (slice 28 checks, top 30).
 - The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. One has been made since: each
   group's chains now enter its first slice through an AND cell held open by
@@ -89,7 +91,8 @@ Closed:
   It passed at commit a288301 on a clean clone under an empty HOME at 15
   cores in 11.9 minutes (12 of 12 runs), within the 20-minute aim. At 3
   cores beside a whole run it takes about 28 minutes; 12 of 12 runs
-  passed so at commit b472329, whose flow inputs are those of 2f2df51.
+  passed so at commit b472329 and at commit 8a6d878 (about 29 minutes),
+  whose stage scripts, constraints and RTL are those of 2f2df51.
   On a clean clone of commit 03a1f83 with a planted fault (the reference
   model exits at import), `.ci/run` reported `FAIL model_self_test`, ran
   the other 11 checks to the end and exited with status 2.
