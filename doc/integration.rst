@@ -209,7 +209,8 @@ too, which sign-off on the slices' views leaves out. The top's ECO stage
 therefore refers the hold budgets of the test-mode inputs to the register
 nearest the mean over every register, and to sign-off's reference as
 well (runs T25 and T26). The chip's clock tree should treat the block's
-registers as sinks with the mean insertion delays of section 4.2. The constraints assume
+registers as sinks with the mean insertion delays of section 4.2. The
+constraints assume
 ``BUFx2_ASAP7_75t_R`` driving the inputs, ``BUFx4f_ASAP7_75t_R`` driving
 the clocks and 5 fF on each output.
 

@@ -30,7 +30,8 @@ Sign-off, top          SIGNOFF PASS, 29 checks; setup +22.64 ps, hold
 Power and IR, top      208.53 mW; 0.80% at the even bump parity, 0.72% at
                        the odd, 0.70% and 0.71% in shift (limit 2.1%)
 Power and IR, slice    24.69 mW; 0.13% (limit 0.3%)
-DRC and LVS            clean at both levels
+DRC and LVS            clean at both levels (DRC on sign-off's windows: 36 of
+                       153 at the slice, 267 of 1,332 at the top)
 Flat timing            4.8 ps worst slack
 Project checks         every one passes: scan flush of every chain, memory
                        BIST with a planted fault, four-state, scan enable

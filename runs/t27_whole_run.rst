@@ -89,7 +89,7 @@ Slew                        0.2348 ns at ``wire3290/A`` (limit 0.32)
 Port registers, clk, SS     29.3 ps (limit 44.4)
 Power, workload             208.53 mW
 IR drop, even parity        0.71% on VDD, 0.80% on VSS (limit 2.1%)
-DRC                         clean (the deck's 258 rules)
+DRC                         clean on 267 of the die's 1,332 windows (258 rules)
 LVS                         clean, traced to the cells' pins
 ==========================  ===========================================================
 
@@ -115,8 +115,23 @@ Vt mix                 slice 9.2%, top 8.0% SLVT, limit 35%
 Hold buffers           slice 4.37%, top 6.46% (1,603 cells), limit 10%
 =====================  ======================================================
 
-5 What was not run or not traced
+5 Release bars
+==============
+
+``signoff run --release`` ran at each level on this run's build folder at
+commit 8a6d878, which adds documents and two probe targets to 2f2df51::
+
+    SIGNOFF PASS iseq_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iseq_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+CI passed 12 of 12 runs on a clean clone of the same commit under an
+empty HOME, in about 29 minutes at 3 cores beside these two runs.
+
+6 What was not run or not traced
 ================================
+
+* DRC ran on the windows that sign-off drew (slice 36 of 153, top 267 of
+  1,332), not on the whole die.
 
 * The S15 to S16 difference in the slice's route was not traced.
 * The shift-group offsets stay at 53 ps (T24: 37.4 ps), untraced.

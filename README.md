@@ -44,7 +44,8 @@ constraint or RTL file has changed.
   variant passes.
 - The top (T27) reads SIGNOFF PASS with 29 checks passed: setup
   +22.64 ps (func, SS), hold +3.87 ps (capture, FF), slew 0.2348 ns
-  against 0.32, DRC and LVS clean, power 208.53 mW, IR 0.80%. The odd
+  against 0.32, DRC (on 267 of 1,332 windows) and LVS clean, power
+  208.53 mW, IR 0.80%. The odd
   bump parity and the shift workload at both parities pass.
 - Flat timing across the hierarchy passes with 4.8 ps worst slack (hold,
   func, FF). T25's one sign-off miss, hold at FF in shift into
@@ -53,8 +54,8 @@ constraint or RTL file has changed.
   f129b13).
 - `make handoff` builds every view and report of both levels from the
   run, and both levels' timing models agree with flat timing of their
-  own netlists on every checked arc (top 33 of 33, slice 27 of 27). The excerpt of its
-  reports is runs/t27_handoff_excerpt.txt.
+  own netlists on every checked arc (top 33 of 33, slice 27 of 27). The
+  excerpt of its reports is runs/t27_handoff_excerpt.txt.
 - signoff/pending is empty. `signoff run --release` passes at both levels
   on the run's build folder at commit 8a6d878 (slice 28 checks, top 30).
 - The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
