@@ -181,8 +181,8 @@ top-global-place: $(TOP_DIR)/5_global_place.odb
 top-place:        $(TOP_DIR)/6_place.odb
 top-image:        $(TOP_DIR)/6_place.png
 
-$(eval $(call content_stamp,top_views,scripts/slice_views.tcl flow/iseq_top/slice_views.sdc flow/platform.tcl))
-$(eval $(call content_stamp,top_insertion,scripts/slice_insertion.tcl flow/iseq_top/slice_views.sdc \
+$(eval $(call content_stamp,top_views,scripts/slice_views.tcl scripts/cell_views.tcl flow/iseq_top/slice_views.sdc flow/platform.tcl))
+$(eval $(call content_stamp,top_insertion,scripts/slice_insertion.tcl scripts/cell_views.tcl flow/iseq_top/slice_views.sdc \
   constraints/iseq_top/derates.sdc flow/iseq_top/clock_reports.tcl))
 $(eval $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_FLOW) flow/iseq_top/config.mk))
 $(eval $(call content_stamp,top_floorplan,flow/iseq_top/floorplan.tcl $(TOP_FLOW)))

@@ -551,9 +551,17 @@ of the period (400 ps) from an input pin to its register and from its
 register to an output pin, so its constraints set input and output delays of
 489 ps. The top gets the rest less uncertainty, which is 462 ps from a top
 register's clock pin to a slice pin. The top's clock tree is balanced against
-each slice's internal insertion delay, taken from the slice's SS timing view
-as the mean of its shortest and longest clock tree paths, so that the top's
-timer sees the slice's registers at the insertion of their group.
+each slice's internal insertion delay, the mean late clock arrival over the
+routed slice's registers on its extracted parasitics at SS and at FF, so
+that the top's timer and flat timing see the slice's registers at the
+insertion of their group.
+
+``scan_enable`` is the exception. Every sign-off mode holds it by case
+analysis, and the top times it from the scan sequencer's ``test_clk`` edge
+to the next group edge, half a ``test_clk`` period (1,250 ps) later for
+groups 1 and 3, with the shift clocks' 150 ps setup uncertainty (section
+4.5). The slice's flow constraints therefore give it 45% of that window,
+495 ps from the pin to the scan flops, instead of 45% of the core period.
 
 7.3 Top ports
 -------------

@@ -56,29 +56,25 @@ check-four-state-netlist:
 	  --top-database "$(TOP_CHECK_DATABASE)" --slice-database "$(SLICE_CHECK_DATABASE)" \
 	  --threads $(THREADS) 2>&1 | tee $(CHECKS_DIR)/four_state_netlist.log
 
+# One level's check by an openroad script: $(call level_check,SCRIPT,LEVEL),
+# logged as the script's name without its check_ prefix
+CHECK_DATABASE_slice = $(SLICE_CHECK_DATABASE)
+CHECK_DATABASE_top   = $(TOP_CHECK_DATABASE)
+define level_check
+	@mkdir -p $(CHECKS_DIR)
+	DESIGN=iseq_$(2) DATABASE="$(CHECK_DATABASE_$(2))" \
+	  $(OPENROAD) scripts/$(1).tcl 2>&1 | tee $(CHECKS_DIR)/$(patsubst check_%,%,$(1))_$(2).log
+endef
+
 check-vt-mix: check-vt-mix-slice check-vt-mix-top
 
-check-vt-mix-slice:
-	@mkdir -p $(CHECKS_DIR)
-	DESIGN=iseq_slice DATABASE="$(SLICE_CHECK_DATABASE)" \
-	  $(OPENROAD) scripts/check_vt_mix.tcl 2>&1 | tee $(CHECKS_DIR)/vt_mix_slice.log
-
-check-vt-mix-top:
-	@mkdir -p $(CHECKS_DIR)
-	DESIGN=iseq_top DATABASE="$(TOP_CHECK_DATABASE)" \
-	  $(OPENROAD) scripts/check_vt_mix.tcl 2>&1 | tee $(CHECKS_DIR)/vt_mix_top.log
+check-vt-mix-slice check-vt-mix-top: check-vt-mix-%:
+	$(call level_check,check_vt_mix,$*)
 
 check-hold-buffers: check-hold-buffers-slice check-hold-buffers-top
 
-check-hold-buffers-slice:
-	@mkdir -p $(CHECKS_DIR)
-	DESIGN=iseq_slice DATABASE="$(SLICE_CHECK_DATABASE)" \
-	  $(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | tee $(CHECKS_DIR)/hold_buffers_slice.log
-
-check-hold-buffers-top:
-	@mkdir -p $(CHECKS_DIR)
-	DESIGN=iseq_top DATABASE="$(TOP_CHECK_DATABASE)" \
-	  $(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | tee $(CHECKS_DIR)/hold_buffers_top.log
+check-hold-buffers-slice check-hold-buffers-top: check-hold-buffers-%:
+	$(call level_check,check_hold_buffers,$*)
 
 # Checks that the present databases allow. The top's hold-buffer check waits
 # for its clock tree, and its scan flush for a bench of its own.
@@ -133,29 +129,32 @@ fault-scan-flush:
 	  --database $(FAULTS_DIR)/swapped_scan_input.odb --chains $(SLICE_DIR)/scan_chains.rpt \
 	  --work $(FAULTS_DIR)/scan_flush_slice --threads $(THREADS),^FAIL scan_flush .* chains failing)
 
+# The top's scan flush on a copy with chain 3's lockup latch from group 1
+# to group 2 left out, expected to fail:
+# $(call bypassed_latch_fault,COPY,NAME,WORK,MORE_ARGUMENTS,EXPECTED_LINE)
+define bypassed_latch_fault
+	@mkdir -p $(FAULTS_DIR)
+	DATABASE="$(TOP_CHECK_DATABASE)" OUTPUT=$(FAULTS_DIR)/$(1).odb \
+	  $(OPENROAD) tests/cases/bypassed_lockup_latch.tcl > $(FAULTS_DIR)/$(1).log 2>&1
+	$(call expect_failure,$(2),python3 scripts/check_scan_flush_top.py \
+	  --top-database $(FAULTS_DIR)/$(1).odb --slice-database "$(SLICE_CHECK_DATABASE)" \
+	  --top-chains $(TOP_DIR)/scan_chains.rpt --slice-chains $(SLICE_DIR)/scan_chains.rpt \
+	  --work $(FAULTS_DIR)/$(3) --threads $(THREADS) $(4),$(strip $(5)))
+endef
+
 # The top with chain 3's lockup latch from group 1 to group 2 left out
 .PHONY: fault-scan-flush-top
 checks-faults: fault-scan-flush-top
 fault-scan-flush-top:
-	@mkdir -p $(FAULTS_DIR)
-	DATABASE="$(TOP_CHECK_DATABASE)" OUTPUT=$(FAULTS_DIR)/bypassed_lockup_latch.odb \
-	  $(OPENROAD) tests/cases/bypassed_lockup_latch.tcl > $(FAULTS_DIR)/bypassed_lockup_latch.log 2>&1
-	$(call expect_failure,scan_flush_top_bypassed_latch,python3 scripts/check_scan_flush_top.py \
-	  --top-database $(FAULTS_DIR)/bypassed_lockup_latch.odb --slice-database "$(SLICE_CHECK_DATABASE)" \
-	  --top-chains $(TOP_DIR)/scan_chains.rpt --slice-chains $(SLICE_DIR)/scan_chains.rpt \
-	  --work $(FAULTS_DIR)/scan_flush_top --threads $(THREADS),^FAIL scan_flush_top [1-9] of 8 chains failing)
+	$(call bypassed_latch_fault,bypassed_lockup_latch,scan_flush_top_bypassed_latch,scan_flush_top,,\
+	  ^FAIL scan_flush_top [1-9] of 8 chains failing)
 
 # The chain order with chain 3's lockup latch from group 1 to group 2 left out
 .PHONY: fault-top-scan-order
 checks-faults: fault-top-scan-order
 fault-top-scan-order:
-	@mkdir -p $(FAULTS_DIR)
-	DATABASE="$(TOP_CHECK_DATABASE)" OUTPUT=$(FAULTS_DIR)/bypassed_lockup_latch_order.odb \
-	  $(OPENROAD) tests/cases/bypassed_lockup_latch.tcl > $(FAULTS_DIR)/bypassed_lockup_latch_order.log 2>&1
-	$(call expect_failure,scan_order_top_bypassed_latch,python3 scripts/check_scan_flush_top.py \
-	  --top-database $(FAULTS_DIR)/bypassed_lockup_latch_order.odb --slice-database "$(SLICE_CHECK_DATABASE)" \
-	  --top-chains $(TOP_DIR)/scan_chains.rpt --slice-chains $(SLICE_DIR)/scan_chains.rpt \
-	  --work $(FAULTS_DIR)/scan_order_top --threads $(THREADS) --order $(FAULTS_DIR)/scan_order.txt,^FAIL scan_order_top [1-9] of 8 chains not written)
+	$(call bypassed_latch_fault,bypassed_lockup_latch_order,scan_order_top_bypassed_latch,scan_order_top,\
+	  --order $(FAULTS_DIR)/scan_order.txt,^FAIL scan_order_top [1-9] of 8 chains not written)
 
 # An unknown value forced on load_ready
 fault-four-state:

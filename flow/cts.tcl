@@ -5,9 +5,7 @@
 set closure_stage 1
 source [file dirname [file normalize [info script]]]/stage.tcl
 
-read_db $build_dir/6_place.odb
-read_sdc $::env(SDC_FILE)
-apply_platform_settings
+open_stage 6_place.odb
 set_wire_rc -clock -layer $clock_wire_layer
 
 set db    [ord::get_db]
@@ -48,13 +46,7 @@ puts "Macro clock gates: [llength $macro_gates], now $macro_clock_gate"
 
 # Leaf clusters stay within the fanout limit. That alone balanced the
 # leaves to 26 ps at SS, so the tree needs no dummy loads.
-clock_tree_synthesis \
-  -root_buf             $clock_root_buffer \
-  -buf_list             $clock_buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size $max_fanout \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+build_clock_tree
 
 # Each macro gate hangs from the net one level above its nearest leaf
 # buffer, so that the gate's own delay stands in for the leaf buffer's and

@@ -4,26 +4,12 @@
 
 source [file dirname [file normalize [info script]]]/stage.tcl
 
-read_db $build_dir/4_pdn.odb
-read_sdc $::env(SDC_FILE)
-apply_platform_settings
+open_stage 4_pdn.odb
 
 # Synthesis buffers go, and timing-driven placement buffers again.
 remove_buffers
 
-global_placement \
-  -timing_driven \
-  -density  $place_density \
-  -pad_left  1 \
-  -pad_right 1
+place_globally
 
 source $flow_dir/scan_stitch.tcl
-global_connect
-
-# Report
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_design_area
-
-write_db $build_dir/5_global_place.odb
+write_global_place

@@ -10,7 +10,7 @@ HANDOFF_MODES   := func mbist shift capture
 SLICE_HANDOFF   := $(HANDOFF_DIR)/iseq_slice
 TOP_HANDOFF     := $(HANDOFF_DIR)/iseq_top
 
-$(eval $(call content_stamp,block_views,scripts/block_views.tcl scripts/handoff_libraries.tcl \
+$(eval $(call content_stamp,block_views,scripts/block_views.tcl scripts/cell_views.tcl \
   flow/iseq_top/block_views.sdc))
 
 # ============================================================================
@@ -67,7 +67,7 @@ $(SLICE_HANDOFF)/iseq_slice_%.lib: $(VIEWS_DIR)/iseq_slice_%.lib
 
 $(SLICE_HANDOFF)/model_check.txt: $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_HANDOFF)/iseq_slice_$(corner).lib) \
   $(SLICE_HANDOFF)/iseq_slice.v $(SLICE_HANDOFF)/iseq_slice_nominal.spef flow/iseq_top/slice_views.sdc \
-  scripts/handoff_check_models.py scripts/handoff_arcs.tcl scripts/handoff_libraries.tcl
+  scripts/handoff_check_models.py scripts/handoff_arcs.tcl scripts/cell_views.tcl
 	python3 scripts/handoff_check_models.py --design iseq_slice --netlist $(SLICE_HANDOFF)/iseq_slice.v \
 	  --spef $(SLICE_HANDOFF)/iseq_slice_nominal.spef --sdc flow/iseq_top/slice_views.sdc \
 	  --model '$(SLICE_HANDOFF)/iseq_slice_{corner}.lib' --work $(HANDOFF_WORK)/iseq_slice_models \
@@ -103,7 +103,7 @@ $(TOP_MODELS): $(TOP_HANDOFF)/iseq_top_%.lib: $(TOP_DIR)/9_final.odb $(TOP_DIR)/
 
 $(TOP_HANDOFF)/model_check.txt: $(TOP_MODELS) $(TOP_HANDOFF)/iseq_top.v $(TOP_HANDOFF)/iseq_top_nominal.spef \
   $(SLICE_LIBS) flow/iseq_top/block_views.sdc scripts/handoff_check_models.py scripts/handoff_arcs.tcl \
-  scripts/handoff_libraries.tcl
+  scripts/cell_views.tcl
 	python3 scripts/handoff_check_models.py --design iseq_top --netlist $(TOP_HANDOFF)/iseq_top.v \
 	  --spef $(TOP_HANDOFF)/iseq_top_nominal.spef --sdc flow/iseq_top/block_views.sdc \
 	  --model '$(TOP_HANDOFF)/iseq_top_{corner}.lib' --macro-library '$(VIEWS_DIR)/iseq_slice_{corner}.lib' \

@@ -44,6 +44,19 @@ foreach {corner process} {slow SS fast FF} {
 # cells serve only as port drivers.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
+# Global routing adjustments of the cell layers
+# Light adjustments routed the slice without overflow in under 5 minutes.
+# The stock 0.25 on every layer still overflowed after 9, and 0.5 on M2 with
+# 0.35 on M3 took 15 and left the worst setup slack 70 ps lower. The top
+# takes the same, with its own for the layers over the slices.
+set cell_layer_adjustments {
+  M2 0.30
+  M3 0.15
+  M4 0.10
+  M5 0.10
+  M6 0.10
+}
+
 # Parasitic estimates, repair limits and routing layers, once tracks exist
 # Without a fanout limit, repair buffers the scan enable's 2,100 loads as a
 # chain of 45 buffers (1.1 ns), and the limit makes that a tree.

@@ -43,14 +43,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   foreach entry $order {
-    set inst [lindex $entry 0]
-    [$inst findITerm SI] connect $net
-    set output [$inst findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
-      $output connect $net
-    }
+    set net [chain_flop $net [lindex $entry 0]]
   }
 
   # The RTL ties each scan output low until now.

@@ -5,17 +5,12 @@
 # Run as: VIEW=abstract|slow|typical|fast DATABASE=FILE SPEF=FILE SDC_FILE=FILE
 #         SLICE_VIEWS=DIR OUTPUT_DIR=DIR WORK_DIR=DIR openroad -exit scripts/block_views.tcl
 
-source [file dirname [info script]]/handoff_libraries.tcl
+source [file dirname [info script]]/cell_views.tcl
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set view         $::env(VIEW)
 set output_dir   $::env(OUTPUT_DIR)
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {L SL R} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeram_256x64.lef
+read_physical_views
 read_lef $::env(SLICE_VIEWS)/iseq_slice.lef
 
 suppress_message STA 1212

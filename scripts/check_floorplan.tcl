@@ -22,16 +22,6 @@ proc um {value} {
   expr {$value / double($dbu)}
 }
 
-proc corners {box} {
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-proc overlap {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  expr {min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)}
-}
-
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

@@ -68,16 +68,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc corners {box} {
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-proc overlap {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  expr {min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)}
-}
-
 # check_placement would judge the standard cells too, which are legal only
 # after detailed placement, so each SRAM is held here: fixed, inside the
 # core, on the manufacturing grid, apart from the others and clear of rows.

@@ -176,11 +176,7 @@ if {[info exists ::env(FLAT_MODE)]} {
 # Sessions
 # ============================================================================
 
-if {![info exists ::env(FLAT_WORK)]} {
-  not_run "FLAT_WORK names no folder for the sessions"
-}
-set work $::env(FLAT_WORK)
-file mkdir $work
+set work [session_work]
 
 set sessions [lmap corner $corners {list shift $corner}]
 set status   [run_sessions [file normalize [info script]] $work $sessions]

@@ -60,6 +60,15 @@ foreach {row names} $slice_rows {
 # Sessions
 # ============================================================================
 
+# Folder of the sessions' logs, which FLAT_WORK names
+proc session_work {} {
+  if {![info exists ::env(FLAT_WORK)]} {
+    not_run "FLAT_WORK names no folder for the sessions"
+  }
+  file mkdir $::env(FLAT_WORK)
+  return $::env(FLAT_WORK)
+}
+
 # Each mode and corner gets an sta session of its own, because with several
 # corners loaded the generated clocks take one corner's source latency at
 # every corner. Returns the exit status and minutes of each session.

@@ -51,11 +51,7 @@ if {[info exists ::env(FLAT_MODE)]} {
 # Sessions
 # ============================================================================
 
-if {![info exists ::env(FLAT_WORK)]} {
-  not_run "FLAT_WORK names no folder for the sessions"
-}
-set work $::env(FLAT_WORK)
-file mkdir $work
+set work [session_work]
 
 # A fault run may name fewer modes, and then it cannot pass
 set chosen [setting FLAT_MODES $modes]

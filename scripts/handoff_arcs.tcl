@@ -6,7 +6,7 @@
 #         ARCS=FILE OUTPUT=FILE WORK_DIR=DIR MACRO_LIBRARIES=FILES
 #         [NETLIST=FILE SPEF=FILE | MODEL=FILE WRAPPER=FILE] sta -exit scripts/handoff_arcs.tcl
 
-source [file dirname [info script]]/handoff_libraries.tcl
+source [file dirname [info script]]/cell_views.tcl
 
 suppress_msg 1212
 read_corner_libraries [dict get {slow SS typical TT fast FF} $::env(CORNER)] $::env(WORK_DIR)

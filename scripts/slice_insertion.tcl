@@ -15,26 +15,14 @@
 # parasitics with the top's derates, as the top's tree stage reads its own
 # groups. One corner a session, as for the views.
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir      $platform_dir/lib/NLDM
 set script_dir   [file dirname [file normalize [info script]]]
+source $script_dir/cell_views.tcl
 set view         $::env(VIEW)
 set process      [dict get {slow SS fast FF} $view]
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {L SL R} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeram_256x64.lef
+read_physical_views
 suppress_message STA 1212
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x64.lib
+read_corner_libraries $process
 
 read_db $::env(DATABASE)
 read_sdc [file dirname $script_dir]/flow/iseq_top/slice_views.sdc

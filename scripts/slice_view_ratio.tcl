@@ -5,26 +5,12 @@
 # Run as: PROCESS=SS|TT|FF CLOCK_SLEW=PS DATABASE=FILE SPEF=FILE
 #         openroad -exit scripts/slice_view_ratio.tcl
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir      $platform_dir/lib/NLDM
-set process      $::env(PROCESS)
-
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {L SL R} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeram_256x64.lef
-suppress_message STA 1212
+source [file dirname [info script]]/cell_views.tcl
 
 # One corner a session, as the views are written
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x64.lib
+read_physical_views
+suppress_message STA 1212
+read_corner_libraries $::env(PROCESS)
 
 read_db $::env(DATABASE)
 read_sdc flow/iseq_top/slice_views.sdc

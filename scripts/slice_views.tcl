@@ -5,31 +5,18 @@
 # Run as: VIEW=abstract|slow|typical|fast DATABASE=FILE SDC_FILE=FILE [SPEF=FILE] OUTPUT_DIR=DIR
 #         openroad -exit scripts/slice_views.tcl
 
+source [file dirname [info script]]/cell_views.tcl
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir      $platform_dir/lib/NLDM
 set view         $::env(VIEW)
 set output_dir   $::env(OUTPUT_DIR)
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {L SL R} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeram_256x64.lef
-
+read_physical_views
 suppress_message STA 1212
 
-# One corner a session, because with several loaded every view takes the
-# slow corner's clock to output.
 set process [dict get {abstract {} slow SS typical TT fast FF} $view]
 if {$process ne ""} {
-  foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty $lib_dir/fakeram_256x64.lib
+  read_corner_libraries $process
 }
 
 read_db $::env(DATABASE)

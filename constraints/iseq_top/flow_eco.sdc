@@ -41,8 +41,13 @@ proc slice_register_count {corner} {
     return $count
 }
 
+# Each clock's reference is measured once: capture_clk serves all three
+# input groups.
 proc at_flat_mean_arrival {clock} {
     global slice_rows slice_insertion
+    if {[info exists ::flat_reference_cache($clock)]} {
+        return $::flat_reference_cache($clock)
+    }
     sta::find_timing_cmd 1
     set top [clock_registers $clock]
     set slices {}
@@ -102,7 +107,8 @@ proc at_flat_mean_arrival {clock} {
         [join [lmap corner $corners {format "%s %.1f" $corner $flat_mean($corner)}] ", "] \
         [join [lmap corner $corners {format "%s %.1f" $corner $own_mean($corner)}] ", "]]
     set ::flat_reference_offset($clock) $offset
-    return [list -clock $clock -reference_pin $pin]
+    set ::flat_reference_cache($clock) [list -clock $clock -reference_pin $pin]
+    return $::flat_reference_cache($clock)
 }
 
 # Hold must meet both references, the flat mean's and sign-off's on the

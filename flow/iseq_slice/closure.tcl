@@ -11,8 +11,10 @@ set clock_buffers        {BUFx12f_ASAP7_75t_L}
 set macro_clock_gate     ICGx5_ASAP7_75t_L
 
 # Repair margins
-# Extracted setup slack came out 19 ps below the global-route estimate in
-# run S7 and 6 to 8 ps below it in run S8.
+# The flow's extracted setup slack came out 6 to 22 ps below the
+# global-route figure after repair: 19 ps in run S7, 6 to 8 in S8, 7.5 in
+# S11 and S16 (+16.0 against +8.5 ps) and 22 in S12, whose scan enable was
+# left untimed. The setup margin covers the widest of these.
 # Long nets extracted with a quarter more wire capacitance than global
 # routing gave them, so a slew margin of 20% still left four pins over the
 # limit by 4%.
@@ -23,16 +25,7 @@ set cap_margin           40
 set hold_buffer_limit    0.10
 
 # Global routing
-# Light adjustments routed the slice without overflow in under 5 minutes.
-# The stock 0.25 on every layer still overflowed after 9, and 0.5 on M2 with
-# 0.35 on M3 took 15 and left the worst setup slack 70 ps lower.
-set routing_adjustments {
-  M2 0.30
-  M3 0.15
-  M4 0.10
-  M5 0.10
-  M6 0.10
-}
+set routing_adjustments $cell_layer_adjustments
 
 # Setup slack at global route below which detailed routing is not started
 set route_setup_floor    -25.0

@@ -4,9 +4,7 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/stage.tcl
 
-read_verilog $build_dir/1_synth.v
-link_design iseq_slice
-read_sdc $::env(SDC_FILE)
+open_netlist iseq_slice
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -115,12 +113,7 @@ if {abs($width / $site_width - round($width / $site_width)) > 1e-6 || \
 # core edge.
 set east_x       [expr {$core_x0 + $site_width * floor(($core_x1 - $core_x0 - $macro_width) / $site_width)}]
 
-initialize_floorplan \
-  -die_area  [list 0 0 $die_x1 $die_y1] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
-  -site      asap7sc7p5t
-source $platform_dir/openRoad/make_tracks.tcl
-apply_platform_settings
+initialize_core [list 0 0 $die_x1 $die_y1] [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # ============================================================================
 # SRAM columns

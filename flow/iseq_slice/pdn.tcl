@@ -4,15 +4,10 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/stage.tcl
 
-read_db $build_dir/3_scan.odb
-read_sdc $::env(SDC_FILE)
-apply_platform_settings
+open_stage 3_scan.odb
 
 # Supply connections
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+connect_supplies
 
 # ============================================================================
 # Core grid

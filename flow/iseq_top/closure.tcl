@@ -153,15 +153,10 @@ if {[info commands repair_design_only] eq ""} {
 # therefore the router's top layer, with no capacity of its own, and M3 and
 # M5 are closed in the channels east of each slice, which hold no cells, so
 # that these runs take M7. Detailed routing stays on M7 and below.
-set routing_adjustments {
-  M2 0.30
-  M3 0.15
-  M4 0.10
-  M5 0.10
-  M6 0.10
+set routing_adjustments [concat $cell_layer_adjustments {
   M7 0.10
   M8 1.00
-}
+}]
 set route_top_layer      M8
 set channel_closed_layers {M3 M5}
 # The router's cells at a channel's sides are partly over a slice, and kept

@@ -6,9 +6,7 @@ set closure_stage 1
 source [file dirname [file dirname [file normalize [info script]]]]/stage.tcl
 source $flow_dir/iseq_top/clock_reports.tcl
 
-read_db $build_dir/6_place.odb
-read_sdc $::env(SDC_FILE)
-apply_platform_settings
+open_stage 6_place.odb
 set_wire_rc -clock -layer $clock_tree_layer
 
 set db    [ord::get_db]
@@ -43,13 +41,7 @@ $apb_test_pin disconnect
 # Register trees
 # ============================================================================
 
-clock_tree_synthesis \
-  -root_buf             $clock_root_buffer \
-  -buf_list             $clock_buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size $max_fanout \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+build_clock_tree
 
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
@@ -274,6 +266,12 @@ proc padded_error {error} {
   expr {$error + $buffers * $tap_delay_step}
 }
 
+# Moves a tap's clock input to another net of the tree
+proc retap {tap net} {
+  [$tap findITerm CLK] disconnect
+  [$tap findITerm CLK] connect $net
+}
+
 # Tree net whose estimated arrival at a tap placed at x, y, padded as
 # above, is nearest the target, among nets not excluded and within reach
 proc nearest_tree_net {nets x y target excluded reach} {
@@ -408,8 +406,7 @@ foreach cluster $clusters {
     if {$best eq ""} {
       break
     }
-    [$tap findITerm CLK] disconnect
-    [$tap findITerm CLK] connect $best
+    retap $tap $best
     estimate_parasitics -placement
     sta::find_timing_cmd 1
     lassign [arrival_spread [leaf_sinks $leaves] clk slow] sinks mean
@@ -439,8 +436,7 @@ foreach cluster $clusters {
       [lmap leaf $leaves {$leaf getName}] $group $port_late_reach $nearest]
     continue
   }
-  [$tap findITerm CLK] disconnect
-  [$tap findITerm CLK] connect [$block findNet [lindex $nearest 0]]
+  retap $tap [$block findNet [lindex $nearest 0]]
   estimate_parasitics -placement
 
   set location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
@@ -731,8 +727,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {$best eq ""} {
     break
   }
-  [$apb_buffer findITerm CLK] disconnect
-  [$apb_buffer findITerm CLK] connect $best
+  retap $apb_buffer $best
   estimate_parasitics -placement
   sta::find_timing_cmd 1
   set arrival [clock_arrival [sta::find_pin $apb_clock_mux/B1] clk slow]
@@ -750,8 +745,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 if {$apb_nearest eq ""} {
   error "no tree net of group $apb_clock_group for the APB clock tap"
 }
-[$apb_buffer findITerm CLK] disconnect
-[$apb_buffer findITerm CLK] connect [$block findNet [lindex $apb_nearest 0]]
+retap $apb_buffer [$block findNet [lindex $apb_nearest 0]]
 puts [format "APB test clock tapped from %s, %+.1f ps from its target" {*}$apb_nearest]
 
 # As at the slices, buffers go ahead of an early tap. T12's tap stayed 30 ps

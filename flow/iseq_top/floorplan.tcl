@@ -4,9 +4,7 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/stage.tcl
 
-read_verilog $build_dir/1_synth.v
-link_design iseq_top
-read_sdc $::env(SDC_FILE)
+open_netlist iseq_top
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -46,12 +44,7 @@ set core_y1      [expr {$north_y + $slice_height + $row_height * floor(($edge_ch
 set die_y1       [expr {$core_y1 + $core_margin}]
 set core_x1      [expr {$core_margin + $site_width * floor(($die_x1 - 2 * $core_margin) / $site_width)}]
 
-initialize_floorplan \
-  -die_area  [list 0 0 $die_x1 $die_y1] \
-  -core_area [list $core_margin $core_margin $core_x1 $core_y1] \
-  -site      asap7sc7p5t
-source $platform_dir/openRoad/make_tracks.tcl
-apply_platform_settings
+initialize_core [list 0 0 $die_x1 $die_y1] [list $core_margin $core_margin $core_x1 $core_y1]
 
 # ============================================================================
 # Slices

@@ -4,9 +4,7 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/stage.tcl
 
-read_db $build_dir/4_pdn.odb
-read_sdc $::env(SDC_FILE)
-apply_platform_settings
+open_stage 4_pdn.odb
 
 # The cells on whose outputs the constraints define the shift and capture
 # clocks keep their place in the netlist through every later repair, and so
@@ -19,19 +17,7 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $clock_sources -filte
 # Synthesis buffers go, and timing-driven placement buffers again.
 remove_buffers
 
-global_placement \
-  -timing_driven \
-  -density  $place_density \
-  -pad_left  1 \
-  -pad_right 1
+place_globally
 
 source $flow_dir/iseq_top/scan_stitch.tcl
-global_connect
-
-# Report
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_design_area
-
-write_db $build_dir/5_global_place.odb
+write_global_place

@@ -4,9 +4,7 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/stage.tcl
 
-read_db $build_dir/5_global_place.odb
-read_sdc $::env(SDC_FILE)
-apply_platform_settings
+open_stage 5_global_place.odb
 
 set block [ord::get_db_block]
 
@@ -55,20 +53,5 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 
-# Setup repair at the slow corner
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
-detailed_placement
-optimize_mirroring
-global_connect
-check_placement -verbose
-
-# ============================================================================
-# Report
-# ============================================================================
-
-report_stage_paths
-report_cell_mix
-
-write_db $build_dir/6_place.odb
-write_def $build_dir/6_place.def
+# Setup repair at the slow corner, and the report
+finish_placement

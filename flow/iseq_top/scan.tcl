@@ -9,9 +9,7 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/stage.tcl
 
-read_db $build_dir/2_floorplan.odb
-read_sdc $::env(SDC_FILE)
-apply_platform_settings
+open_stage 2_floorplan.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

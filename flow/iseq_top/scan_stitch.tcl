@@ -114,13 +114,7 @@ for {set group 0} {$group < [llength $north_names]} {incr group} {
     set point  $from
     foreach entry $flops {
       lassign $entry inst x y
-      [$inst findITerm SI] connect $net
-      set output [$inst findITerm QN]
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan"]
-        $output connect $net
-      }
+      set net [chain_flop $net $inst]
       set length [expr {$length + [distance $point [list $x $y]]}]
       set point  [list $x $y]
     }
