@@ -66,6 +66,7 @@ T25   top    8afc7fa on T24        route, sign-off  +22.66   0       -0.071   0 
 T26   top    f129b13 on T25        ECO, sign-off    +17.9    0       +3.1     0           0    1,809     10,732
 S16   slice  2f2df51, whole run    sign-off         +14.4    0       +11.5    0           0    7,279     25,093
 T27   top    2f2df51, whole run    route, sign-off  +22.64   0       +3.87    0           0    1,810     10,735
+S17   slice  0caea63, whole run    sign-off         +2.8     0       +11.7    0           0    7,260     25,039
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -92,6 +93,9 @@ its area is sign-off's cell area. T26's are sign-off's, from the ECO
 stage run again at f129b13 on T25's routed database. S16's and T27's are
 sign-off's, from the whole run at 2f2df51 from a clean clone; T27's area
 is sign-off's cell area.
+S17's figures are sign-off's, from the whole run at 0caea63 from a clean
+clone. T28 reads SIGNOFF FAIL on routing (one net on M8); its row
+follows once its run has ended.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -136,3 +140,6 @@ Records:
   and the ECO stage's DRT-1231 traced
 * S16 and T27: the whole run at commit 2f2df51, in which both levels
   are signed off
+* S17 and T28: the whole run at commit 0caea63, with the slice's scan
+  enable in the shift window and the shared stage steps; the top's
+  placement repeatability and the ECO's hold bound

@@ -34,10 +34,27 @@ empty build folder, gave SIGNOFF PASS at both levels (runs S16 and T27,
 runs/t27_whole_run.rst). Every power and IR variant and every project
 check passed in the same run. runs/signoff.csv, the layout pictures and
 the figures below that name S16 or T27 come from it. Rows of the targets
-table that name an earlier run keep that run's figure. The commits after
-2f2df51 change documents and records and add two probe targets
-(`flow/probes.mk`, included by the Makefile); no stage script,
-constraint or RTL file has changed.
+table that name an earlier run keep that run's figure.
+
+**The head's flow is not yet signed off as a whole.** Commit 0caea63
+changes the slice's flow constraints (its scan enable is timed in the
+shift window, not at the core clock) and moves the stage scripts' shared
+steps into procedures. Its whole run, from a clean clone at 12 threads,
+is recorded as S17 and T28 (runs/t28_whole_run.rst):
+
+- S17, the slice, reads SIGNOFF PASS with 27 checks passed (setup
+  +2.8 ps, hold +11.7 ps, 24.70 mW), and `signoff run --release` passes
+  on it (28 checks). Its setup margin is thinner than S16's +14.4 ps; the
+  open list gives the path.
+- T28, the top, reads SIGNOFF FAIL on one item: the ECO stage, which
+  met DRT-1231 three times and routed in its fourth and last try, left
+  one repeater net (`net3305`) with five segments on M8, above the top's
+  signal layers (M7). Its slack passes (72 of 72 items). Why detailed
+  routing took M8 was not traced. Sign-off's DRC, the variants, the
+  project's checks and the hand-off were still running at this commit.
+
+Until a whole run of the head passes at both levels, release 1.0 stays
+the block as commit 2f2df51 builds it.
 
 - The slice (S16) reads SIGNOFF PASS with 27 checks passed: setup
   +14.4 ps, hold +11.5 ps, power 24.69 mW, IR 0.13%. Its shift-workload
@@ -109,16 +126,35 @@ the bench has no open item, so there is no tb/pending):
   integration notes (section 7) give this as a rule for integration.
 - The ECO stage's first detailed routing stopped at DRT-1231 in every run
   from T22 to T26 and was routed clean by the stage's retry. In T27 it did
-  not occur. Its cause is not found, so the retry stays.
+  not occur; in T28 it stopped three tries, each on a scan pin (SE or SI)
+  of a scan flop, and the fourth and last routed, with one net on M8.
+  Its cause is not found.
 - The ECO's hold repair in T27 stopped at +2.8 ps at FF against its 5 ps
-  margin at `u_loader.record_address[3]` (RSZ-0064). Sign-off passes there;
-  what bounds the repair was not examined.
-- The slice's route in S16 differs slightly from S15's (8 um of wire,
-  setup +14.4 against +13.5 ps) with no slice input changed; not traced.
+  margin at `u_loader.record_address[3]` (RSZ-0064). `make
+  probe-eco-hold-bound` reads there, on T27's final database, hold +3.1 ps
+  at FF in shift and setup +28.7 ps at SS in func on the same data path,
+  which already holds an HB2xp67 (34.1 ps at SS, 17.2 at FF). The repair
+  keeps a 10 ps setup margin, so it had 18.7 ps to spend; that this is why
+  it added nothing is inferred, not traced in the resizer
+  (runs/t28_whole_run.rst, section 5).
+- The slice's setup margin at sign-off fell from +14.4 ps (S16) to
+  +2.8 ps (S17) once its scan enable paths no longer set the flow's worst
+  slack: the fetch window path `u_fetch.u_pointer.pointer[93]` to
+  `u_fetch.window[108]` lost 29.6 ps from global route to extraction, and
+  its capture clock arrives 43 ps before its launch clock. The flow's
+  30 ps setup margin at global route covered S7 to S16 but not this; the
+  path was not repaired in this run.
+- The top's placement stage is not exactly repeatable at 12 threads: on
+  one global placement, fourteen runs gave two placed databases that
+  differ in the orientation of one or two cells, seven each (`make
+  probe-top-place-repeat`). Which step decides it was not isolated. Two
+  whole runs of one commit can therefore differ slightly from the top's
+  placement on. The slice's route in S16 differs slightly from S15's
+  (8 um of wire) with no slice input changed; the slice's stages up to its
+  tree repeated exactly in this session's tests, and its route was not
+  repeated.
 - Shift-group offsets rose from 37.4 ps (T24) to 53.0 ps (T27) against
   150 ps; not traced.
-- The slice's scan enable is still timed at the core clock in the slice's
-  flow constraints.
 - The slice views' early derate is one value (0.88, from SS) for every
   corner; `make probe-slice-view-ratio` gives the ratios at each corner.
 - Surviving mutants. The mutants check passes at both levels, and nine
@@ -130,11 +166,9 @@ the bench has no open item, so there is no tb/pending):
   address permutation and a fetch case that cannot occur (k-induction).
   The specification, section 9.3, gives each with its reason. No bench
   case was added for them.
-- `duplicates` still lists shared lines between stage scripts of the two
-  levels (floorplan, pdn, place, cts, global_place, scan_stitch) and the
-  views scripts, and the new view-ratio probe repeats the views scripts'
-  Liberty list. They were left, since changing a stage script reruns its
-  stages.
+- `duplicates` lists two pairs in scripts/, both alike by shape only: the
+  closing verdict lines of two Python checks, and a table of named arcs.
+  They were left.
 
 ## Targets
 
@@ -190,12 +224,15 @@ Verilog, Verilator, KLayout and Python 3.
 | `python3 model/iseq_model.py --self-test` | the reference model's own test |
 | `make probe-slice-view-ratio` | early against late output arrival of the routed slice at SS, TT and FF, behind the slice views' early derate |
 | `make probe-apb-reset-clock` | the APB bridge across resets with `clk` running and stopped |
+| `make probe-eco-hold-bound` | one endpoint's setup at SS and hold at FF as the ECO stage sees them on the routed top (`ECO_BOUND_PIN`) |
+| `make probe-top-place-repeat` | the top's placement stage run `PLACE_REPEATS` times on one global placement, with the placed databases' checksums |
 
 A stage reruns only when the content of its inputs changes. Build results
 go to `build/`, which is never committed. The whole runs pin `THREADS=12`.
-At a fixed thread count the flow has repeated cell counts and areas, but
-not always the route exactly: S16's slice route differs from S15's by 8 um
-of wire with no input changed.
+At a fixed thread count the flow does not always repeat exactly: the top's
+placement stage gives one of two placements that differ in a cell's
+orientation (`make probe-top-place-repeat`), and S16's slice route differs
+from S15's by 8 um of wire with no input changed.
 
 ## Repository
 
