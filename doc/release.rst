@@ -11,9 +11,14 @@ Release 1.0 is the block as ``make signoff`` builds it from commit
 clean clone of the commit in an empty build folder, and every figure below
 comes from it. The earlier whole runs (S13 and T21 at commit 239d541, S14
 and T22 at 94bfedb, S15 and T24 at ea35e1e, and T25 at 8afc7fa) are
-superseded; their records stay under runs/. The commits after 2f2df51
-change documents and records and add two probe targets; no stage script,
-constraint or RTL file has changed.
+superseded; their records stay under runs/. The commits from 8a6d878 to
+d649200 change documents and records and add two probe targets. Commit
+0caea63 then changes the slice's flow constraints and the stage scripts;
+its whole run (S17 and T28, runs/t28_whole_run.rst) signs off the slice
+but not the top, which fails on one net routed on M8 and misses flat
+timing by 6.9 ps. Release 1.0 therefore stays the block as commit
+2f2df51 builds it; a later commit's ``make signoff`` does not rebuild
+it exactly.
 
 1 Status
 ========

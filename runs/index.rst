@@ -67,6 +67,7 @@ T26   top    f129b13 on T25        ECO, sign-off    +17.9    0       +3.1     0 
 S16   slice  2f2df51, whole run    sign-off         +14.4    0       +11.5    0           0    7,279     25,093
 T27   top    2f2df51, whole run    route, sign-off  +22.64   0       +3.87    0           0    1,810     10,735
 S17   slice  0caea63, whole run    sign-off         +2.8     0       +11.7    0           0    7,260     25,039
+T28   top    0caea63, whole run    route, FAIL      +0.6     0       +4.72    0           0    1,778     10,311
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -94,8 +95,9 @@ stage run again at f129b13 on T25's routed database. S16's and T27's are
 sign-off's, from the whole run at 2f2df51 from a clean clone; T27's area
 is sign-off's cell area.
 S17's figures are sign-off's, from the whole run at 0caea63 from a clean
-clone. T28 reads SIGNOFF FAIL on routing (one net on M8); its row
-follows once its run has ended.
+clone. T28's are sign-off's from the same run,
+which reads SIGNOFF FAIL on routing (one net on M8); its area is
+sign-off's cell area.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps

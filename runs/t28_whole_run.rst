@@ -28,11 +28,20 @@ slice-signoff-shift          power and IR pass (485 s)
 slice, ``--release``         SIGNOFF PASS iseq_slice, 28 passed, on this run's build
 top-final                    routed, no router violation, 11,628 s; the ECO routed in
                              its fourth and last try
-top-signoff                  SIGNOFF FAIL iseq_top: routing, one net above M7 (section 2)
-top-signoff, rest            sign-off's DRC and mutants, the variants, checks-final
-                             and handoff were still running when this record was
-                             first committed
+top-signoff                  SIGNOFF FAIL iseq_top, 28 passed, failed: routing, one net
+                             above M7 (2,146 s)
+top-signoff-odd              power and IR pass (370 s)
+checks-final                 FAIL: flat timing -6.9 ps (setup, func, SS); every other
+                             check passes (2,454 s)
+top-signoff-shift            power and IR pass (387 s)
+top-signoff-shift-odd        power and IR pass (408 s)
+handoff                      every view and report built, model checks pass (230 s)
 ===========================  ===========================================================
+
+The run ended with 2 of 10 steps failed, top-signoff and checks-final.
+The hand-off's models agree with flat timing on 33 of 33 top arcs and 27
+of 27 slice arcs. runs/signoff.csv was not taken from this run: it stays
+release 1.0's, from S16 and T27.
 
 1 Slice (S17): the scan enable in the shift window
 ==================================================
@@ -181,8 +190,30 @@ routing is held to M7 by a wrapper in the closure settings. The net was
 routed again by the ECO's fourth try, the first ECO that routed nets whose
 wires it had destroyed whole; T27's ECO, which had no retry, left no net
 on M8. Why detailed routing took M8 under that wrapper was not traced.
-Timing passes: ``slack`` 72 of 72 items, although the flow's own
-extraction after finish read -1.4 ps at SS.
+Every other check passes. The worst items, from its report:
+
+==========================  ===============================================  ==========
+Item                        T28                                              T27
+==========================  ===============================================  ==========
+Setup, func, SS             +0.6 ps, ``load_valid`` to                       +22.64 ps
+                            ``u_loader.record_address[5]``
+Hold, capture, FF           +4.72 ps,                                        +3.87 ps
+                            ``u_apb_bridge.access_write_data[14]`` to
+                            ``u_register_file.step_count[78]``
+Slew                        0.2267 ns at ``wire3273/A`` (limit 0.32)         0.2348 ns
+Port registers, clk, SS     33.3 ps (limit 44.4)                             29.3 ps
+Power, workload             208.57 mW                                        208.53 mW
+IR drop, even parity        0.71% on VDD, 0.83% on VSS (limit 2.1%)          0.71/0.80%
+IR drop, odd parity         0.71% on VDD, 0.72% on VSS                       0.71/0.72%
+IR drop, shift              0.70/0.70% even, 0.70/0.71% odd (199.5 mW)       the same
+Shift, slices' scan enable  +843.8 ps setup at SS (``u_slice3``)             +916.6 ps
+DRC, LVS                    clean (DRC on 267 of 1,332 windows), clean       the same
+==========================  ===============================================  ==========
+
+Timing passes, ``slack`` 72 of 72 items, but the setup margin at the load
+stream inputs fell from +22.64 to +0.6 ps, and the flow's own extraction
+after finish read -1.4 ps. The slices' scan enables, with S17's slower
+tree, keep +843.8 ps in shift.
 
 3 Shared steps: the same databases from the shorter scripts
 ===========================================================
@@ -280,7 +311,34 @@ the table, S17's views give 291.1 ps (SS), 213.2 ps (TT) and 168.9 ps
 7 Project checks
 ================
 
-``checks-final`` was still running when this record was first committed.
+=====================  ======================================================
+Check                  S17 and T28
+=====================  ======================================================
+Flat timing            FAIL: -6.9 ps (setup, func and mbist, SS) at
+                       ``u_loader.record_address[5]``, 16 endpoints in all
+                       sessions; hold +4.7 ps (capture, FF)
+Scan flush, slice      8 of 8 chains, 0 bits wrong
+Scan flush, top        8 of 8 chains, 0 bits wrong
+Scan order             written for 8 chains
+Four-state             RTL and netlists, 0 unknown outputs, ``test_clk`` at x, 0, 1
+MBIST, netlists        slice and top, clean run and planted fault as expected
+Scan enable spacing    3.750 ns at the closest switch, three seeds
+Shift-group offsets    45.6 ps worst deviation (group 3, SS), limit 150 ps
+Vt mix                 slice 8.5%, top 8.2% SLVT, limit 35%
+Hold buffers           slice 4.39%, top 4.93% (1,200 cells), limit 10%
+=====================  ======================================================
+
+Flat timing takes the reference of the input budgets from the mean clock
+arrival over every register of the block, the slices' included. At the
+end of T28's tree stage the slices' registers stood +0.7 to +6.8 ps late
+against their groups at SS (section 2), where T27's stood early, so the
+flat mean lies later than the top's own mean on which the ECO repaired
+the load stream inputs' setup. The setup that sign-off reads there,
++0.6 ps, leaves less than that difference. The slices' registers came out
+late although the tree stage aims them at the groups' mean; S17's mean
+register insertion is 169.5 ps at SS and 110.3 ps at FF (S16: 165.7 and
+107.5), and the taps' delay buffers come in steps of about 9 ps. Why all
+eight taps' errors fell on the late side in this run was not examined.
 
 8 What was not run or not traced
 ================================

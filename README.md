@@ -46,12 +46,17 @@ is recorded as S17 and T28 (runs/t28_whole_run.rst):
   +2.8 ps, hold +11.7 ps, 24.70 mW), and `signoff run --release` passes
   on it (28 checks). Its setup margin is thinner than S16's +14.4 ps; the
   open list gives the path.
-- T28, the top, reads SIGNOFF FAIL on one item: the ECO stage, which
-  met DRT-1231 three times and routed in its fourth and last try, left
-  one repeater net (`net3305`) with five segments on M8, above the top's
-  signal layers (M7). Its slack passes (72 of 72 items). Why detailed
-  routing took M8 was not traced. Sign-off's DRC, the variants, the
-  project's checks and the hand-off were still running at this commit.
+- T28, the top, reads SIGNOFF FAIL with 28 checks passed and one
+  failed: the ECO stage, which met DRT-1231 three times and routed in
+  its fourth and last try, left one repeater net (`net3305`) with five
+  segments on M8, above the top's signal layers (M7). Why detailed
+  routing took M8 was not traced. Its slack passes, but setup at the load
+  stream inputs fell from +22.64 ps (T27) to +0.6 ps, and flat timing
+  fails setup there by 6.9 ps (func, SS, `u_loader.record_address[5]`):
+  the slices' registers came out of the tree stage 0.7 to 6.8 ps late
+  against their groups, where T27's were early, so the flat reference
+  lies later than the top's own. Every other project check passes
+  (hold buffers: slice 4.39%, top 4.93%; shift-group offsets 45.6 ps).
 
 Until a whole run of the head passes at both levels, release 1.0 stays
 the block as commit 2f2df51 builds it.
@@ -107,7 +112,9 @@ Closed:
   through global placement with its floorplan check, the scan enable
   spacing check, top synthesis and `signoff --early` at both levels.
   It passed at commit a288301 on a clean clone under an empty HOME at 15
-  cores in 11.9 minutes (12 of 12 runs), within the 20-minute aim. At 3
+  cores in 11.9 minutes (12 of 12 runs), within the 20-minute aim, and
+  12 of 12 at commit 0caea63 in about 25 minutes at 3 cores beside the
+  whole run S17/T28. At 3
   cores beside a whole run it takes about 28 minutes; 12 of 12 runs
   passed so at commit b472329 and at commit 8a6d878 (about 29 minutes),
   whose stage scripts, constraints and RTL are those of 2f2df51.
