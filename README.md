@@ -36,31 +36,6 @@ check passed in the same run. runs/signoff.csv, the layout pictures and
 the figures below that name S16 or T27 come from it. Rows of the targets
 table that name an earlier run keep that run's figure.
 
-**The head's flow is not yet signed off as a whole.** Commit 0caea63
-changes the slice's flow constraints (its scan enable is timed in the
-shift window, not at the core clock) and moves the stage scripts' shared
-steps into procedures. Its whole run, from a clean clone at 12 threads,
-is recorded as S17 and T28 (runs/t28_whole_run.rst):
-
-- S17, the slice, reads SIGNOFF PASS with 27 checks passed (setup
-  +2.8 ps, hold +11.7 ps, 24.70 mW), and `signoff run --release` passes
-  on it (28 checks). Its setup margin is thinner than S16's +14.4 ps; the
-  open list gives the path.
-- T28, the top, reads SIGNOFF FAIL with 28 checks passed and one
-  failed: the ECO stage, which met DRT-1231 three times and routed in
-  its fourth and last try, left one repeater net (`net3305`) with five
-  segments on M8, above the top's signal layers (M7). Why detailed
-  routing took M8 was not traced. Its slack passes, but setup at the load
-  stream inputs fell from +22.64 ps (T27) to +0.6 ps, and flat timing
-  fails setup there by 6.9 ps (func, SS, `u_loader.record_address[5]`):
-  the slices' registers came out of the tree stage 0.7 to 6.8 ps late
-  against their groups, where T27's were early, so the flat reference
-  lies later than the top's own. Every other project check passes
-  (hold buffers: slice 4.39%, top 4.93%; shift-group offsets 45.6 ps).
-
-Until a whole run of the head passes at both levels, release 1.0 stays
-the block as commit 2f2df51 builds it.
-
 - The slice (S16) reads SIGNOFF PASS with 27 checks passed: setup
   +14.4 ps, hold +11.5 ps, power 24.69 mW, IR 0.13%. Its shift-workload
   variant passes.
@@ -88,16 +63,43 @@ the block as commit 2f2df51 builds it.
   drivers (32 pins). The RTL is frozen again at commit ea39ebb, which made
   that change.
 
+**The head's flow is not yet signed off as a whole.** Commit 0caea63
+changes the slice's flow constraints (its scan enable is timed in the
+shift window, not at the core clock) and moves the stage scripts' shared
+steps into procedures. Its whole run, from a clean clone at 12 threads,
+is recorded as S17 and T28 (runs/t28_whole_run.rst):
+
+- S17, the slice, reads SIGNOFF PASS with 27 checks passed (setup
+  +2.8 ps, hold +11.7 ps, 24.70 mW), and `signoff run --release` passes
+  on it (28 checks). Its setup margin is thinner than S16's +14.4 ps; the
+  open list gives the path.
+- T28, the top, reads SIGNOFF FAIL with 28 checks passed and one
+  failed: the ECO stage, which met DRT-1231 three times and routed in
+  its fourth and last try, left one repeater net (`net3305`) with five
+  segments on M8, above the top's signal layers (M7). Why detailed
+  routing took M8 was not traced. Its slack passes, but setup at the load
+  stream inputs fell from +22.64 ps (T27) to +0.6 ps, and flat timing
+  fails setup there by 6.9 ps (func, SS, `u_loader.record_address[5]`):
+  the slices' registers came out of the tree stage 0.7 to 6.8 ps late
+  against their groups, where T27's were early, so the flat reference
+  lies later than the top's own. Every other project check passes
+  (hold buffers: slice 4.39%, top 4.93%; shift-group offsets 45.6 ps).
+
+Until a whole run of the head passes at both levels, release 1.0 stays
+the block as commit 2f2df51 builds it.
+
 Closed:
 
 - Specification (doc/), reference model (model/), RTL of both levels (rtl/)
   and the self-checking bench (tb/) with twelve runs.
 - Constraints for func, mbist, shift and capture at both levels
   (constraints/), with `signoff --early` passing at both levels.
-- `make signoff` from a clean checkout to GDS at both levels, every
-  sign-off run and variant, the project's checks and the hand-off views,
-  recorded in runs/signoff.csv for both levels (S16 and T27).
-- Sign-off of both levels in one whole run (S16 and T27).
+- `make signoff` from a clean checkout of commit 2f2df51 to GDS at both
+  levels, every sign-off run and variant, the project's checks and the
+  hand-off views, recorded in runs/signoff.csv for both levels (S16 and
+  T27).
+- Sign-off of both levels in one whole run (S16 and T27, commit
+  2f2df51); at the head's commit 0caea63 only the slice (S17).
 - The project's own checks, each shown failing on a bad input by
   `make checks-faults`: scan flush of the slice's eight chains and of the
   top's eight chains across the shift groups, the scan order hand-off file,
