@@ -116,7 +116,8 @@ Closed:
   It passed at commit a288301 on a clean clone under an empty HOME at 15
   cores in 11.9 minutes (12 of 12 runs), within the 20-minute aim, and
   12 of 12 at commit 0caea63 in about 25 minutes at 3 cores beside the
-  whole run S17/T28. At 3
+  whole run S17/T28, and 12 of 12 at commit 7f5d61a in about 15 minutes
+  at 15 cores. At 3
   cores beside a whole run it takes about 28 minutes; 12 of 12 runs
   passed so at commit b472329 and at commit 8a6d878 (about 29 minutes),
   whose stage scripts, constraints and RTL are those of 2f2df51.
