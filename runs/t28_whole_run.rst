@@ -75,7 +75,8 @@ budget stays finite: S12 left the scan enable untimed, its tree took 1.9 ns
 and T17 missed the shift window by 772 ps (runs/s12_scan_enable_untimed.rst).
 
 Read again on S16's routed slice with the new constraints (same session
-set-up as above), the worst endpoints are functional::
+set-up as above, a probe session outside the repository), the worst
+endpoints are functional::
 
     u_stream_a.u_clock_gate.u_cell/ENA (ICGx5_ASAP7_75t_L)   965.71  951.28   14.43 (MET)
     u_stream_a.u_macro/ce_in (fakeram_256x64)              1010.70  993.73   16.97 (MET)
@@ -167,8 +168,8 @@ the pins of T24 to T26 (``u_bus_register5.inst_data[211]/SE``,
 ``u_loader.remaining[7]/SI``). The stage's retry, which routes the named
 pins' nets again as well, stopped a third time on
 ``u_spine2.slice_step_count[9]/SE`` and routed clean in its fourth try, the
-last that the stage allows (``ECO_TRIES`` = 4). Each failed try cost about
-30 minutes. The ECO's setup repair resized two cells; its hold repair
+last that the stage allows (``ECO_TRIES`` = 4). The failed tries took 14,
+31 and 30 minutes. The ECO's setup repair resized two cells; its hold repair
 stopped at +5.02 ps at FF, above its 5 ps margin, with 198 new cells.
 
 The flow's own extraction after finish reads setup -1.4 ps at SS on one
@@ -186,10 +187,14 @@ Sign-off fails on one item of ``routing``::
 ``wire2305/A``) and has five wire segments on M8. The top's signal layers
 end at M7, with M8 and M9 for power. The top's global router takes M8 as
 its top layer with no capacity of its own, and the stages' detailed
-routing is held to M7 by a wrapper in the closure settings. The net was
-routed again by the ECO's fourth try, the first ECO that routed nets whose
-wires it had destroyed whole; T27's ECO, which had no retry, left no net
-on M8. Why detailed routing took M8 under that wrapper was not traced.
+routing is meant to be held to M7 by a wrapper in the closure settings,
+which sets the routing layers to M2-M7 before each ``detailed_route``.
+The five M8 segments are already in the route stage's database
+(``8_0_route.odb``, read after the run with a probe session outside the
+repository), so they come from the route stage's detailed routing, not
+from the ECO. T27's route left no net on M8. The wrapper therefore does
+not hold detailed routing to M7 on its own; why, and whether the
+router's own top-layer option would, was not traced.
 Every other check passes. The worst items, from its report:
 
 ==========================  ===============================================  ==========
@@ -207,6 +212,7 @@ IR drop, even parity        0.71% on VDD, 0.83% on VSS (limit 2.1%)          0.7
 IR drop, odd parity         0.71% on VDD, 0.72% on VSS                       0.71/0.72%
 IR drop, shift              0.70/0.70% even, 0.70/0.71% odd (199.5 mW)       the same
 Shift, slices' scan enable  +843.8 ps setup at SS (``u_slice3``)             +916.6 ps
+                            (read from sign-off's shift tables)
 DRC, LVS                    clean (DRC on 267 of 1,332 windows), clean       the same
 ==========================  ===============================================  ==========
 
@@ -348,5 +354,5 @@ eight taps' errors fell on the late side in this run was not examined.
   and its 43 ps of clock skew (section 1) were not repaired.
 * Which step of the top's placement stage makes runs differ (section 4).
 * The shift-group offsets' rise since T24 (37.4 ps) was not traced.
-* Why the ECO's fourth try routed ``net3305`` on M8, and what causes
-  DRT-1231, were not traced.
+* Why the route stage's detailed routing put ``net3305`` on M8 under the
+  M7 limit, and what causes DRT-1231, were not traced.

@@ -71,13 +71,16 @@ is recorded as S17 and T28 (runs/t28_whole_run.rst):
 
 - S17, the slice, reads SIGNOFF PASS with 27 checks passed (setup
   +2.8 ps, hold +11.7 ps, 24.70 mW), and `signoff run --release` passes
-  on it (28 checks). Its setup margin is thinner than S16's +14.4 ps; the
+  on it (28 checks), run in the run's clone with the run's own
+  runs/signoff.csv, which is not committed. Its setup margin is thinner than S16's +14.4 ps; the
   open list gives the path.
 - T28, the top, reads SIGNOFF FAIL with 28 checks passed and one
-  failed: the ECO stage, which met DRT-1231 three times and routed in
-  its fourth and last try, left one repeater net (`net3305`) with five
-  segments on M8, above the top's signal layers (M7). Why detailed
-  routing took M8 was not traced. Its slack passes, but setup at the load
+  failed: one repeater net (`net3305`) has five segments on M8, above the
+  top's signal layers (M7). They are already in the route stage's
+  database (`8_0_route.odb`), so the route stage's detailed routing put
+  them there despite the closure settings' M7 limit; why was not traced.
+  The ECO stage met DRT-1231 three times and routed in its fourth and
+  last try. Its slack passes, but setup at the load
   stream inputs fell from +22.64 ps (T27) to +0.6 ps, and flat timing
   fails setup there by 6.9 ps (func, SS, `u_loader.record_address[5]`):
   the slices' registers came out of the tree stage 0.7 to 6.8 ps late
@@ -113,14 +116,11 @@ Closed:
 - CI (`.ci/run`) runs the bench, coverage and mutants beside the slice flow
   through global placement with its floorplan check, the scan enable
   spacing check, top synthesis and `signoff --early` at both levels.
-  It passed at commit a288301 on a clean clone under an empty HOME at 15
-  cores in 11.9 minutes (12 of 12 runs), within the 20-minute aim, and
-  12 of 12 at commit 0caea63 in about 25 minutes at 3 cores beside the
-  whole run S17/T28, and 12 of 12 at commit 7f5d61a in about 15 minutes
-  at 15 cores. At 3
-  cores beside a whole run it takes about 28 minutes; 12 of 12 runs
-  passed so at commit b472329 and at commit 8a6d878 (about 29 minutes),
-  whose stage scripts, constraints and RTL are those of 2f2df51.
+  On clean clones under an empty HOME it passed 12 of 12 runs at 15
+  cores in 11.9 minutes at commit a288301 and in about 15 minutes at
+  commit 7f5d61a, within the 20-minute aim. At 3 cores beside a whole
+  run it takes 25 to 29 minutes; 12 of 12 passed so at commits b472329,
+  8a6d878 and 0caea63.
   On a clean clone of commit 03a1f83 with a planted fault (the reference
   model exits at import), `.ci/run` reported `FAIL model_self_test`, ran
   the other 11 checks to the end and exited with status 2.
@@ -137,8 +137,7 @@ the bench has no open item, so there is no tb/pending):
 - The ECO stage's first detailed routing stopped at DRT-1231 in every run
   from T22 to T26 and was routed clean by the stage's retry. In T27 it did
   not occur; in T28 it stopped three tries, each on a scan pin (SE or SI)
-  of a scan flop, and the fourth and last routed, with one net on M8.
-  Its cause is not found.
+  of a scan flop, and the fourth and last routed. Its cause is not found.
 - The ECO's hold repair in T27 stopped at +2.8 ps at FF against its 5 ps
   margin at `u_loader.record_address[3]` (RSZ-0064). `make
   probe-eco-hold-bound` reads there, on T27's final database, hold +3.1 ps
