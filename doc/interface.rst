@@ -357,8 +357,9 @@ following table.
      - APB reset
      - After the reset ends
    * - APB access
-     - ends with ``pslverr`` and has no effect (section 7.4)
-     - ends with ``pslverr`` (section 7.4)
+     - ends with ``pslverr`` and has no effect, or with OKAY if performed
+       in the cycle of the reset (section 7.4)
+     - ends with ``pslverr``, and a performed write stays (section 7.4)
      - completes normally from the time given in section 7.4
    * - Load record
      - the record is dropped, and ``load_ready`` is low from the moment
@@ -379,28 +380,42 @@ following table.
 7.4 Handshake across resets
 ---------------------------
 
-Each reset is carried into the other domain. Both ends of the APB
-handshake stay in reset until both domains have left reset, and the core
-end stays in reset until the ``pclk`` end has been reset and has reported
-its release back through a synchronizer. A reset pulse of either kind, even
-one shorter than a ``pclk`` period, therefore ends any access in progress
-with ``pslverr``, and no access is performed after the reset ends unless it
-starts after the reset. A core reset ends the access before the core end
-performs it, so the access has no effect. An APB reset alone that arrives
-after the core end has performed a write leaves that write in place, so
-software must treat a write ended by an APB reset as done or not done.
+Each reset is carried into the other domain. ``presetn`` resets the core
+end of the handshake at once. ``rst_n`` reaches the ``pclk`` end through a
+synchronizer, so that at a core reset ``pready`` and ``pslverr`` change only
+after rising ``pclk`` edges. Both ends of the handshake stay in reset until
+both domains have left reset, and the core end stays in reset until the
+``pclk`` end has been reset and has reported its release back through a
+synchronizer. The core end clears its acknowledge only once the ``pclk`` end
+is in reset, so no access completes because of a reset. A reset pulse of
+either kind, even one shorter than a ``pclk`` period, therefore ends any
+access in progress, and no access is performed after the reset ends unless
+it starts after the reset.
 
-These guarantees hold with ``clk`` running at each reset's release and
-for three ``pclk`` periods after it. With ``clk`` stopped across the
-release, and an even number of accesses completed since the reset
-before, the core end stays in reset and every later access waits without
-``pready`` until a reset is released with ``clk`` running.
+A core reset ends an access in progress with ``pslverr``, from the fourth
+rising ``pclk`` edge after ``rst_n`` falls at the latest. An access that
+the core end performed in the ``clk`` cycle in which ``rst_n`` fell may
+instead complete with OKAY. A write then has no effect either, because the
+reset returns the registers to their reset values, so a core reset leaves
+no write in place.
 
-The ``pclk`` end leaves reset at the third ``pclk`` edge after both resets
-have ended, provided that the core end has been reset by then. Until it
-leaves reset, ``pready`` and ``pslverr`` are high in every access phase, so
-an access in that time ends at once with an error and no effect. An access
-whose setup phase is sampled at that third edge or later completes
+An APB reset alone makes ``pready`` and ``pslverr`` high at once. It leaves
+in place a write that the core end has performed, so software must treat a
+write ended by an APB reset as done or not done. A register then holds
+either its old or its new value.
+
+These guarantees hold with ``clk`` running from each reset until three
+``clk`` edges after the ``pclk`` end has left reset. With ``clk`` stopped
+across the release, and an even number of accesses completed since the
+reset before, the core end stays in reset and every later access waits
+without ``pready`` until a reset is released with ``clk`` running.
+
+The ``pclk`` end leaves reset at the third rising ``pclk`` edge after
+``presetn`` has risen or the fifth after ``rst_n`` has risen, whichever is
+later, provided that the core end has cleared its acknowledge by then.
+Until it leaves reset, ``pready`` and ``pslverr`` are high in every access
+phase, so an access in that time ends at once with an error and no effect.
+An access whose setup phase is sampled at that edge or later completes
 normally.
 
 7.5 Test clock domain

@@ -224,23 +224,33 @@ Reset synchronizers   each clock    asynchronous assertion and synchronized rele
 ====================  ============  ============================================================================
 
 Inside each domain the reset is synchronous, because the ASAP7 scan flops
-have no asynchronous reset. Every ready output (``load_ready``, ``pready``) is
-gated by its domain's raw reset ahead of the pin, so that no port accepts a
-transfer in the cycle in which its reset arrives.
+have no asynchronous reset. ``load_ready`` is gated by the core reset ahead
+of the pin, so that the loader accepts no word in the cycle in which
+``rst_n`` falls. ``pready`` and ``pslverr`` are forced high in every access
+phase while the ``pclk`` end of the bridge is in reset (interface
+specification, section 7.4).
 
 3.2 APB bridge and resets
 -------------------------
 
 An APB access is carried to the core domain by a request toggle and returned
 by an acknowledge toggle, each through a two-flop synchronizer, and
-``pready`` rises on the returned acknowledge. Each domain's reset is
-synchronized into the other domain. The core end of the handshake stays in
-reset until the ``pclk`` end has been reset and has reported its release back
-through a synchronizer, and the ``pclk`` end stays in reset until the core end
-has done the same. A reset pulse of either domain, however short, therefore
-ends a pending access with ``pslverr`` and no effect, and no write can take
-effect after the reset. The behaviour at the pins is given in the interface
-specification, section 7.
+``pready`` rises on the returned acknowledge. Each domain's reset is carried
+into the other domain. ``presetn`` clears the core end's reset synchronizer
+at once. ``rst_n`` clears a capture synchronizer in the ``pclk`` domain,
+whose output passes a two-flop synchronizer before it resets the ``pclk``
+end, so that the pins ``pready`` and ``pslverr`` see a core reset only
+through ``pclk`` flops. The core end of the handshake stays in reset until
+the ``pclk`` end has been reset and has reported its release back through a
+synchronizer, and the ``pclk`` end stays in reset until the core end has
+cleared its acknowledge. The acknowledge is cleared only while the ``pclk``
+end is in reset, so a core reset cannot complete a waiting access.
+
+The register file's write enable and the MBIST start pulse are decided by
+the core end's perform flop alone, so neither reset reaches a register
+between ``clk`` edges. A core reset ends a pending access with no effect, and
+an APB reset alone leaves a performed write in place. The behaviour at the
+pins is given in the interface specification, section 7.
 
 3.3 Loader
 ----------

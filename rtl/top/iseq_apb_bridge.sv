@@ -3,7 +3,8 @@
 // ============================================================================
 
 module iseq_apb_bridge (
-    input  logic        reset_n,
+    input  logic        apb_reset_n,
+    input  logic        core_reset_n,
 
     // APB end
     input  logic        apb_clk,
@@ -29,6 +30,8 @@ module iseq_apb_bridge (
 
     // APB end state
     logic        apb_reset_released;
+    logic        core_reset_captured;
+    logic        core_reset_seen;
     logic        apb_release_q;
     logic        apb_released;
     logic        request_toggle;
@@ -43,6 +46,7 @@ module iseq_apb_bridge (
     logic [1:0]  held_strobe;
 
     // core end state
+    logic        any_reset_n;
     logic        core_reset_released;
     logic        release_sync;
     logic        apb_reset_seen;
@@ -58,27 +62,43 @@ module iseq_apb_bridge (
     // Resets
     // ------------------------------------------------------------------------
 
-    // Either reset, rst_n or presetn, holds both ends. Each end leaves reset
-    // only once the other has been reset: the APB end when the core's
-    // acknowledge reads zero, and the core end when it has seen the APB end
-    // go through reset and come out again. A short pulse therefore cannot
-    // leave a request or an acknowledge from before the reset in flight, even
-    // with one clock stopped.
+    // Either reset holds both ends. Each end leaves reset only once the
+    // other has been reset: the APB end when the core's acknowledge reads
+    // zero, and the core end when it has seen the APB end go through reset
+    // and come out again. A short pulse therefore cannot leave a request or
+    // an acknowledge from before the reset in flight, even with one clock
+    // stopped.
+    assign any_reset_n = apb_reset_n & core_reset_n;
+
     iseq_reset_sync u_apb_end_reset_sync (
         .clk      (apb_clk),
-        .reset_n  (reset_n),
+        .reset_n  (apb_reset_n),
         .released (apb_reset_released)
+    );
+
+    // A core reset reaches the APB end through a synchronizer behind its
+    // capture, so that it moves pready and pslverr only at pclk edges.
+    iseq_reset_sync u_core_reset_capture (
+        .clk      (apb_clk),
+        .reset_n  (core_reset_n),
+        .released (core_reset_captured)
+    );
+
+    iseq_sync u_core_reset_apb_sync (
+        .clk      (apb_clk),
+        .data_in  (core_reset_captured),
+        .data_out (core_reset_seen)
     );
 
     iseq_reset_sync u_core_end_reset_sync (
         .clk      (core_clk),
-        .reset_n  (reset_n),
+        .reset_n  (any_reset_n),
         .released (core_reset_released)
     );
 
     // APB end release
     always_ff @(posedge apb_clk) begin
-        if (!apb_reset_released) begin
+        if (!apb_reset_released || !core_reset_seen) begin
             apb_release_q <= 1'b0;
         end else if (!acknowledge_sync) begin
             apb_release_q <= 1'b1;
@@ -94,9 +114,9 @@ module iseq_apb_bridge (
         .data_out (release_sync)
     );
 
-    // The APB end's release flop falls only at its next pclk edge, up to a
-    // pclk period after the reset. The core end therefore waits until it
-    // has seen that flop low before it takes a high level as the release.
+    // The APB end's release flop falls only some pclk edges after the
+    // reset. The core end therefore waits until it has seen that flop low
+    // before it takes a high level as the release.
     always_ff @(posedge core_clk) begin
         if (!core_reset_released) begin
             apb_reset_seen <= 1'b0;
@@ -164,7 +184,7 @@ module iseq_apb_bridge (
         .data_out (acknowledge_sync)
     );
 
-    // An access meets a reset of either domain with an error at once.
+    // An access meets a reset of either domain with an error.
     assign pready  = ready_q | ~apb_released;
     assign pslverr = error_q | ~apb_released;
     assign prdata  = read_data_q;
@@ -181,13 +201,20 @@ module iseq_apb_bridge (
 
     always_ff @(posedge core_clk) begin
         if (!core_released) begin
-            acknowledge_toggle <= 1'b0;
-            perform            <= 1'b0;
+            perform <= 1'b0;
         end else begin
             perform <= (request_sync != acknowledge_toggle) & ~perform;
-            if (perform) begin
-                acknowledge_toggle <= ~acknowledge_toggle;
-            end
+        end
+    end
+
+    // The acknowledge is cleared only once the APB end is in reset. Cleared
+    // by a core reset, it could reach the APB end ahead of that reset and
+    // complete a waiting access.
+    always_ff @(posedge core_clk) begin
+        if (!release_sync) begin
+            acknowledge_toggle <= 1'b0;
+        end else if (perform) begin
+            acknowledge_toggle <= ~acknowledge_toggle;
         end
     end
 
@@ -209,7 +236,9 @@ module iseq_apb_bridge (
         end
     end
 
-    // A reset that arrives within the cycle stops the access at its edge.
-    assign access_valid = perform & core_released;
+    // Decided by the perform flop alone, so that neither reset reaches the
+    // register file between clk edges. A write performed as presetn falls
+    // stands.
+    assign access_valid = perform;
 
 endmodule

@@ -77,7 +77,6 @@ module iseq_top (
 
     logic       core_released;
     logic       core_reset;
-    logic       any_reset_n;
 
     iseq_test_control u_test_control (
         .clk               (clk),
@@ -97,8 +96,7 @@ module iseq_top (
         .released       (core_released)
     );
 
-    assign core_reset  = ~core_released;
-    assign any_reset_n = rst_n & presetn;
+    assign core_reset = ~core_released;
 
     // ========================================================================
     // APB bridge and register file
@@ -123,7 +121,8 @@ module iseq_top (
     logic             mbist_done;
 
     iseq_apb_bridge u_apb_bridge (
-        .reset_n           (any_reset_n),
+        .apb_reset_n       (presetn),
+        .core_reset_n      (rst_n),
         .apb_clk           (apb_clk),
         .psel              (psel),
         .paddr             (paddr[11:2]),
@@ -336,6 +335,7 @@ module iseq_top (
     iseq_bus_register u_bus_register0 (
         .clk         (group_clk[0]),
         .reset       (core_reset),
+        .slice_reset (column_reset[0]),
         .slice_data  (slice_inst_data[0]),
         .slice_valid (slice_inst_valid[0]),
         .inst_data   (inst0_data),
@@ -374,6 +374,7 @@ module iseq_top (
     iseq_bus_register u_bus_register4 (
         .clk         (group_clk[0]),
         .reset       (core_reset),
+        .slice_reset (column_reset[0]),
         .slice_data  (slice_inst_data[4]),
         .slice_valid (slice_inst_valid[4]),
         .inst_data   (inst4_data),
@@ -455,6 +456,7 @@ module iseq_top (
     iseq_bus_register u_bus_register1 (
         .clk         (group_clk[1]),
         .reset       (core_reset),
+        .slice_reset (column_reset[1]),
         .slice_data  (slice_inst_data[1]),
         .slice_valid (slice_inst_valid[1]),
         .inst_data   (inst1_data),
@@ -493,6 +495,7 @@ module iseq_top (
     iseq_bus_register u_bus_register5 (
         .clk         (group_clk[1]),
         .reset       (core_reset),
+        .slice_reset (column_reset[1]),
         .slice_data  (slice_inst_data[5]),
         .slice_valid (slice_inst_valid[5]),
         .inst_data   (inst5_data),
@@ -574,6 +577,7 @@ module iseq_top (
     iseq_bus_register u_bus_register2 (
         .clk         (group_clk[2]),
         .reset       (core_reset),
+        .slice_reset (column_reset[2]),
         .slice_data  (slice_inst_data[2]),
         .slice_valid (slice_inst_valid[2]),
         .inst_data   (inst2_data),
@@ -612,6 +616,7 @@ module iseq_top (
     iseq_bus_register u_bus_register6 (
         .clk         (group_clk[2]),
         .reset       (core_reset),
+        .slice_reset (column_reset[2]),
         .slice_data  (slice_inst_data[6]),
         .slice_valid (slice_inst_valid[6]),
         .inst_data   (inst6_data),
@@ -693,6 +698,7 @@ module iseq_top (
     iseq_bus_register u_bus_register3 (
         .clk         (group_clk[3]),
         .reset       (core_reset),
+        .slice_reset (column_reset[3]),
         .slice_data  (slice_inst_data[3]),
         .slice_valid (slice_inst_valid[3]),
         .inst_data   (inst3_data),
@@ -731,6 +737,7 @@ module iseq_top (
     iseq_bus_register u_bus_register7 (
         .clk         (group_clk[3]),
         .reset       (core_reset),
+        .slice_reset (column_reset[3]),
         .slice_data  (slice_inst_data[7]),
         .slice_valid (slice_inst_valid[7]),
         .inst_data   (inst7_data),
