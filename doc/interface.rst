@@ -111,7 +111,7 @@ Port                   Dir     Width  Clock         Function
 ``test_clk``           in      1      (clock)       test clock, 400 MHz
 ``test_mode``          in      1      static        1 in scan shift and capture
 ``scan_enable``        in      1      ``test_clk``  1 for shift, 0 for capture
-``mbist_mode``         in      1      static        1 in memory BIST
+``mbist_mode``         in      1      async         1 in memory BIST
 ``scan_in``            in      8      test clocks   scan chain inputs
 ``scan_out``           out     8      test clocks   scan chain outputs, low outside test mode
 ``shift_phase``        out     1      ``test_clk``  divider phase, low outside test mode
@@ -119,6 +119,13 @@ Port                   Dir     Width  Clock         Function
 
 Buses ``inst0`` to ``inst3`` leave the north edge and ``inst4`` to ``inst7``
 the south edge, in slice order from west to east.
+
+The frequencies in the table are the highest at which the block is signed
+off. The interface holds for ``clk``, ``pclk`` and ``test_clk`` at those
+frequencies or any lower ones, and for any ratio between ``clk`` and
+``pclk``, with counts of cycles and edges kept in each clock's own cycles.
+Section 7.4 gives when ``clk`` must run at a reset. At a lower ``test_clk``
+the shift groups stay a quarter of the shift cycle apart.
 
 2.2 Modes
 ---------
@@ -198,6 +205,15 @@ Bits     Name             Meaning
 [26]     ``mbist_fail``   some memory fail bit is set
 =======  ===============  =====================================================
 
+Each bit follows the event that it reports within four ``clk`` cycles,
+counted from the ``clk`` edge at which the event happens at the pins (a
+strobe or ``mbist_mode`` sampled, the last instruction or a record's header
+or last word taken) or at which the core end performs an ``ENABLE`` or
+``MBIST_CTRL`` write, and from the end of a memory BIST run. A read whose
+access is performed within those cycles, such as one that meets a strobe at
+the end of a running stream, returns either the old or the new value of each
+bit.
+
 4 Load stream
 =============
 
@@ -232,7 +248,8 @@ The loader writes only into a disabled slice. While the target slice's
 ``STATUS.load_wait`` is high. A header word is always accepted when the loader
 is idle. ``load_ready`` is also low during core reset, and while
 ``mbist_mode`` is high. Because ``mbist_mode`` passes a synchronizer,
-``load_ready`` falls within four ``clk`` cycles after it rises.
+``load_ready`` is low from the fifth rising ``clk`` edge after ``mbist_mode``
+rises.
 
 A slice sees its load writes and its enable through equal pipeline delays,
 so a write never meets a stream fetch on one SRAM. A write to stream word
@@ -284,7 +301,8 @@ After ``STEPS_K`` instructions the slice stops, ``STATUS.done`` bit K rises,
 and ``instK_valid`` stays low until the next strobe. A step count of zero
 issues nothing. Clearing bit K of ``ENABLE`` stops slice K: its
 instructions not yet in its output register are dropped, no instruction of
-slice K appears from the eighth ``clk`` cycle after the APB write completes,
+slice K appears at any rising ``clk`` edge from the eighth after the ``pclk``
+edge at which ``pready`` completes the write,
 and it issues nothing until a strobe arrives while it is enabled again.
 Disabling a slice clears its active bit and leaves its done bit.
 
@@ -323,7 +341,8 @@ far, so a fail bit read as 1 during a run is final for that run, and a 0 is
 final only once ``mbist_done`` is high. Writes to ``ENABLE`` and ``STEPS_K``
 are taken, but every slice behaves as disabled and ignores strobes until
 ``mbist_mode`` falls. A slice that is enabled then starts only at its next
-strobe.
+strobe. A strobe sampled at one of the first four rising ``clk`` edges after
+``mbist_mode`` falls may be taken or ignored, and one sampled later is taken.
 
 7 Resets
 ========
@@ -433,6 +452,9 @@ in reset while ``test_mode`` is low (section 8.1).
 ``test_clk`` is divided by two. The divider is held in reset while
 ``test_mode``, synchronized to ``test_clk``, is low, so its phase is fixed by
 the ``test_clk`` edge at which ``test_mode`` is first sampled high.
+The group clocks stop following ``clk`` as soon as ``test_mode`` rises,
+without waiting for a ``test_clk`` edge, and the rule on bus changes below
+holds from then on.
 ``shift_clk0`` rises on rising edges of ``test_clk``, ``shift_clk1`` lags it
 by one ``test_clk`` half period, and ``shift_clk2`` and ``shift_clk3`` are
 their inverses. The four shift groups therefore shift at 0, 1.25, 2.5 and
