@@ -116,6 +116,11 @@ from   = ["scan_enable"]
 reason = "scan_enable enters the test clock domain through a two-flop synchronizer ahead of the sequencer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_mode"]
+reason = "mbist_mode changes while the core runs and enters the clk domain through the two-flop synchronizer u_mbist_mode_sync"
+
+[[crossing]]
 scheme = "static"
-from   = ["test_mode", "mbist_mode"]
-reason = "the mode pins are set before the core runs and do not change while it runs"
+from   = ["test_mode"]
+reason = "test_mode selects the test modes and does not change while a slice streams or a load record is in progress (interface specification, section 2.2)"

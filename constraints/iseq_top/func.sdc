@@ -9,10 +9,13 @@ source $constraints/test_clock.sdc
 source $constraints/derates.sdc
 source $constraints/slice_view_derates.sdc
 
-# Scan and memory BIST are off, and every group multiplexer selects clk
+# Scan is off, and every group multiplexer selects clk
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
-set_case_analysis 0 [get_ports mbist_mode]
+
+# mbist_mode rises and falls while the core runs, asynchronously to clk,
+# and reaches only the first stage of u_mbist_mode_sync.
+set_false_path -from [get_ports mbist_mode]
 
 source $constraints/boundary.sdc
 source $constraints/core_ports.sdc
