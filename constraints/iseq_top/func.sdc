@@ -14,8 +14,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
 # mbist_mode rises and falls while the core runs, asynchronously to clk,
-# and reaches only the first stage of u_mbist_mode_sync.
-set_false_path -from [get_ports mbist_mode]
+# and reaches only the first stage of u_mbist_mode_sync. Like the resets it
+# is bounded to a core period from the pin, without a hold check.
+set_max_delay -ignore_clock_latency -from [get_ports mbist_mode] 888.89
+set_false_path -hold -from [get_ports mbist_mode]
 
 source $constraints/boundary.sdc
 source $constraints/core_ports.sdc
