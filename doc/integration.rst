@@ -367,14 +367,16 @@ a clock period is held inside for two edges of the domain's clock after its
 release. Memory contents and the slices' head registers are not reset.
 
 Either reset holds both ends of the APB bridge, so ``clk`` must also run
-at the release of ``presetn``, and for three ``pclk`` periods after it.
+from each reset until three ``clk`` edges after the ``pclk`` end of the
+bridge has left reset, at most six ``pclk`` periods after the release
+(interface specification, section 7.4).
 If ``clk`` is stopped across the release of either reset and an even
 number of APB accesses has completed since the reset before, the
 ``pclk`` end leaves reset without the core end. The core end then stays
 in reset, and every later access waits without ``pready`` until a reset
 is released with ``clk`` running. ``make probe-apb-reset-clock`` shows
-both outcomes on the bridge's RTL. The RTL is frozen, so this stands as
-a rule for integration and is listed in section 9.
+both outcomes on the bridge's RTL. This stands as a rule for
+integration and is listed in section 9.
 
 After power-up the block is brought up in the following order.
 
@@ -421,7 +423,7 @@ it, flat timing across the hierarchy among them (4.8 ps worst slack).
 signoff/pending is empty. The items below concern integration.
 
 * ``clk`` must run at the release of ``rst_n`` and of ``presetn`` and for
-  three ``pclk`` periods after it (section 7). Otherwise the APB bridge
+  six ``pclk`` periods after it (section 7). Otherwise the APB bridge
   can be left waiting until the next reset. The design does not guard
   against it.
 

@@ -351,7 +351,11 @@ strobe. A strobe sampled at one of the first four rising ``clk`` edges after
 --------------
 
 ``rst_n`` is asserted asynchronously and released after two ``clk`` edges.
-While the core is in reset, every slice stops and clears its pipeline, and
+Edge counts in this section from a change of ``rst_n`` or ``presetn`` hold
+when the pin changes outside the setup and recovery window of the edge that
+samples it and, for an assertion of ``rst_n``, at least one core period
+before the edge counted. Otherwise the event can come one edge later. While
+the core is in reset, every slice stops and clears its pipeline, and
 ``ENABLE``, ``STEPS_K``, the loader and memory BIST return to their reset
 values. Memory contents and the head registers are kept.
 
@@ -376,13 +380,14 @@ following table.
      - APB reset
      - After the reset ends
    * - APB access
-     - ends with ``pslverr`` and has no effect, or with OKAY if performed
-       in the cycle of the reset (section 7.4)
+     - ends with ``pslverr`` and no effect, or with OKAY if performed
+       before the reset (section 7.4)
      - ends with ``pslverr``, and a performed write stays (section 7.4)
      - completes normally from the time given in section 7.4
    * - Load record
-     - the record is dropped, and ``load_ready`` is low from the moment
-       ``rst_n`` falls
+     - the record is dropped, a word taken in the last two cycles before
+       ``rst_n`` falls may or may not be written, and ``load_ready`` is low
+       from the moment ``rst_n`` falls
      - none, the record continues
      - a word offered in the first cycle is taken, as a header word
    * - Stream or strobe
@@ -403,25 +408,27 @@ Each reset is carried into the other domain. ``presetn`` resets the core
 end of the handshake at once. ``rst_n`` reaches the ``pclk`` end through a
 synchronizer, so that at a core reset ``pready`` and ``pslverr`` change only
 after rising ``pclk`` edges. Both ends of the handshake stay in reset until
-both domains have left reset, and the core end stays in reset until the
-``pclk`` end has been reset and has reported its release back through a
-synchronizer. The core end clears its acknowledge only once the ``pclk`` end
-is in reset, so no access completes because of a reset. A reset pulse of
-either kind, even one shorter than a ``pclk`` period, therefore ends any
-access in progress, and no access is performed after the reset ends unless
-it starts after the reset.
+both domains have left reset. The core end stays in reset until it has seen
+the ``pclk`` end's release flag low and then high again, through a
+synchronizer. After a core reset alone the core end clears its acknowledge
+only once the ``pclk`` end is in reset, so that no access completes because
+of a reset. A reset pulse of either kind, even one shorter than a ``pclk``
+period, therefore ends any access in progress, and no access is performed
+after the reset ends unless it starts after the reset. An access is in
+progress from its setup phase until ``pready`` is sampled high.
 
 A core reset ends an access in progress with ``pslverr``, from the fourth
-rising ``pclk`` edge after ``rst_n`` falls at the latest. An access that
-the core end performed in the ``clk`` cycle in which ``rst_n`` fell may
-instead complete with OKAY. A write then has no effect either, because the
-reset returns the registers to their reset values, so a core reset leaves
-no write in place.
+rising ``pclk`` edge after ``rst_n`` falls at the latest. An access that the
+core end performed before ``rst_n`` fell can instead complete with OKAY,
+with the read data of the cycle in which it was performed, and such a write
+acts until the reset returns the registers to their reset values. An access
+not yet performed has no effect.
 
 An APB reset alone makes ``pready`` and ``pslverr`` high at once. It leaves
 in place a write that the core end has performed, so software must treat a
 write ended by an APB reset as done or not done. A register then holds
-either its old or its new value.
+either its old or its new value. ``prdata`` is unspecified in an access
+that ends with ``pslverr``.
 
 These guarantees hold with ``clk`` running from each reset until three
 ``clk`` edges after the ``pclk`` end has left reset. With ``clk`` stopped
@@ -430,12 +437,13 @@ reset before, the core end stays in reset and every later access waits
 without ``pready`` until a reset is released with ``clk`` running.
 
 The ``pclk`` end leaves reset at the third rising ``pclk`` edge after
-``presetn`` has risen or the fifth after ``rst_n`` has risen, whichever is
-later, provided that the core end has cleared its acknowledge by then.
-Until it leaves reset, ``pready`` and ``pslverr`` are high in every access
-phase, so an access in that time ends at once with an error and no effect.
-An access whose setup phase is sampled at that edge or later completes
-normally.
+``presetn`` has risen. After a core reset it leaves reset at the fifth
+rising ``pclk`` edge after ``rst_n`` has risen or, if no rising ``pclk`` edge
+came while ``rst_n`` was low, at the fifth or the sixth. After both resets
+the later edge applies. Until it leaves reset, ``pready`` and ``pslverr``
+are high in every access phase, so an access in that time ends at once with
+an error and no effect. An access whose setup phase is sampled at the edge
+at which the ``pclk`` end leaves reset, or later, completes normally.
 
 7.5 Test clock domain
 ---------------------

@@ -241,14 +241,18 @@ at once. ``rst_n`` clears a capture synchronizer in the ``pclk`` domain,
 whose output passes a two-flop synchronizer before it resets the ``pclk``
 end, so that the pins ``pready`` and ``pslverr`` see a core reset only
 through ``pclk`` flops. The core end of the handshake stays in reset until
-the ``pclk`` end has been reset and has reported its release back through a
-synchronizer, and the ``pclk`` end stays in reset until the core end has
-cleared its acknowledge. The acknowledge is cleared only while the ``pclk``
-end is in reset, so a core reset cannot complete a waiting access.
+it has seen the ``pclk`` end's release flag low and then high again through
+a synchronizer, and the ``pclk`` end stays in reset until the core end has
+cleared its acknowledge. ``presetn`` clears the acknowledge at once, through
+a reset synchronizer of its own in the core domain, but after a core reset
+alone it is cleared only while the ``pclk`` end is in reset, so a core reset
+cannot complete a waiting access. The response register is loaded in the
+perform cycle and has no reset, so an access performed before a core reset
+returns its own read data.
 
 The register file's write enable and the MBIST start pulse are decided by
-the core end's perform flop alone, so neither reset reaches a register
-between ``clk`` edges. A core reset ends a pending access with no effect, and
+the core end's perform flop alone, so a reset reaches the registers only
+through ``clk`` flops. A core reset ends a pending access with no effect, and
 an APB reset alone leaves a performed write in place. The behaviour at the
 pins is given in the interface specification, section 7.
 

@@ -25,9 +25,10 @@ module apb_reset_clock_tb;
     int          accesses;
     int          results;
 
-    // reset_n stands for the top's rst_n & presetn
+    // reset_n drives both rst_n and presetn
     iseq_apb_bridge dut (
-        .reset_n           (reset_n),
+        .apb_reset_n       (reset_n),
+        .core_reset_n      (reset_n),
         .apb_clk           (pclk),
         .psel              (psel),
         .paddr             (paddr),

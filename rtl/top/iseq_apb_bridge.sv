@@ -48,6 +48,7 @@ module iseq_apb_bridge (
     // core end state
     logic        any_reset_n;
     logic        core_reset_released;
+    logic        apb_reset_released_core;
     logic        release_sync;
     logic        apb_reset_seen;
     logic        core_release_q;
@@ -94,6 +95,14 @@ module iseq_apb_bridge (
         .clk      (core_clk),
         .reset_n  (any_reset_n),
         .released (core_reset_released)
+    );
+
+    // presetn alone clears the acknowledge at once, since it resets the APB
+    // end at once too
+    iseq_reset_sync u_apb_reset_core_sync (
+        .clk      (core_clk),
+        .reset_n  (apb_reset_n),
+        .released (apb_reset_released_core)
     );
 
     // APB end release
@@ -207,11 +216,11 @@ module iseq_apb_bridge (
         end
     end
 
-    // The acknowledge is cleared only once the APB end is in reset. Cleared
-    // by a core reset, it could reach the APB end ahead of that reset and
+    // A core reset clears the acknowledge only once the APB end is in reset.
+    // Cleared at once, it could reach the APB end ahead of that reset and
     // complete a waiting access.
     always_ff @(posedge core_clk) begin
-        if (!release_sync) begin
+        if (!apb_reset_released_core || !release_sync) begin
             acknowledge_toggle <= 1'b0;
         end else if (perform) begin
             acknowledge_toggle <= ~acknowledge_toggle;
