@@ -353,8 +353,9 @@ strobe. A strobe sampled at one of the first four rising ``clk`` edges after
 ``rst_n`` is asserted asynchronously and released after two ``clk`` edges.
 Edge counts in this section from a change of ``rst_n`` or ``presetn`` hold
 when the pin changes outside the setup and recovery window of the edge that
-samples it and, for an assertion of ``rst_n``, at least one core period
-before the edge counted. Otherwise the event can come one edge later. While
+samples it and, for an assertion of ``rst_n``, earlier than the edge counted
+by at least the delay of the reset's path to the flops, which is bounded by
+one core period. Otherwise the event can come one edge later. While
 the core is in reset, every slice stops and clears its pipeline, and
 ``ENABLE``, ``STEPS_K``, the loader and memory BIST return to their reset
 values. Memory contents and the head registers are kept.

@@ -308,3 +308,36 @@ fault-scan-enable-spacing:
 	$(call expect_failure,scan_enable_spacing_early,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-scan-enable-spacing SCAN_ENABLE_SPACING_RTL=$(FAULTS_DIR)/early_scan_enable \
 	  SCAN_ENABLE_SPACING_WORK=$(FAULTS_DIR)/scan_enable_spacing,^FAIL scan_enable_spacing group_scan_enable changed at [0-9.]+ ns)
+
+# ============================================================================
+# Register file write enable at an APB reset
+# ============================================================================
+
+# The whole top from the RTL in Icarus, with the kit's cell and SRAM models
+# behind the wrappers, as in the four-state check. The bench watches the
+# register file's write enable by hierarchical reference, which the sign-off
+# bench may not do.
+RESET_WRITE_ENABLE_RTL     ?= .
+RESET_WRITE_ENABLE_WORK    ?= $(CHECKS_DIR)/reset_write_enable
+RESET_WRITE_ENABLE_SOURCES := $(shell python3 -c "import json; \
+                                print(' '.join(json.load(open('designs/iseq_top.json'))['files']))")
+
+.PHONY: check-reset-write-enable
+check-reset-write-enable:
+	@rm -rf "$(RESET_WRITE_ENABLE_WORK)"
+	@mkdir -p $(RESET_WRITE_ENABLE_WORK)
+	@[ -n "$(strip $(RESET_WRITE_ENABLE_SOURCES))" ] || { echo "FAIL reset_write_enable not run, no RTL files in designs/iseq_top.json"; exit 1; }
+	@python3 -c "import sys; sys.path.insert(0, 'scripts'); from pathlib import Path; \
+	  from check_scan_flush import prepare_cell_models; prepare_cell_models(Path(sys.argv[1]))" \
+	  $(RESET_WRITE_ENABLE_WORK)/models > $(RESET_WRITE_ENABLE_WORK)/models.log 2>&1 \
+	  || { echo "FAIL reset_write_enable not run, no cell models ($(RESET_WRITE_ENABLE_WORK)/models.log)"; exit 1; }
+	@iverilog -g2012 -gsupported-assertions -s reset_write_enable_tb -o $(RESET_WRITE_ENABLE_WORK)/reset_write_enable.vvp \
+	  tests/reset_write_enable_tb.sv $(addprefix $(RESET_WRITE_ENABLE_RTL)/,$(RESET_WRITE_ENABLE_SOURCES)) \
+	  $(RESET_WRITE_ENABLE_WORK)/models/cells.v $(RESET_WRITE_ENABLE_WORK)/models/fakeram_256x64.v \
+	  > $(RESET_WRITE_ENABLE_WORK)/compile.log 2>&1 \
+	  || { echo "FAIL reset_write_enable not run, iverilog failed ($(RESET_WRITE_ENABLE_WORK)/compile.log)"; exit 1; }
+	@log=$(RESET_WRITE_ENABLE_WORK)/run.log; \
+	timeout 600 vvp -n $(RESET_WRITE_ENABLE_WORK)/reset_write_enable.vvp > $$log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL) reset_write_enable " $$log \
+	  || echo "FAIL reset_write_enable not run, no verdict ($$log)"; \
+	[ $$status -eq 0 ] && grep -q "^PASS reset_write_enable " $$log

@@ -40,7 +40,7 @@ TOP_NETLIST=build/iseq_top/1_synth.v
 # ============================================================================
 
 # Checks in summary order
-CHECKS=(model_self_test four_state scan_enable_spacing
+CHECKS=(model_self_test four_state scan_enable_spacing reset_write_enable
         top_function slice_function
         slice_synth slice_global_place slice_floorplan slice_floorplan_fault slice_early
         top_synth top_early)
@@ -95,6 +95,7 @@ side_lane() {
     check model_self_test python3 model/iseq_model.py --self-test
     check four_state make check-four-state
     check scan_enable_spacing make check-scan-enable-spacing
+    check reset_write_enable make check-reset-write-enable
     signoff_check slice_function "$SIDE_CORES" signoff/iseq_slice.toml --only lock,design,bench
 }
 

@@ -92,7 +92,6 @@ module iseq_tb;
   logic        armed;
   int unsigned edges;
   int unsigned apb_edges;
-  int unsigned core_release_apb_edge;
   int          watchdog_us;
 
   // Sampling points, just ahead of each rising edge
@@ -137,11 +136,26 @@ module iseq_tb;
   logic [63:0] stream_words [128];
   logic [63:0] codebook     [4][CODEBOOK_USED];
 
-  // Reset and mode history, in samples
-  int          core_reset_apb_samples;
-  int          apb_reset_samples;
+  // Mode history, in samples
   int          mbist_samples;
   int          functional_samples;
+
+  // Reset history, in pclk edges counted before each change
+  int unsigned apb_fall_edge;
+  int unsigned apb_rise_edge;
+  int unsigned core_fall_edge;
+  int unsigned core_entry_edge;
+  int unsigned core_rise_edge;
+  logic        apb_fall_pending;
+  logic        core_fall_pending;
+  logic        apb_end_reset;
+  logic        short_pulse;
+  realtime     apb_edge_time;
+  realtime     apb_reset_fall_time;
+  realtime     reset_change_time;
+  realtime     core_fall_time;
+  event        apb_edge_counted;
+  event        apb_sampled;
 
   // Shift checking
   int unsigned test_edges;
@@ -174,6 +188,8 @@ module iseq_tb;
   // ==========================================================================
 
   // Core clock, 889 ps
+  localparam real CORE_PERIOD_NS = 0.889;
+
   initial begin
     clk = 1'b0;
     clock_sample = 1'b0;
@@ -230,7 +246,15 @@ module iseq_tb;
   end
 
   always @(posedge clk) edges++;
-  always @(posedge pclk) apb_edges++;
+  always @(posedge pclk) begin
+    apb_edges++;
+    apb_edge_time = $realtime;
+    if (armed && reset_change_time == $realtime) fail("bench: a reset pin changed at a rising pclk edge");
+    if (core_fall_pending && apb_edges == core_fall_edge + 1 && $realtime - core_fall_time < CORE_PERIOD_NS) begin
+      core_entry_edge = core_fall_edge + 5;
+    end
+    -> apb_edge_counted;
+  end
   always @(posedge test_clk) test_edges++;
 
   // ==========================================================================
@@ -312,9 +336,80 @@ module iseq_tb;
     end
   end
 
+  // ==========================================================================
+  // Resets seen from the pclk end
+  // ==========================================================================
+
+  // The pclk end leaves reset at the third rising pclk edge after presetn
+  // rises or the fifth after rst_n rises, whichever is later. After a core
+  // reset pulse with no rising pclk edge inside it may also leave at the
+  // sixth.
+  function automatic int unsigned apb_release_edge();
+    return apb_rise_edge + 3 > core_rise_edge + 5 ? apb_rise_edge + 3 : core_rise_edge + 5;
+  endfunction
+
+  task automatic note_reset_change();
+    reset_change_time = $realtime;
+    if (armed && apb_edge_time == $realtime) fail("bench: a reset pin changed at a rising pclk edge");
+  endtask
+
+  always @(negedge presetn) begin
+    note_reset_change();
+    apb_fall_edge = apb_edges;
+    apb_reset_fall_time = $realtime;
+    apb_fall_pending = 1'b1;
+  end
+
+  always @(posedge presetn) begin
+    note_reset_change();
+    apb_rise_edge = apb_edges;
+  end
+
+  always @(negedge rst_n) begin
+    note_reset_change();
+    core_fall_edge = apb_edges;
+    core_entry_edge = apb_edges + 4;
+    core_fall_time = $realtime;
+    core_fall_pending = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    note_reset_change();
+    core_rise_edge = apb_edges;
+    if (core_rise_edge == core_fall_edge) short_pulse = 1'b1;
+  end
+
+  // Whether the pclk end must be in reset at the edge ahead of this sample.
+  // An APB reset puts it there at once, and a core reset by the fourth
+  // rising edge after rst_n falls, or by the fifth when rst_n fell less than
+  // a core period ahead of the first.
   always @(posedge apb_sample) begin
-    core_reset_apb_samples = rst_n ? 0 : core_reset_apb_samples + 1;
-    apb_reset_samples = presetn ? 0 : apb_reset_samples + 1;
+    int unsigned edge_number;
+    edge_number = apb_edges + 1;
+    if (apb_fall_pending) apb_end_reset = 1'b1;
+    apb_fall_pending = 1'b0;
+    if (core_fall_pending && edge_number >= core_entry_edge) begin
+      apb_end_reset = 1'b1;
+      core_fall_pending = 1'b0;
+    end
+    if (presetn && rst_n && !core_fall_pending && edge_number > apb_release_edge()) begin
+      apb_end_reset = 1'b0;
+      short_pulse = 1'b0;
+    end
+    -> apb_sampled;
+  end
+
+  // pready and pslverr move only at rising pclk edges, and at once when
+  // presetn falls
+  always @(pready or pslverr) begin
+    if (armed && functional_samples > 64 && $realtime != apb_edge_time && $realtime != apb_reset_fall_time) begin
+      fail($sformatf("pready %0d and pslverr %0d changed between rising pclk edges", pready, pslverr));
+    end
+  end
+
+  always @(negedge presetn) begin
+    #0.001;
+    if (armed && functional_samples > 64 && !(pready && pslverr)) fail("pready and pslverr not high at once when presetn fell");
   end
 
   // Load stream source, holding each word until it is taken
@@ -449,12 +544,25 @@ module iseq_tb;
   // APB master
   // ==========================================================================
 
+  // Pins are driven at falling pclk edges, or 1 ns after rising edges when
+  // early is set
+  task automatic drive_point(input logic early);
+    if (early) begin
+      @(apb_edge_counted);
+      #1;
+    end
+    else begin
+      @(negedge pclk);
+    end
+  endtask
+
   // chain leaves psel high, so that the next access follows with no idle cycle
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             input logic [3:0] strobe, input logic chain,
-                            output logic [31:0] read_data, output logic error);
+                            output logic [31:0] read_data, output logic error,
+                            input logic early = 1'b0);
     int waited;
-    @(negedge pclk);
+    drive_point(early);
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -462,14 +570,13 @@ module iseq_tb;
     pwdata = data;
     pstrb = write ? strobe : 4'h0;
     pprot = 3'($urandom);
-    @(negedge pclk);
+    drive_point(early);
     penable = 1'b1;
     waited = 0;
     forever begin
-      @(posedge apb_sample);
-      if (armed && apb_reset_samples > 0 && pready && !pslverr) fail("APB access completed without pslverr during APB reset");
-      if (armed && (apb_reset_samples > 1 || core_reset_apb_samples > 2) && !(pready && pslverr)) begin
-        fail("pready and pslverr must be high in an access phase during reset");
+      @(apb_sampled);
+      if (armed && apb_end_reset && !(pready && pslverr)) begin
+        fail("pready and pslverr must be high in an access phase while the pclk end is in reset");
       end
       if (pready) break;
       waited++;
@@ -478,7 +585,7 @@ module iseq_tb;
     read_data = prdata;
     error = pslverr;
     if (!chain) begin
-      @(negedge pclk);
+      drive_point(early);
       psel = 1'b0;
       penable = 1'b0;
     end
@@ -517,16 +624,30 @@ module iseq_tb;
     if ((data & mask) != (wanted & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, wanted, mask));
   endtask
 
-  // The release of a core reset takes two pclk edges to reach the APB side,
-  // so an access whose setup phase is sampled at the third edge after rst_n
-  // rises is the first that must complete normally.
-  task automatic wait_core_release();
-    while (apb_edges < core_release_apb_edge + 2) @(posedge pclk);
+  // Returns at the rising edge ahead of the one at which the pclk end
+  // leaves reset, so that the next setup phase is sampled there. That
+  // access is the first that must complete normally. The first wait lets
+  // the reset history take a change made in this time step.
+  task automatic wait_release();
+    do @(apb_edge_counted); while (!presetn || !rst_n || apb_edges + 1 < apb_release_edge());
   endtask
 
+  // After a core reset pulse with no rising pclk edge inside, the access at
+  // the fifth edge may be refused once, because the release can come at the
+  // sixth.
   task automatic apb_expect_after_reset(input logic [11:0] address, input logic [31:0] wanted);
-    wait_core_release();
-    apb_expect(address, wanted);
+    logic [31:0] data;
+    logic        error;
+    logic        late;
+    wait_release();
+    late = short_pulse;
+    apb_access(1'b0, address, 32'd0, 4'h0, 1'b0, data, error);
+    if (error && late) begin
+      $display("NOTE access at the fifth pclk edge after a core reset pulse with no pclk edge inside refused");
+      apb_access(1'b0, address, 32'd0, 4'h0, 1'b0, data, error);
+    end
+    if (error) fail($sformatf("read of %h from the release edge on: pslverr 1, wanted 0", address));
+    if (data != wanted) fail($sformatf("register %h reads %h after the reset, expected %h", address, data, wanted));
   endtask
 
   // A write straight after the reset either takes effect or ends with
@@ -544,6 +665,17 @@ module iseq_tb;
       mirror_write(address, data, 4'hF);
       apb_expect(address, data);
     end
+  endtask
+
+  // A core reset that meets a write may let it complete with OKAY, if the
+  // core end performed it as rst_n fell, and leaves the reset value
+  // either way.
+  task automatic apb_write_across_reset(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic        error;
+    apb_access(1'b1, address, data, 4'hF, 1'b0, ignored, error);
+    if (error) $display("NOTE write of %h to %h met by a core reset ended with pslverr", data, address);
+    else $display("NOTE write of %h to %h met by a core reset ended with OKAY", data, address);
   endtask
 
   task automatic check_status(input logic [31:0] wanted, input logic [31:0] mask);
@@ -645,7 +777,6 @@ module iseq_tb;
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
-    core_release_apb_edge = apb_edges;
     enable_register = 8'h00;
     enabled = 8'h00;
     for (int slice = 0; slice < SLICES; slice++) steps_register[slice] = 16'd0;
@@ -680,7 +811,19 @@ module iseq_tb;
     armed = 1'b0;
     edges = 0;
     apb_edges = 0;
-    core_release_apb_edge = 0;
+    apb_fall_edge = 0;
+    apb_rise_edge = 0;
+    core_fall_edge = 0;
+    core_entry_edge = 4;
+    core_rise_edge = 0;
+    apb_fall_pending = 1'b0;
+    core_fall_pending = 1'b0;
+    apb_end_reset = 1'b1;
+    short_pulse = 1'b0;
+    apb_edge_time = -1.0;
+    apb_reset_fall_time = -1.0;
+    reset_change_time = -1.0;
+    core_fall_time = -1.0;
     rst_n = 1'b0;
     presetn = 1'b0;
     paddr = 12'd0;
@@ -706,8 +849,6 @@ module iseq_tb;
     load_taken = 1'b0;
     load_bubbles = 1'b0;
     batch_words = 0;
-    core_reset_apb_samples = 0;
-    apb_reset_samples = 0;
     mbist_samples = 0;
     functional_samples = 0;
     test_edges = 0;
@@ -739,7 +880,7 @@ module iseq_tb;
     rst_n = 1'b1;
     @(negedge pclk);
     presetn = 1'b1;
-    repeat (3) @(posedge pclk);
+    wait_release();
   endtask
 
   // ==========================================================================
@@ -905,6 +1046,8 @@ module iseq_tb;
     int          taken_before;
     int unsigned release_edge;
     logic [31:0] data;
+    logic        error;
+    logic [63:0] entry;
 
     // A header waits at the port through the power-up reset
     load_next = group_start(0);
@@ -920,7 +1063,7 @@ module iseq_tb;
       begin
         @(negedge pclk);
         presetn = 1'b1;
-        repeat (2) @(posedge pclk);
+        wait_release();
         apb_expect(ADDRESS_ID, ID_VALUE);
       end
     join
@@ -937,11 +1080,11 @@ module iseq_tb;
         wait (penable);
         #3;
         presetn = 1'b0;
-        #12;
+        #11.5;
         presetn = 1'b1;
       end
     join
-    repeat (2) @(posedge pclk);
+    wait_release();
     apb_write(steps_address(3), 32'h0033);
     apb_expect(steps_address(3), 32'h0033);
 
@@ -956,7 +1099,7 @@ module iseq_tb;
         presetn = 1'b1;
       end
     join
-    repeat (2) @(posedge pclk);
+    wait_release();
     apb_expect(steps_address(4), {16'd0, steps_register[4]});
 
     // Core reset alone while streaming, then a header and an APB access at once
@@ -1016,19 +1159,19 @@ module iseq_tb;
 
     // Core reset pulses of 3 ns during pending writes
     fork
-      apb_write(steps_address(6), 32'h1234, 4'hF, 1'b1);
+      apb_write_across_reset(steps_address(6), 32'h1234);
       begin
         wait (penable);
-        #2;
+        #1.5;
         core_reset(3.0);
       end
     join
     apb_expect_after_reset(steps_address(6), 32'd0);
     fork
-      apb_write(ADDRESS_ENABLE, 32'hFF, 4'hF, 1'b1);
+      apb_write_across_reset(ADDRESS_ENABLE, 32'hFF);
       begin
         wait (penable);
-        #12;
+        #11.5;
         core_reset(3.0);
       end
     join
@@ -1040,6 +1183,53 @@ module iseq_tb;
     core_edges(4);
     core_reset(3.0);
     apb_expect_after_reset(steps_address(6), 32'd0);
+    check_registers();
+
+    // An APB reset alone in a write of STEPS_3 that changes both bytes
+    // leaves the old or the new value, never a mix
+    for (int round = 0; round < 4; round++) begin
+      apb_write(steps_address(3), 32'h00FF);
+      fork
+        apb_access(1'b1, steps_address(3), 32'h0100, 4'hF, 1'b0, data, error, 1'b1);
+        begin
+          wait (penable);
+          #(0.3 + 1.5 * round);
+          presetn = 1'b0;
+          #15;
+          presetn = 1'b1;
+        end
+      join
+      if (!error) fail("a write met by an APB reset ended without pslverr");
+      wait_release();
+      apb_read(steps_address(3), data);
+      if (data != 32'h00FF && data != 32'h0100) fail($sformatf("STEPS_3 reads %h after an APB reset in a write of 0100 over 00FF", data));
+      $display("NOTE APB reset %0.1f ns into the access phase left STEPS_3 at %h", 0.3 + 1.5 * round, data);
+      steps_register[3] = data[15:0];
+    end
+
+    // Core reset pulses with no clk edge inside, while every slice streams.
+    // Every bus must stay idle from the first clk edge after the fall until
+    // the next strobe. Slices 2 to 7 hold streams of 40 steps, which the
+    // reset cuts short before their end, so their count of 300 is never
+    // reached.
+    for (int round = 0; round < 5; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        entry = stream_entry(slice == 5 ? 8 : slice);
+        apb_write(steps_address(slice), 32'd300);
+        stream_base[slice] = int'(entry[23:0]);
+        stream_period[slice] = int'(entry[47:32]);
+        stream_steps[slice] = 300;
+      end
+      set_enable(8'hFF);
+      strobe();
+      core_edges(36 + round);
+      @(posedge clk);
+      #0.1;
+      core_reset(0.1 + 0.075 * round);
+      core_edges(40);
+      apb_expect_after_reset(ADDRESS_ENABLE, 32'd0);
+      check_status(32'h0000_0000, 32'hFFFF_FFFF);
+    end
     check_registers();
   endtask
 
@@ -1123,6 +1313,30 @@ module iseq_tb;
     mirror_write(steps_address(1), 32'h2222, 4'hF);
     apb_access(1'b0, ADDRESS_ID, 32'd0, 4'h0, 1'b0, data, error);
     if (error || data != ID_VALUE) fail($sformatf("back-to-back read of ID gave %h", data));
+    check_registers();
+
+    // A core reset in the access phase of a read of STATUS or a write of
+    // STEPS_3, with pready and pslverr watched at the pins. The master
+    // drives 1 ns after rising edges here, so that rst_n falls at phases
+    // across the pclk cycle before the first edge of the access phase. The
+    // core end may have performed the access before the fall, so OKAY is
+    // allowed ahead of the edge from which the pclk end must be in reset.
+    for (int round = 0; round < 8; round++) begin
+      fork
+        begin
+          if (round % 2 == 0) apb_access(1'b0, ADDRESS_STATUS, 32'd0, 4'h0, 1'b0, data, error, 1'b1);
+          else apb_access(1'b1, steps_address(3), 32'h0BEE, 4'hF, 1'b0, data, error, 1'b1);
+          if (error) $display("NOTE access met by a core reset %0.1f ns into its access phase ended with pslverr", 0.2 + 1.2 * round);
+          else $display("NOTE access met by a core reset %0.1f ns into its access phase ended with OKAY", 0.2 + 1.2 * round);
+        end
+        begin
+          wait (penable);
+          #(0.2 + 1.2 * round);
+          core_reset(30.0);
+        end
+      join
+      apb_expect_after_reset(steps_address(3), 32'd0);
+    end
     check_registers();
   endtask
 
@@ -1651,7 +1865,7 @@ module iseq_tb;
       else send_batch();
       load_bubbles = 1'b1;
       wait_load();
-      wait_core_release();
+      wait_release();
       check_status(32'h0000_0000, 32'h0003_FFFF);
       play_stream(2 + round);
     end
@@ -1661,7 +1875,7 @@ module iseq_tb;
     enabled = 8'hFF;
     core_reset(10.0);
     strobe(4);
-    wait_core_release();
+    wait_release();
     core_edges(20);
     check_status(32'h0000_0000, 32'h0703_FFFF);
 
@@ -1676,7 +1890,7 @@ module iseq_tb;
     // A core reset during the run starts it again when the reset ends
     core_reset(10.0);
     start_edge = edges;
-    wait_core_release();
+    wait_release();
     check_status(32'h0100_0000, 32'h0703_FFFF);
 
     // Registers read and written, and a strobe, while memory BIST runs.

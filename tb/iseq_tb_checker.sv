@@ -64,6 +64,7 @@ module iseq_tb_checker
   logic        counted;
   logic        stopped;
   logic        scrambled;
+  logic        reset_fell;
   int          reset_samples;
 
   // Expected stream
@@ -295,12 +296,16 @@ module iseq_tb_checker
     counted = 1'b0;
     reset_samples = 0;
     scrambled = 1'b0;
+    reset_fell = 1'b0;
     busy = 1'b0;
     remaining = 0;
     worst_rate = -1;
     worst_latency = -1;
     opening_gaps = '0;
   end
+
+  // A pulse of rst_n between two samples counts as a reset sample
+  always @(negedge rst_n) reset_fell = 1'b1;
 
   // Scan flops shift in test mode, so the bus is not judged there, and the
   // slice state stays unknown after it until a core reset clears the
@@ -313,7 +318,7 @@ module iseq_tb_checker
         reset_samples = 0;
         halt();
       end
-      else if (!rst_n) begin
+      else if (!rst_n || reset_fell) begin
         reset_samples++;
         if (reset_samples == 1 && !scrambled) take_instruction();
         else if (reset_samples > 1 && inst_valid) begin
@@ -334,6 +339,7 @@ module iseq_tb_checker
       end
       publish();
     end
+    reset_fell = 1'b0;
   end
 
 endmodule
