@@ -33,7 +33,7 @@ $(TOP_DIR)/8_0_route.odb: $(TOP_DIR)/7_cts.odb $(call stamp,top_route)
 # session after the extraction's. Where detailed routing finds a pin
 # without an access point (DRT-1231), the stage runs again with that pin's
 # nets routed again too, up to ECO_TRIES times.
-ECO_TRIES    := 4
+ECO_TRIES    := 6
 $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_0_route.odb $(call stamp,top_eco)
 	DESIGN=iseq_top BUILD_DIR=$(abspath $(TOP_DIR)) $(OPENROAD) flow/iseq_top/eco_extract.tcl \
 	  2>&1 | tee $(TOP_DIR)/8_1_extract.log

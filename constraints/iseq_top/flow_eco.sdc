@@ -133,5 +133,22 @@ foreach {group inputs} {
     }
 }
 
+# The functional budgets of clk also stand on the flat reference. In run
+# T28 the slices' registers stood up to 6.8 ps late against their groups,
+# the flat mean lay later than the top's own, and flat timing missed setup
+# from load_valid by 6.9 ps where this repair, on the top's own reference
+# alone, had left +0.6 ps. The reference register is up to its offset from
+# the flat mean, by which each budget here is widened.
+set flat_reference [at_flat_mean_arrival clk]
+set widening $::flat_reference_offset(clk)
+set core_inputs  [get_ports {load_valid load_data cycle_start}]
+set bus_outputs  [get_ports {inst*_data inst*_valid}]
+set_input_delay  {*}$flat_reference -max [expr {445.0 + $widening}] -add_delay $core_inputs
+set_input_delay  {*}$flat_reference -min [expr {-$widening}]        -add_delay $core_inputs
+set_output_delay {*}$flat_reference -max [expr {445.0 + $widening}] -add_delay [get_ports load_ready]
+set_output_delay {*}$flat_reference -min [expr {-$widening}]        -add_delay [get_ports load_ready]
+set_output_delay {*}$flat_reference -max [expr {355.0 + $widening}] -add_delay $bus_outputs
+set_output_delay {*}$flat_reference -min [expr {-$widening}]        -add_delay $bus_outputs
+
 # The slice views' early derate, as sign-off reads it
 source [file dirname [info script]]/slice_view_derates.sdc

@@ -212,12 +212,73 @@ if {[info commands apply_stock_settings] eq ""} {
       }
     }
   }
+  # In run T28 the route stage's detailed routing left five M8 segments on
+  # one repair buffer's net although the routing layers ended at M7 here.
+  # Nets that reach above the limit are therefore listed, stripped of their
+  # wires and of any guide above it, and routed once more.
   rename detailed_route stock_detailed_route
   proc detailed_route {args} {
     global max_routing_layer
     set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+    set block [ord::get_db_block]
+    set limit [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
+    puts [format "Detailed routing between levels %d and %d, %d guides above %s" \
+      [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [guides_above $limit] $max_routing_layer]
     stock_detailed_route {*}$args
+    set nets [nets_above $limit]
+    if {[llength $nets] == 0} {
+      return
+    }
+    puts "Nets above $max_routing_layer, routed again: [lmap net $nets {$net getName}]"
+    foreach net $nets {
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > $limit} {
+          odb::dbGuide_destroy $guide
+        }
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    stock_detailed_route {*}$args
+    set nets [nets_above $limit]
+    if {[llength $nets] > 0} {
+      error "Nets still routed above $max_routing_layer: [lmap net $nets {$net getName}]"
+    }
   }
+}
+
+proc guides_above {limit} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $limit} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc nets_above {limit} {
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                          $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
+  return $nets
 }
 
 # Setup slack at global route below which detailed routing is not started
