@@ -1239,7 +1239,12 @@ module iseq_tb;
     logic [3:0]  strobe_bits;
     logic        error;
     logic [11:0] unmapped [12];
+    real         fall_delays [4];
+    realtime     ended;
+    string       access_name;
+    string       outcome;
     unmapped = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h060, 12'h064, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFF8, 12'hFFC};
+    fall_delays = '{0.5, 2.0, 5.0, 8.0};
     power_up();
 
     // Reset values
@@ -1336,6 +1341,42 @@ module iseq_tb;
         end
       join
       apb_expect_after_reset(steps_address(3), 32'd0);
+    end
+
+    // A core reset after the core end has performed a read of ID or a
+    // write of STEPS_3. rst_n falls in the pclk cycle after the first edge
+    // of the access phase, which is a period after the setup edge that
+    // handed the access over, and before the acknowledge can return.
+    // Either outcome is allowed, but an OKAY read must carry ID.
+    foreach (fall_delays[index]) begin
+      for (int write = 0; write < 2; write++) begin
+        fork
+          begin
+            if (write == 0) apb_access(1'b0, ADDRESS_ID, 32'd0, 4'h0, 1'b0, data, error, 1'b1);
+            else apb_access(1'b1, steps_address(3), 32'h0BEE, 4'hF, 1'b0, data, error, 1'b1);
+            ended = $realtime;
+          end
+          begin
+            wait (penable);
+            @(apb_edge_counted);
+            #(fall_delays[index]);
+            core_reset(30.0);
+          end
+        join
+        access_name = "write of STEPS_3";
+        if (write == 0) access_name = "read of ID";
+        outcome = "OKAY";
+        if (error) outcome = "pslverr";
+        if (ended < core_fall_time) outcome = {outcome, " ahead of the reset"};
+        $display("NOTE %s performed before a core reset %0.1f ns after the first access edge ended with %s",
+                 access_name, fall_delays[index], outcome);
+        if (write == 0 && !error && data != ID_VALUE) begin
+          fail($sformatf("read of ID ended with OKAY at a core reset %0.1f ns after the first access edge, data %h",
+                         fall_delays[index], data));
+        end
+        if (write == 0) apb_expect_after_reset(ADDRESS_ID, ID_VALUE);
+        else apb_expect_after_reset(steps_address(3), 32'd0);
+      end
     end
     check_registers();
   endtask
