@@ -10,7 +10,10 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it. They worked concrete cases through the plan
 and reported only faults that they could show. Rows R1 to R10 come from the
 review of the architecture plan, and rows R11 to R15 from a second review of
-the revised plan. The design specification already includes every fix. The
+the revised plan. Rows R16 to R18 were found after layout by simulation of
+short resets, and rows R19 to R23 come from a review of the revised reset
+handshake against the requirements and the plan alone. The design
+specification already includes every fix. The
 failing cases are listed in the following table.
 
 .. list-table::
@@ -183,6 +186,87 @@ failing cases are listed in the following table.
        ``shift_phase`` output shows the phase.
      - bench run ``test=shift``, checking ``shift_phase``
      - T27, S16
+   * - R16
+     - ``rst_n`` falls 100 ps after a ``clk`` edge and rises before the next
+       one while every slice streams. The bus registers leave reset at the
+       third edge, two register stages before the slices, and six of eight
+       buses carry one instruction of the old stream.
+     - serious
+     - Each bus register holds its valid bit low until the slice's own
+       reset register, one stage behind the spine's, has cleared the
+       slice's outputs.
+     - bench run ``test=resets``, five such pulses
+     - pending
+   * - R17
+     - ``rst_n`` alone falls while an access waits for ``pready``.
+       ``pready`` and ``pslverr`` rise at once, between ``pclk`` edges,
+       through two gates of unbounded skew, so the master can take OKAY
+       with stale ``prdata``.
+     - serious
+     - ``rst_n`` reaches the ``pclk`` end through a capture synchronizer
+       and a two-flop synchronizer, and the core end clears its acknowledge
+       only once the ``pclk`` end is in reset.
+     - every bench run, which fails on any change of the pair off a rising
+       ``pclk`` edge, and eight such accesses in ``test=registers``
+     - pending
+   * - R18
+     - ``presetn`` falls in the ``clk`` cycle in which the core end performs
+       a write of ``STEPS_3``. The write enable, cleared through the core
+       end's reset synchronizer, falls inside the setup window of the 16
+       register flops and can leave a mix of old and new bits.
+     - serious
+     - The write enable and the MBIST start pulse come from the perform
+       flop alone.
+     - ``make check-reset-write-enable``, STEPS_3, ``ENABLE`` and
+       ``MBIST_CTRL`` writes
+     - pending
+   * - R19
+     - A read is performed, then ``rst_n`` falls before the acknowledge has
+       crossed back. If the core end's response register were reset, the
+       access would end with OKAY and zero data.
+     - serious
+     - The response register is loaded in the perform cycle and has no
+       reset, and the specification says so.
+     - bench run ``test=registers``, a read of ``ID`` met by a core reset
+       at four times after its perform cycle, whose OKAY must carry the
+       identification value
+     - pending
+   * - R20
+     - An access performed before a core reset can still end with OKAY, and
+       a disable so written stops a slice before the reset, so "ends with
+       ``pslverr`` and has no effect" was false.
+     - minor
+     - Interface 7.3 and 7.4 give both outcomes.
+     - bench run ``test=registers``, accepting either outcome
+     - pending
+   * - R21
+     - After an odd number of accesses, a short ``presetn`` pulse kept the
+       ``pclk`` end in reset past the third edge, because the acknowledge
+       was cleared only through the ``pclk`` end's release flag.
+     - minor
+     - ``presetn`` clears the acknowledge at once through a reset
+       synchronizer of its own in the core domain.
+     - bench run ``test=resets``, release edge after each APB reset
+     - pending
+   * - R22
+     - ``rst_n`` falls 50 ps before a ``clk`` edge. The reset path to the
+       farthest bus register is longer, so that flop can still load a valid
+       bit at that edge.
+     - minor
+     - The reset path is bounded to one core period, and interface 7.1
+       states that an edge count from a reset pin can then come one edge
+       later.
+     - sign-off's timing of the reset path (``reset_bound``)
+     - pending
+   * - R23
+     - With ``clk`` stopped across a release, the outcome depends on the
+       acknowledge's parity, which the pins do not show.
+     - minor
+     - No change. ``clk`` must run at each release, as the integration
+       notes require, and the interface gives the outcome with ``clk``
+       stopped.
+     - ``make probe-apb-reset-clock`` (not a pass or fail check)
+     - pending
 
 The last column names the run that last passed each covering test. S16
 and T27 are the whole run of ``make signoff`` at commit 2f2df51, from a
