@@ -118,6 +118,13 @@ if {[info commands repair_timing_only] eq ""} {
     if {"-hold" ni $args} {
       return [repair_timing_only {*}$args]
     }
+    # Hold repair keeps the setup margin. At T29's global route it added
+    # delay on the load stream inputs, whose capture registers read 99 ps
+    # after the budgets' reference at FF and 49 ps before it at SS, and
+    # setup fell from +31.6 to -25.0 ps.
+    if {"-setup_margin" ni $args} {
+      lappend args -setup_margin $::setup_margin
+    }
     unset_dont_use [get_lib_cells $::hold_delay_cells]
     try {
       repair_timing_only {*}$args
