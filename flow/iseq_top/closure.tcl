@@ -220,37 +220,82 @@ if {[info commands apply_stock_settings] eq ""} {
     }
   }
   # In run T28 the route stage's detailed routing left five M8 segments on
-  # one repair buffer's net although the routing layers ended at M7 here.
-  # Nets that reach above the limit are therefore listed, stripped of their
-  # wires and of any guide above it, and routed once more.
+  # one repair buffer's net although the routing layers ended at M7 here,
+  # and in T29b it joined two M7 tracks of one net through M8 via pads
+  # (two V7 vias, no M8 wire). The router takes layers above its top one
+  # for such jogs. Nets that reach above the limit are therefore listed,
+  # stripped of their wires and of any guide above it, and routed again
+  # with the layers above the limit obstructed around their pins, wider at
+  # each pass.
   rename detailed_route stock_detailed_route
   proc detailed_route {args} {
     global max_routing_layer
     set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
     set block [ord::get_db_block]
-    set limit [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
+    set tech  [ord::get_db_tech]
+    set limit [[$tech findLayer $max_routing_layer] getRoutingLevel]
     puts [format "Detailed routing between levels %d and %d, %d guides above %s" \
       [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [guides_above $limit] $max_routing_layer]
     stock_detailed_route {*}$args
-    set nets [nets_above $limit]
-    if {[llength $nets] == 0} {
-      return
-    }
-    puts "Nets above $max_routing_layer, routed again: [lmap net $nets {$net getName}]"
-    foreach net $nets {
-      foreach guide [$net getGuides] {
-        if {[[$guide getLayer] getRoutingLevel] > $limit} {
-          odb::dbGuide_destroy $guide
-        }
+    foreach margin {5.0 20.0 60.0} {
+      set nets [nets_above $limit]
+      if {[llength $nets] == 0} {
+        return
       }
-      odb::dbWire_destroy [$net getWire]
+      puts "Nets above $max_routing_layer, routed again with the layers above obstructed within $margin um of their pins: [lmap net $nets {$net getName}]"
+      set obstructions {}
+      foreach net $nets {
+        foreach guide [$net getGuides] {
+          if {[[$guide getLayer] getRoutingLevel] > $limit} {
+            odb::dbGuide_destroy $guide
+          }
+        }
+        set box [pin_box $net $margin]
+        foreach layer [$tech getLayers] {
+          if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
+            lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+          }
+        }
+        odb::dbWire_destroy [$net getWire]
+      }
+      stock_detailed_route {*}$args
+      foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+      }
     }
-    stock_detailed_route {*}$args
     set nets [nets_above $limit]
     if {[llength $nets] > 0} {
       error "Nets still routed above $max_routing_layer: [lmap net $nets {$net getName}]"
     }
   }
+}
+
+# The box around a net's pins, widened by margin um on each side and held
+# inside the die
+proc pin_box {net margin} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set x0 [$die xMax]
+  set y0 [$die yMax]
+  set x1 [$die xMin]
+  set y1 [$die yMin]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  list [expr {max([$die xMin], $x0 - $reach)}] [expr {max([$die yMin], $y0 - $reach)}] \
+       [expr {min([$die xMax], $x1 + $reach)}] [expr {min([$die yMax], $y1 + $reach)}]
 }
 
 proc guides_above {limit} {
