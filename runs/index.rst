@@ -68,6 +68,9 @@ S16   slice  2f2df51, whole run    sign-off         +14.4    0       +11.5    0 
 T27   top    2f2df51, whole run    route, sign-off  +22.64   0       +3.87    0           0    1,810     10,735
 S17   slice  0caea63, whole run    sign-off         +2.8     0       +11.7    0           0    7,260     25,039
 T28   top    0caea63, whole run    route, FAIL      +0.6     0       +4.72    0           0    1,778     10,311
+S18   slice  3462e0e, as S17       sign-off         +2.39    0       +11.7    0           0    7,260     25,039
+T29a  top    62eaf7b               global route     -25.0    -0.079  -38.9    --          --   1,824     10,828
+T29b  top    08bcf38               route, stopped   -15.4    --      -38.9    0           --   --        --
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -98,6 +101,10 @@ S17's figures are sign-off's, from the whole run at 0caea63 from a clean
 clone. T28's are sign-off's from the same run,
 which reads SIGNOFF FAIL on routing (one net on M8); its area is
 sign-off's cell area.
+S18's figures are sign-off's, from the slice built at 3462e0e in the
+clone of the T29 tries (its inputs equal S17's). T29a's and T29b's are the
+route stage's at global route after repair; T29a's area is OpenROAD's
+design area there.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -145,3 +152,5 @@ Records:
 * S17 and T28: the whole run at commit 0caea63, with the slice's scan
   enable in the shift window and the shared stage steps; the top's
   placement repeatability and the ECO's hold bound
+* S18, T29a, T29b and T29c: the reset repairs laid out, the route stage's
+  setup floor and a net joined through M8 via pads

@@ -60,36 +60,42 @@ table that name an earlier run keep that run's figure.
   group's chains now enter its first slice through an AND cell held open by
   `test_mode`, because T7's equivalence checks found the scan inputs of
   slices 0 to 3 driven by the top's stitched flops instead of their RTL
-  drivers (32 pins). The RTL is frozen again at commit ea39ebb, which made
-  that change.
+  drivers (32 pins). The RTL was frozen again at commit ea39ebb, which made
+  that change. The reset mends (commits 9615378 and 8001c44) are the
+  second such change, from a failing simulation of short resets and a
+  review of the revised handshake.
 
-**The head's flow is not yet signed off as a whole.** Commit 0caea63
-changes the slice's flow constraints (its scan enable is timed in the
-shift window, not at the core clock) and moves the stage scripts' shared
-steps into procedures. Its whole run, from a clean clone at 12 threads,
-is recorded as S17 and T28 (runs/t28_whole_run.rst):
+**The head is not signed off.** Since release 1.0 the top's RTL has been
+changed to mend three reset faults (design review, rows R16 to R18): a
+core reset pulse with no `clk` edge inside let one instruction of the old
+stream out on six buses, `pready` and `pslverr` changed between `pclk`
+edges when `rst_n` fell, and an APB reset could tear a register write. The
+bus registers now hold their valid bits low until the slices' own reset
+has cleared the slices' outputs, `rst_n` reaches the APB end only through
+`pclk` flops, and the register file's write enable comes from the
+bridge's perform flop alone. The bench checks each case, and each check
+was seen failing on the RTL before the mend (runs/t29_whole_run.rst). The
+slice's RTL is unchanged. `mbist_mode` is now judged by the crossing check
+as a synchronized crossing.
 
-- S17, the slice, reads SIGNOFF PASS with 27 checks passed (setup
-  +2.8 ps, hold +11.7 ps, 24.70 mW), and `signoff run --release` passes
-  on it (28 checks), run in the run's clone with the run's own
-  runs/signoff.csv, which is not committed. Its setup margin is thinner than S16's +14.4 ps; the
-  open list gives the path.
-- T28, the top, reads SIGNOFF FAIL with 28 checks passed and one
-  failed: one repeater net (`net3305`) has five segments on M8, above the
-  top's signal layers (M7). They are already in the route stage's
-  database (`8_0_route.odb`), so the route stage's detailed routing put
-  them there despite the closure settings' M7 limit; why was not traced.
-  The ECO stage met DRT-1231 three times and routed in its fourth and
-  last try. Its slack passes, but setup at the load
-  stream inputs fell from +22.64 ps (T27) to +0.6 ps, and flat timing
-  fails setup there by 6.9 ps (func, SS, `u_loader.record_address[5]`):
-  the slices' registers came out of the tree stage 0.7 to 6.8 ps late
-  against their groups, where T27's were early, so the flat reference
-  lies later than the top's own. Every other project check passes
-  (hold buffers: slice 4.39%, top 4.93%; shift-group offsets 45.6 ps).
+The laid-out top at the head is not signed off yet:
 
-Until a whole run of the head passes at both levels, release 1.0 stays
-the block as commit 2f2df51 builds it.
+- S17 and T28 (commit 0caea63, runs/t28_whole_run.rst): the slice reads
+  SIGNOFF PASS (setup +2.8 ps); the top reads SIGNOFF FAIL on one net
+  routed on M8, above its signal layers, and flat timing misses setup by
+  6.9 ps at `u_loader.record_address[5]`.
+- S18 and T29 (this RTL, runs/t29_whole_run.rst): S18 repeats S17's
+  inputs and reads SIGNOFF PASS with 27 checks passed (setup +2.39 ps,
+  hold +11.7 ps, 24.70 mW). The top's first two tries stopped in the
+  route stage: T29a at the stage's setup floor (-25.0 ps, hold delay on
+  the load stream inputs), T29b because detailed routing joined two M7
+  tracks of one net through M8 via pads. Each cause has a fix in the
+  flow. T29c, the third try with both fixes (commit 22c089b), had not
+  finished when this was written.
+
+signoff/pending lists the top's misses. Until a whole run of the head
+passes at both levels, release 1.0 stays the block as commit 2f2df51
+builds it.
 
 Closed:
 
@@ -121,19 +127,32 @@ Closed:
   commit 7f5d61a, within the 20-minute aim. At 3 cores beside a whole
   run it takes 25 to 29 minutes; 12 of 12 passed so at commits b472329,
   8a6d878 and 0caea63.
+  At commit 08bcf38, with the reset checks added, 13 of 13 passed in
+  21 minutes at 3 cores beside a whole run, under an empty HOME.
   On a clean clone of commit 03a1f83 with a planted fault (the reference
   model exits at import), `.ci/run` reported `FAIL model_self_test`, ran
   the other 11 checks to the end and exited with status 2.
 
-Open (none of these is a sign-off item, so signoff/pending stays empty;
-the bench has no open item, so there is no tb/pending):
+Open (the sign-off items are listed in signoff/pending; the bench has
+no open item, so there is no tb/pending):
 
-- `clk` must run at the release of `rst_n` and of `presetn` and for three
-  `pclk` periods after it. With `clk` stopped across a release, after an
-  even number of APB accesses, the APB bridge's core end stays in reset
-  and the next access waits without `pready` until the next reset with
-  `clk` running (`make probe-apb-reset-clock`). The RTL is frozen, so the
-  integration notes (section 7) give this as a rule for integration.
+- The top at the head has no finished whole run (above). The route
+  stage's fix for nets taken above M7 obstructs M8 and M9 around such a
+  net's pins for a second routing; it had not completed a route when this
+  was written. The loader's clock, through a 228 um level of group 3's
+  tree on M4, reads 99 ps late at FF and 49 ps early at SS against the
+  input budgets' reference on global-route parasitics; hold repair now
+  keeps the setup margin, and the tree there was not changed.
+- `clk` must run from each reset until three `clk` edges after the APB
+  bridge's `pclk` end has left reset, at most six `pclk` periods after the
+  release. With `clk` stopped across a release, after an even number of
+  APB accesses, the bridge's core end stays in reset and the next access
+  waits without `pready` until the next reset with `clk` running (`make
+  probe-apb-reset-clock`). The integration notes (section 7) give this as
+  a rule for integration.
+- At a core reset an access that the core end has already performed may
+  end with OKAY (interface specification, section 7.4); the reset then
+  clears what it wrote.
 - The ECO stage's first detailed routing stopped at DRT-1231 in every run
   from T22 to T26 and was routed clean by the stage's retry. In T27 it did
   not occur; in T28 it stopped three tries, each on a scan pin (SE or SI)
