@@ -111,7 +111,25 @@ after each pass (commit 22c089b). A net still above M7 stops the stage.
 T28's ``net3305`` with five M8 segments is likely the same behaviour; it
 was not read again.
 
-4 T29c
+4 The crossing check on mbist_mode
+==================================
+
+With ``mbist_mode`` under a synchroniser entry, ``signoff run --only
+crossings`` on the top's placed database of this RTL (a scratch copy of
+the configuration pointing at ``6_place.odb`` and the placed slice views,
+outside the repository) read::
+
+    PASS  crossings    15 of 15 items passed, 32 s
+            note: listed with a reason, and not verified: static/test_mode
+
+and its table gives, in func, ``mbist_mode`` into
+``u_mbist_mode_sync.first_stage`` on ``clk`` under
+``synchroniser/mbist_mode``. The new reset synchronizers of the APB bridge
+(``u_core_reset_capture`` on ``pclk``, ``u_apb_reset_core_sync`` on
+``clk``) are taken by the reset entry. The whole run's own crossing check
+had not run when this was written.
+
+5 T29c
 ======
 
 T29c, the third try at 22c089b, had not finished when this record was
