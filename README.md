@@ -53,7 +53,7 @@ table that name an earlier run keep that run's figure.
   run, and both levels' timing models agree with flat timing of their
   own netlists on every checked arc (top 33 of 33, slice 27 of 27). The
   excerpt of its reports is runs/t27_handoff_excerpt.txt.
-- signoff/pending is empty. `signoff run --release` passes at both levels
+- signoff/pending was empty at the release. `signoff run --release` passed at both levels
   on the run's build folder at commit 8a6d878 (slice 28 checks, top 30).
 - The RTL was frozen at commit 0c3f0d7. Later RTL changes need a reason from
   a report, a review or a failing test. One has been made since: each
@@ -73,8 +73,8 @@ edges when `rst_n` fell, and an APB reset could tear a register write. The
 bus registers now hold their valid bits low until the slices' own reset
 has cleared the slices' outputs, `rst_n` reaches the APB end only through
 `pclk` flops, and the register file's write enable comes from the
-bridge's perform flop alone. The bench checks each case, and each check
-was seen failing on the RTL before the mend (runs/t29_whole_run.rst). The
+bridge's perform flop alone. The bench and `make check-reset-write-enable`
+check these cases, and each check was seen failing on the RTL before the mend (runs/t29_whole_run.rst). The
 slice's RTL is unchanged. `mbist_mode` is now judged by the crossing check
 as a synchronized crossing.
 
