@@ -71,6 +71,7 @@ T28   top    0caea63, whole run    route, FAIL      +0.6     0       +4.72    0 
 S18   slice  3462e0e, as S17       sign-off         +2.39    0       +11.7    0           0    7,260     25,039
 T29a  top    62eaf7b               global route     -25.0    -0.079  -38.9    --          --   1,824     10,828
 T29b  top    08bcf38               route, stopped   -15.4    --      -38.9    0           --   --        --
+T29c  top    22c089b               route, stopped   -15.3    --      -39.0    0           --   --        --
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -102,7 +103,7 @@ clone. T28's are sign-off's from the same run,
 which reads SIGNOFF FAIL on routing (one net on M8); its area is
 sign-off's cell area.
 S18's figures are sign-off's, from the slice built at 3462e0e in the
-clone of the T29 tries (its inputs equal S17's). T29a's and T29b's are the
+clone of the T29 tries (its inputs equal S17's). T29a's to T29c's are the
 route stage's at global route after repair; T29a's area is OpenROAD's
 design area there.
 Area is OpenROAD's design area after placement. The slice's includes its
@@ -153,4 +154,4 @@ Records:
   enable in the shift window and the shared stage steps; the top's
   placement repeatability and the ECO's hold bound
 * S18, T29a, T29b and T29c: the reset repairs laid out, the route stage's
-  setup floor and a net joined through M8 via pads
+  setup floor and a net that the router joins through M8 via pads

@@ -132,5 +132,29 @@ had not run when this was written.
 5 T29c
 ======
 
-T29c, the third try at 22c089b, had not finished when this record was
-last written.
+The third try, at 22c089b, reached detailed routing with setup -15.3 ps
+at SS and hold -39.0 ps at FF after the global route's repair. The router
+again made the M7-M8-M7 jog on ``net3538`` (two vias up from M7, no M8
+wire). Three more routings followed, with M8 and M9 obstructed within 5,
+20 and 60 um of the net's pins, and each left the same two vias, so the
+stage stopped::
+
+    Nets above M7, routed again with the layers above obstructed within 60.0 um of their pins: net3538
+    Error: route.tcl, 78 Nets still routed above M7: net3538
+
+Each routing of the one net took 6 to 8 minutes. The router therefore
+ignores both the routing layers and obstructions on the layers above its
+top one for this jog; that it does not read obstructions there is
+inferred from this run, not read in its source. The stage errors before
+it writes its database, so the net's pins and the jog's place were not
+read. The ECO, finish and sign-off of the top did not run.
+
+6 What was not run or not traced
+================================
+
+* No sign-off of the top at this RTL; the crossing check's result above
+  is from a placed database.
+* Where ``net3538`` lies and why the router jogs through M8 there.
+* The loader's clock skew between corners on group 3's tree was not
+  repaired.
+* T28's ``net3305`` was not read again.

@@ -89,9 +89,10 @@ The laid-out top at the head is not signed off yet:
   hold +11.7 ps, 24.70 mW). The top's first two tries stopped in the
   route stage: T29a at the stage's setup floor (-25.0 ps, hold delay on
   the load stream inputs), T29b because detailed routing joined two M7
-  tracks of one net through M8 via pads. Each cause has a fix in the
-  flow. T29c, the third try with both fixes (commit 22c089b), had not
-  finished when this was written.
+  tracks of one net through M8 via pads. T29c (commit 22c089b) passed
+  the floor, but the router made the same jog on that net again with M8
+  and M9 obstructed within 5, 20 and 60 um of its pins, and the stage
+  stopped. The top's ECO, finish and sign-off did not run at this RTL.
 
 signoff/pending lists the top's misses. Until a whole run of the head
 passes at both levels, release 1.0 stays the block as commit 2f2df51
@@ -136,10 +137,10 @@ Closed:
 Open (the sign-off items are listed in signoff/pending; the bench has
 no open item, so there is no tb/pending):
 
-- The top at the head has no finished whole run (above). The route
-  stage's fix for nets taken above M7 obstructs M8 and M9 around such a
-  net's pins for a second routing; it had not completed a route when this
-  was written. The loader's clock, through a 228 um level of group 3's
+- The top at the head has no finished whole run (above). Detailed
+  routing takes M8 via pads for a jog between M7 tracks on one net
+  (`net3538`) whatever the routing layers and obstructions above M7 say;
+  the fix is open. The loader's clock, through a 228 um level of group 3's
   tree on M4, reads 99 ps late at FF and 49 ps early at SS against the
   input budgets' reference on global-route parasitics; hold repair now
   keeps the setup margin, and the tree there was not changed.
