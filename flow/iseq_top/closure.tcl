@@ -219,83 +219,51 @@ if {[info commands apply_stock_settings] eq ""} {
       }
     }
   }
-  # In run T28 the route stage's detailed routing left five M8 segments on
-  # one repair buffer's net although the routing layers ended at M7 here,
-  # and in T29b it joined two M7 tracks of one net through M8 via pads
-  # (two V7 vias, no M8 wire). The router takes layers above its top one
-  # for such jogs. Nets that reach above the limit are therefore listed,
-  # stripped of their wires and of any guide above it, and routed again
-  # with the layers above the limit obstructed around their pins, wider at
-  # each pass.
+  # Detailed routing keeps signals on M7 and below: the requirements give
+  # M8 and M9 to power alone. The router checks no rule above its top
+  # routing layer, yet its grid graph has via edges from that layer up: in
+  # runs T28, T29b and T29c it left M8 shapes on one net each with its
+  # layers ending at M7, in T29c even with M8 and M9 obstructed within
+  # 60 um of the net's pins. It therefore routes with M8 as its top layer
+  # and M8 obstructed over the whole die, so that a signal shape on M8 is
+  # a short to the obstruction, which the router repairs and reports like
+  # any other. The obstruction exists only while the router runs. A net
+  # still above M7 stops the stage, which first writes the database beside
+  # its output for the net to be read.
   rename detailed_route stock_detailed_route
   proc detailed_route {args} {
     global max_routing_layer
-    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set limit [[$tech findLayer $max_routing_layer] getRoutingLevel]
-    puts [format "Detailed routing between levels %d and %d, %d guides above %s" \
-      [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [guides_above $limit] $max_routing_layer]
-    stock_detailed_route {*}$args
-    foreach margin {5.0 20.0 60.0} {
-      set nets [nets_above $limit]
-      if {[llength $nets] == 0} {
-        return
+    set guard ""
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $limit + 1} {
+        set guard $layer
       }
-      puts "Nets above $max_routing_layer, routed again with the layers above obstructed within $margin um of their pins: [lmap net $nets {$net getName}]"
-      set obstructions {}
-      foreach net $nets {
-        foreach guide [$net getGuides] {
-          if {[[$guide getLayer] getRoutingLevel] > $limit} {
-            odb::dbGuide_destroy $guide
-          }
-        }
-        set box [pin_box $net $margin]
-        foreach layer [$tech getLayers] {
-          if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
-            lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
-          }
-        }
-        odb::dbWire_destroy [$net getWire]
-      }
+    }
+    if {$guard eq ""} {
+      error "No routing layer above $max_routing_layer to guard"
+    }
+    set die [$block getDieArea]
+    set_routing_layers -signal M2-[$guard getName] -clock M4-[$guard getName]
+    set obstruction [odb::dbObstruction_create $block $guard \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    puts [format "Detailed routing between levels %d and %d, %s obstructed over the die, %d guides above %s" \
+      [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [$guard getName] [guides_above $limit] \
+      $max_routing_layer]
+    try {
       stock_detailed_route {*}$args
-      foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
-      }
+    } finally {
+      odb::dbObstruction_destroy $obstruction
+      set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
     }
     set nets [nets_above $limit]
     if {[llength $nets] > 0} {
-      error "Nets still routed above $max_routing_layer: [lmap net $nets {$net getName}]"
+      write_db $::build_dir/8_above_limit.odb
+      error "Nets routed above $max_routing_layer (database in 8_above_limit.odb): [lmap net $nets {$net getName}]"
     }
   }
-}
-
-# The box around a net's pins, widened by margin um on each side and held
-# inside the die
-proc pin_box {net margin} {
-  set block [ord::get_db_block]
-  set die   [$block getDieArea]
-  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
-  set x0 [$die xMax]
-  set y0 [$die yMax]
-  set x1 [$die xMin]
-  set y1 [$die yMin]
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  list [expr {max([$die xMin], $x0 - $reach)}] [expr {max([$die yMin], $y0 - $reach)}] \
-       [expr {min([$die xMax], $x1 + $reach)}] [expr {min([$die yMax], $y1 + $reach)}]
 }
 
 proc guides_above {limit} {
