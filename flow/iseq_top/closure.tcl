@@ -201,69 +201,106 @@ if {[info commands apply_stock_settings] eq ""} {
     # routers honour. No pin stands there: the slices' pins are on their
     # north and south edges, and the top has none on its east edge.
     set tech [[ord::get_db] getTech]
+    set closures {}
     foreach {row names} $::slice_rows {
       set box [[$block findInst [lindex $names end]] getBBox]
       foreach name $channel_closed_layers {
-        set layer [$tech findLayer $name]
-        set found 0
-        foreach obstruction [$block getObstructions] {
-          set b [$obstruction getBBox]
-          if {[$b getTechLayer] eq $layer && [$b xMin] == [$box xMax] && [$b yMin] == [$box yMin] &&
-              [$b xMax] == [$die xMax] && [$b yMax] == [$box yMax]} {
-            set found 1
-          }
+        lappend closures $name [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+      }
+    }
+    # The slice obstructs M6 over the whole height of its west and east
+    # side strips (1.08 um each), so an M7 track over a strip has no layer
+    # to step sideways on but M8. In T30a the router ran one net 38 um up
+    # the M7 track at x = 7.376 um, 32 nm inside u_slice0's west edge, where
+    # the net's global route cell reached over the edge, and stepped to the
+    # channel's track at 7.056 um through 0.32 um of M8. M7 is therefore
+    # obstructed over every side strip, which both routers honour. The
+    # strips are read from the slice's own M6 obstructions.
+    foreach strip [slice_side_strips] {
+      lappend closures M7 $strip
+    }
+    foreach {name rect} $closures {
+      set layer [$tech findLayer $name]
+      lassign $rect x0 y0 x1 y1
+      set found 0
+      foreach obstruction [$block getObstructions] {
+        set b [$obstruction getBBox]
+        if {[$b getTechLayer] eq $layer && [$b xMin] == $x0 && [$b yMin] == $y0 &&
+            [$b xMax] == $x1 && [$b yMax] == $y1} {
+          set found 1
         }
-        if {!$found} {
-          odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [$die xMax] [$box yMax]
-        }
+      }
+      if {!$found} {
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
       }
     }
   }
   # Detailed routing keeps signals on M7 and below: the requirements give
-  # M8 and M9 to power alone. The router checks no rule above its top
-  # routing layer, yet its grid graph has via edges from that layer up: in
-  # runs T28, T29b and T29c it left M8 shapes on one net each with its
-  # layers ending at M7, in T29c even with M8 and M9 obstructed within
-  # 60 um of the net's pins. It therefore routes with M8 as its top layer
-  # and M8 obstructed over the whole die, so that a signal shape on M8 is
-  # a short to the obstruction, which the router repairs and reports like
-  # any other. The obstruction exists only while the router runs. A net
-  # still above M7 stops the stage, which first writes the database beside
-  # its output for the net to be read.
+  # M8 and M9 to power alone. Neither the routing layers nor obstructions
+  # above them bind the router, which keeps via edges up from its top
+  # layer: with its layers ending at M7 it left M8 on one net each in runs
+  # T28, T29b and T29c, and in T30a, with M8 inside its layers and
+  # obstructed over the whole die, it still stepped through 0.32 um of M8
+  # and reported no violation. The cause, read in T30a, is the slices'
+  # side strips (see the obstructions above). A net still above M7 stops
+  # the stage, which first writes the database beside its output for the
+  # net to be read.
   rename detailed_route stock_detailed_route
   proc detailed_route {args} {
     global max_routing_layer
+    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set limit [[$tech findLayer $max_routing_layer] getRoutingLevel]
-    set guard ""
-    foreach layer [$tech getLayers] {
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $limit + 1} {
-        set guard $layer
-      }
-    }
-    if {$guard eq ""} {
-      error "No routing layer above $max_routing_layer to guard"
-    }
-    set die [$block getDieArea]
-    set_routing_layers -signal M2-[$guard getName] -clock M4-[$guard getName]
-    set obstruction [odb::dbObstruction_create $block $guard \
-      [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-    puts [format "Detailed routing between levels %d and %d, %s obstructed over the die, %d guides above %s" \
-      [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [$guard getName] [guides_above $limit] \
-      $max_routing_layer]
-    try {
-      stock_detailed_route {*}$args
-    } finally {
-      odb::dbObstruction_destroy $obstruction
-      set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-    }
+    puts [format "Detailed routing between levels %d and %d, %d guides above %s" \
+      [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [guides_above $limit] $max_routing_layer]
+    stock_detailed_route {*}$args
     set nets [nets_above $limit]
     if {[llength $nets] > 0} {
       write_db $::build_dir/8_above_limit.odb
       error "Nets routed above $max_routing_layer (database in 8_above_limit.odb): [lmap net $nets {$net getName}]"
     }
   }
+}
+
+# Each slice's side strips over which it obstructs M6 for its whole
+# height, as {x0 y0 x1 y1} in database units, each side drawn in by M7's
+# minimum spacing, so that the channel's last M7 track, whose wire stands
+# 16 nm from the slice's edge, stays legal, and the first track over the
+# strip does not.
+proc slice_side_strips {} {
+  set block [ord::get_db_block]
+  set inset [[[ord::get_db_tech] findLayer M7] getSpacing]
+  set strips {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne $::slice_master} {
+      continue
+    }
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set box    [$inst getBBox]
+    foreach obstruction [$master getObstructions] {
+      if {[[$obstruction getTechLayer] getName] ne "M6" ||
+          [$obstruction yMin] != 0 || [$obstruction yMax] != $height} {
+        continue
+      }
+      set x0 [$obstruction xMin]
+      set x1 [$obstruction xMax]
+      if {[$inst getOrient] in {MY R180 MXR90 MYR90 R90 R270}} {
+        if {[$inst getOrient] ni {MY R180}} {
+          error "slice [$inst getName] in orientation [$inst getOrient]"
+        }
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      lappend strips [list [expr {[$box xMin] + $x0 + $inset}] [$box yMin] \
+                           [expr {[$box xMin] + $x1 - $inset}] [$box yMax]]
+    }
+  }
+  if {[llength $strips] == 0} {
+    error "no side strip found on the slices' M6"
+  }
+  return $strips
 }
 
 proc guides_above {limit} {
