@@ -202,7 +202,12 @@ puts "After the ECO's repairs, before routing them"
 report_corner_slack
 report_check_types -max_slew -max_capacitance -violators
 
-global_route -end_incremental -congestion_report_file $build_dir/8_eco_congestion.rpt
+# In T30 the ECO's 113 hold cells, most of them on the load stream's
+# inputs in the spine beside the loader, left the incremental global route
+# with overflow, and the stage stopped (GRT-0116) before detailed routing.
+# The overflow is now written to the congestion report and left to the
+# detailed router, whose violations sign-off's DRC judges.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/8_eco_congestion.rpt
 
 # Cells beside a new or moved cell, in its row or the rows above and
 # below and within this distance in x, have their small nets routed again
