@@ -205,8 +205,9 @@ report_check_types -max_slew -max_capacitance -violators
 # In T30 the ECO's 113 hold cells, most of them on the load stream's
 # inputs in the spine beside the loader, left the incremental global route
 # with overflow, and the stage stopped (GRT-0116) before detailed routing.
-# The overflow is now written to the congestion report and left to the
-# detailed router, whose violations sign-off's DRC judges.
+# The overflow is now left to the detailed router (GRT-0115, a warning),
+# whose violations sign-off's DRC judges. The incremental route writes no
+# congestion report.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/8_eco_congestion.rpt
 
 # Cells beside a new or moved cell, in its row or the rows above and
