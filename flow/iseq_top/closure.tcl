@@ -13,6 +13,17 @@
 # to +10 ps from extraction, and with M7's 7 to 13 and 5 to 25 ps early.
 set clock_tree_layer     M5
 set clock_wire_layer     M6
+# Distance between the tree's buffers along its wires, in um. Unbounded, in
+# T29 and T30 the builder drove group 3's west half from one buffer over 122
+# um of the spine (228 um with a leaf reach buffer), whose wire delay
+# changes little between corners: the leaf buffer at its end, clkbuf_leaf_4,
+# read 77.0 ps at SS and 75.3 ps at FF on T30b's extracted wires, so the
+# loader's registers came 89 ps after the input budgets' reference at FF,
+# and the ECO left hold at -31.8 ps on the load stream's inputs with no
+# setup to spare at SS. Bounded at 60 um, the same placement read hold +0.1
+# ps at FF and setup +8.0 ps at SS after global route's repair (probe T30p),
+# against -33.2 and +9.3 ps in T30b, with 463 fewer cells.
+set tree_buffer_distance 60
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers        {BUFx12f_ASAP7_75t_L}
 set group_muxes          {u_test_control.u_group0_mux.u_cell u_test_control.u_group1_mux.u_cell

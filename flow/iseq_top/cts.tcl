@@ -41,7 +41,16 @@ $apb_test_pin disconnect
 # Register trees
 # ============================================================================
 
-build_clock_tree
+# The builder's own tree, with a buffer at least every tree_buffer_distance
+# along its wires (see the closure settings)
+clock_tree_synthesis \
+  -root_buf                 $clock_root_buffer \
+  -buf_list                 $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size     $max_fanout \
+  -dont_use_dummy_load \
+  -repair_clock_nets \
+  -distance_between_buffers $tree_buffer_distance
 
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
