@@ -161,15 +161,21 @@ def trace_chain(chain, elements, ports, cells, drivers, liberty, latches, consta
 
 
 def clock_group(net, cells, drivers, liberty, constants):
-    """Shift group whose gate drives a clock net, through buffers, clock
-    gates and gates held open by test_mode, or None."""
+    """Shift group whose gate or clock multiplexer drives a clock net,
+    through buffers, clock gates and gates held open by test_mode, or None.
+    The slices' taps are clones of their group's gate that take their clock
+    from the group's multiplexer ahead of the gate, where the tree's own
+    nets, named after the gate's clock input, may be missing (T30c: one
+    slice tap was fed straight from the balance buffers after the
+    multiplexer). Group 0's and 1's gates share one enable net, so a clone
+    cannot be told by its enable."""
     for _ in range(200):
         driver = drivers.get(net)
         if driver is None or driver[0] == "port":
             return None
         _, name, pin = driver
         master, pins = cells[name]
-        group = re.search(r"u_test_control\.u_group(\d)_gate\.", name)
+        group = re.search(r"u_test_control\.u_group(\d)_(gate|mux)\.", name)
         if group:
             return int(group.group(1))
         if master.startswith("ICG"):
