@@ -196,7 +196,7 @@ failing cases are listed in the following table.
        reset register, one stage behind the spine's, has cleared the
        slice's outputs.
      - bench run ``test=resets``, five such pulses
-     - pending
+     - T30c
    * - R17
      - ``rst_n`` alone falls while an access waits for ``pready``.
        ``pready`` and ``pslverr`` rise at once, between ``pclk`` edges,
@@ -208,7 +208,7 @@ failing cases are listed in the following table.
        only once the ``pclk`` end is in reset.
      - every bench run, which fails on any change of the pair off a rising
        ``pclk`` edge, and eight such accesses in ``test=registers``
-     - pending
+     - T30c
    * - R18
      - ``presetn`` falls in the ``clk`` cycle in which the core end performs
        a write of ``STEPS_3``. The write enable, cleared through the core
@@ -219,7 +219,7 @@ failing cases are listed in the following table.
        flop alone.
      - ``make check-reset-write-enable``, STEPS_3, ``ENABLE`` and
        ``MBIST_CTRL`` writes
-     - pending
+     - CI at 0d8ef72
    * - R19
      - A read is performed, then ``rst_n`` falls before the acknowledge has
        crossed back. If the core end's response register were reset, the
@@ -230,7 +230,7 @@ failing cases are listed in the following table.
      - bench run ``test=registers``, a read of ``ID`` met by a core reset
        at four times after its perform cycle, whose OKAY must carry the
        identification value
-     - pending
+     - T30c
    * - R20
      - An access performed before a core reset can still end with OKAY, and
        a disable so written stops a slice before the reset, so "ends with
@@ -238,7 +238,7 @@ failing cases are listed in the following table.
      - minor
      - Interface 7.3 and 7.4 give both outcomes.
      - bench run ``test=registers``, accepting either outcome
-     - pending
+     - T30c
    * - R21
      - After an odd number of accesses, a short ``presetn`` pulse kept the
        ``pclk`` end in reset past the third edge, because the acknowledge
@@ -247,7 +247,7 @@ failing cases are listed in the following table.
      - ``presetn`` clears the acknowledge at once through a reset
        synchronizer of its own in the core domain.
      - bench run ``test=resets``, release edge after each APB reset
-     - pending
+     - T30c
    * - R22
      - ``rst_n`` falls 50 ps before a ``clk`` edge. The reset path to the
        farthest bus register is longer, so that flop can still load a valid
@@ -257,7 +257,7 @@ failing cases are listed in the following table.
        states that an edge count from a reset pin can then come one edge
        later.
      - sign-off's timing of the reset path (``reset_bound``)
-     - pending
+     - T30c
    * - R23
      - With ``clk`` stopped across a release, the outcome depends on the
        acknowledge's parity, which the pins do not show.
@@ -266,7 +266,7 @@ failing cases are listed in the following table.
        notes require, and the interface gives the outcome with ``clk``
        stopped.
      - ``make probe-apb-reset-clock`` (not a pass or fail check)
-     - pending
+     - not a pass or fail check
 
 The last column names the run that last passed each covering test. S16
 and T27 are the whole run of ``make signoff`` at commit 2f2df51, from a
@@ -285,3 +285,13 @@ and 0.72% at the odd parity, and 0.70 and 0.71% in shift at the two
 parities, against 2.1%, and S16 gave 0.13% at the slice,
 against 0.3%. These IR figures rest on the SRAM's typical-only model and
 are estimates.
+
+Rows R16 to R23 name T30c, the sign-off run of the head's RTL at commit
+d230208 (runs/t30_whole_run.rst). In it the top's bench passed all
+twelve runs, ``test=resets`` and ``test=registers`` among them, on the
+RTL, and gate-level simulation passed on the synthesized and final
+netlists; for R22, recovery of ``rst_n`` and ``presetn`` was met in every
+mode and corner (worst +821 ps). T30c's sign-off of the top failed on
+hold and port skew at the loader, which no row covers.
+``make check-reset-write-enable`` (R18) last passed in CI at commit
+0d8ef72, 13 of 13 checks under an empty HOME.

@@ -72,6 +72,10 @@ S18   slice  3462e0e, as S17       sign-off         +2.39    0       +11.7    0 
 T29a  top    62eaf7b               global route     -25.0    -0.079  -38.9    --          --   1,824     10,828
 T29b  top    08bcf38               route, stopped   -15.4    --      -38.9    0           --   --        --
 T29c  top    22c089b               route, stopped   -15.3    --      -39.0    0           --   --        --
+T30a  top    ddde49a               route, stopped   -15.4    -0.033  -38.9    0           0    --        --
+T30b  top    0f31346               ECO, stopped     +9.3     0       -33.2    0           0    --        11,013
+T30p  top    b20c5d5 tree probe    global route     +8.0     0       +0.1     --          --   1,797     10,550
+T30c  top    d230208 on T30b       route, FAIL      +16.1    0       -32.1    0           0    1,845     11,126
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -106,6 +110,12 @@ S18's figures are sign-off's, from the slice built at 3462e0e in the
 clone of the T29 tries (its inputs equal S17's). T29a's to T29c's are the
 route stage's at global route after repair; T29a's area is OpenROAD's
 design area there.
+T30a's and T30b's figures are the route stage's at global route after
+repair, and their DRC the detailed router's count; T30b's cells are
+OpenROAD's count there. T30p's are the same, from a probe of the tree
+setting stopped at fill. T30c's are sign-off's, from the ECO, finish and
+sign-off redone on T30b's routed database; its area is sign-off's cell
+area. S18's sign-off ran again in T30b and T30c and passed.
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps
@@ -155,3 +165,5 @@ Records:
   placement repeatability and the ECO's hold bound
 * S18, T29a, T29b and T29c: the reset repairs laid out, the route stage's
   setup floor and a net that the router joins through M8 via pads
+* T30a to T30c and T30p: the M8 step read at the slices' side strips, the
+  loader's clock on group 3's tree, T30c's sign-off and a bounded tree

@@ -78,21 +78,43 @@ check these cases, and each check was seen failing on the RTL before the mend (r
 slice's RTL is unchanged. `mbist_mode` is now judged by the crossing check
 as a synchronized crossing.
 
-The laid-out top at the head is not signed off yet:
+The laid-out top at the head is not signed off yet. The latest runs are
+T30a to T30c and the probe T30p (runs/t30_whole_run.rst):
 
-- S17 and T28 (commit 0caea63, runs/t28_whole_run.rst): the slice reads
-  SIGNOFF PASS (setup +2.8 ps); the top reads SIGNOFF FAIL on one net
-  routed on M8, above its signal layers, and flat timing misses setup by
-  6.9 ps at `u_loader.record_address[5]`.
-- S18 and T29 (this RTL, runs/t29_whole_run.rst): S18 repeats S17's
-  inputs and reads SIGNOFF PASS with 27 checks passed (setup +2.39 ps,
-  hold +11.7 ps, 24.70 mW). The top's first two tries stopped in the
-  route stage: T29a at the stage's setup floor (-25.0 ps, hold delay on
-  the load stream inputs), T29b because detailed routing joined two M7
-  tracks of one net through M8 via pads. T29c (commit 22c089b) passed
-  the floor, but the router made the same jog on that net again with M8
-  and M9 obstructed within 5, 20 and 60 um of its pins, and the stage
-  stopped. The top's ECO, finish and sign-off did not run at this RTL.
+- T30c (commit d230208, the head's RTL) reads SIGNOFF FAIL at the top, on
+  hold and port skew at the loader alone: hold -32.1 ps at FF (func and
+  mbist; -27.9 ps shift, -29.8 ps capture at FF, -1.9 ps shift at SS),
+  `load_valid` to `u_loader.record_address[2]`, and port skew 51.9 ps
+  for `clk` at FF against 44.4 (`u_loader.write_data[16]`). Setup is met
+  in every mode and corner (+16.1 ps, func at SS). The routing check
+  fails only on the stale pending row for M8: no wire lies above M7. Every
+  other check passes in the same run, the crossing check among them (15
+  of 15, with `mbist_mode` judged as a synchronized crossing), and the
+  bench, gate-level simulation, DRC (267 of 1,332 windows), LVS, power
+  (208.73 mW) and IR drop (0.87%; odd parity 0.86%, shift 0.70% and
+  0.71%). The slice's sign-off in the same run reads SIGNOFF PASS (S18's
+  database, 27 checks).
+- The loader's misses have one cause: the leaf buffer of its registers is
+  fed from the far end of a 122 um level of group 3's tree along the spine
+  and takes 75 ps at FF as at SS, so the loader is clocked late at FF and
+  the input paths have no setup to give for hold. Commit b20c5d5 makes the
+  tree builder place a buffer at least every 60 um along its wires. On the
+  same placement (probe T30p) global route after repair then read hold
+  +0.1 ps at FF and setup +8.0 ps at SS, against -33.2 and +9.3 ps in
+  T30b. It has not been routed or signed off: the head's top flow differs
+  from T30c's in this setting.
+- The project's checks in T30c failed flat timing (hold -37.4 ps at the
+  same endpoint, and `u_mbist_mode_sync.first_stage` read as
+  unconstrained by OpenSTA's `check_setup` though sign-off times it by
+  the set_max_delay from `mbist_mode`) and the top's scan order file,
+  whose walk did not recognise one slice tap's clock; commit dd72648
+  mends the walk, and run by hand on T30c's netlists the check then
+  passed, with the top's scan flush still passing. `make handoff`
+  stopped at that file and was not run again.
+- The M8 wire of T28 and T29 is gone: the slices obstruct M6 over their
+  1.08 um side strips, so a top wire on M7 over a strip could step
+  sideways only on M8. M7 is now obstructed over those strips (commit
+  0f31346), and T30b and T30c routed with no wire above M7.
 
 signoff/pending lists the top's misses. Until a whole run of the head
 passes at both levels, release 1.0 stays the block as commit 2f2df51
@@ -109,7 +131,8 @@ Closed:
   hand-off views, recorded in runs/signoff.csv for both levels (S16 and
   T27).
 - Sign-off of both levels in one whole run (S16 and T27, commit
-  2f2df51); at the head's commit 0caea63 only the slice (S17).
+  2f2df51); at the head's RTL only the slice (S18, passing again in
+  T30c).
 - The project's own checks, each shown failing on a bad input by
   `make checks-faults`: scan flush of the slice's eight chains and of the
   top's eight chains across the shift groups, the scan order hand-off file,
@@ -129,7 +152,8 @@ Closed:
   run it takes 25 to 29 minutes; 12 of 12 passed so at commits b472329,
   8a6d878 and 0caea63.
   At commit 08bcf38, with the reset checks added, 13 of 13 passed in
-  21 minutes at 3 cores beside a whole run, under an empty HOME.
+  21 minutes at 3 cores beside a whole run, under an empty HOME, and so
+  they did at commits ddde49a (21 minutes) and 0d8ef72 (19 minutes).
   On a clean clone of commit 03a1f83 with a planted fault (the reference
   model exits at import), `.ci/run` reported `FAIL model_self_test`, ran
   the other 11 checks to the end and exited with status 2.
@@ -137,13 +161,10 @@ Closed:
 Open (the sign-off items are listed in signoff/pending; the bench has
 no open item, so there is no tb/pending):
 
-- The top at the head has no finished whole run (above). Detailed
-  routing takes M8 via pads for a jog between M7 tracks on one net
-  (`net3538`) whatever the routing layers and obstructions above M7 say;
-  the fix is open. The loader's clock, through a 228 um level of group 3's
-  tree on M4, reads 99 ps late at FF and 49 ps early at SS against the
-  input budgets' reference on global-route parasitics; hold repair now
-  keeps the setup margin, and the tree there was not changed.
+- The top at the head has no sign-off run that passes (above): hold and
+  port skew at the loader in T30c, with the tree setting that addresses
+  them judged at global route only. The flat timing check's reading of
+  the `mbist_mode` synchronizer's first stage is not mended.
 - `clk` must run from each reset until three `clk` edges after the APB
   bridge's `pclk` end has left reset, at most six `pclk` periods after the
   release. With `clk` stopped across a release, after an even number of
@@ -157,7 +178,9 @@ no open item, so there is no tb/pending):
 - The ECO stage's first detailed routing stopped at DRT-1231 in every run
   from T22 to T26 and was routed clean by the stage's retry. In T27 it did
   not occur; in T28 it stopped three tries, each on a scan pin (SE or SI)
-  of a scan flop, and the fourth and last routed. Its cause is not found.
+  of a scan flop, and the fourth and last routed; in T30c it stopped two
+  tries, again on an SE and an SI pin, and the third routed. Its cause is
+  not found.
 - The ECO's hold repair in T27 stopped at +2.8 ps at FF against its 5 ps
   margin at `u_loader.record_address[3]` (RSZ-0064). `make
   probe-eco-hold-bound` reads there, on T27's final database, hold +3.1 ps
