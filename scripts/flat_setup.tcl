@@ -353,7 +353,11 @@ proc read_flat_design {mode corner} {
   # Constraint coverage
   # In func and mbist the paths through the lockup latches are false
   # (lockup_mission.sdc), so the scan inputs that the latches feed, 24 on
-  # the top, have no constrained path there. Every other unconstrained
+  # the top, have no constrained path there. check_setup also lists an
+  # endpoint whose only paths start at an unclocked input bounded by
+  # set_max_delay (in func, u_mbist_mode_sync's first stage from
+  # mbist_mode, T30c); such an endpoint counts as constrained when the
+  # timer finds a path delay check at it. Every other unconstrained
   # endpoint is a problem.
   set messages [captured {
     check_setup -verbose -unconstrained_endpoints -no_clock
@@ -362,6 +366,7 @@ proc read_flat_design {mode corner} {
   set lines    [split $messages \n]
   set kept     {}
   set excused  0
+  set bounded  0
   for {set index 0} {$index < [llength $lines]} {incr index} {
     set line [lindex $lines $index]
     if {![regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
@@ -373,6 +378,8 @@ proc read_flat_design {mode corner} {
       incr index
       if {$mode in {func mbist} && [lockup_scan_input $name]} {
         incr excused
+      } elseif {[bounded_by_max_delay $name]} {
+        incr bounded
       } else {
         lappend others $name
       }
@@ -383,8 +390,23 @@ proc read_flat_design {mode corner} {
     }
   }
   puts "unconstrained scan inputs behind the lockup latches, false in $mode: $excused"
+  puts "endpoints that check_setup lists and a set_max_delay bounds: $bounded"
   lappend problems {*}[faults check_setup [join $kept \n]]
   return $problems
+}
+
+# Whether the timer finds a path delay (set_max_delay) check at an endpoint
+proc bounded_by_max_delay {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    return 0
+  }
+  foreach path_end [find_timing_paths -to $pins -path_delay max -group_path_count 4] {
+    if {[$path_end is_path_delay]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Whether an endpoint is a scan input that a lockup latch drives, through
