@@ -246,7 +246,12 @@ The project's checks (``checks-final``) failed two of 14:
   hierarchy; and, in func, ``u_mbist_mode_sync.first_stage`` is listed as
   an unconstrained endpoint by OpenSTA's ``check_setup``, although
   sign-off's ``constrained`` check reads it as timed by the set_max_delay
-  from ``mbist_mode``. The flat check's reading of it is not mended.
+  from ``mbist_mode``. Commit 7da3da3 counts an endpoint listed so as
+  constrained when the timer finds a path delay check at it. Run by hand
+  on T30c's netlists in func, the first stage was counted as bounded at
+  both corners and no unconstrained endpoint was left; with the lockup
+  latches' false path widened (the check's fault case) the unconstrained
+  scan input ``u_loader.write_memory[2]``'s SI was still a problem.
 * ``scan_order_top`` wrote no chain: it found each slice flop's group by
   walking its clock up to a cell named after the group's gate, and
   ``u_slice4``'s tap took its clock from the gate's input net, which the
@@ -276,5 +281,5 @@ the hold cells' area (top 7.86%, 1,989 cells).
   (T30p); it has not been detail-routed, extracted or signed off.
 * Why detailed routing in the ECO stops at DRT-1231 on scan pins in its
   first tries is still not found.
-* The flat timing check's treatment of the ``mbist_mode`` synchroniser's
-  first stage.
+* The flat timing check with commit 7da3da3 in the other modes, mbist,
+  shift and capture.

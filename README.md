@@ -107,10 +107,13 @@ T30a to T30c and the probe T30p (runs/t30_whole_run.rst):
   same endpoint, and `u_mbist_mode_sync.first_stage` read as
   unconstrained by OpenSTA's `check_setup` though sign-off times it by
   the set_max_delay from `mbist_mode`) and the top's scan order file,
-  whose walk did not recognise one slice tap's clock; commit dd72648
-  mends the walk, and run by hand on T30c's netlists the check then
-  passed, with the top's scan flush still passing. `make handoff`
-  stopped at that file and was not run again.
+  whose walk did not recognise one slice tap's clock. Commit dd72648
+  mends the walk: run by hand on T30c's netlists the check then passed,
+  with the top's scan flush still passing. Commit 7da3da3 counts an
+  endpoint that a set_max_delay bounds as constrained: run by hand on
+  T30c in func, the first stage counted so, and the check's fault case
+  still failed. Neither `checks-final` nor `make handoff`, which stopped
+  at the scan order file, was run again.
 - The M8 wire of T28 and T29 is gone: the slices obstruct M6 over their
   1.08 um side strips, so a top wire on M7 over a strip could step
   sideways only on M8. M7 is now obstructed over those strips (commit
@@ -153,7 +156,9 @@ Closed:
   8a6d878 and 0caea63.
   At commit 08bcf38, with the reset checks added, 13 of 13 passed in
   21 minutes at 3 cores beside a whole run, under an empty HOME, and so
-  they did at commits ddde49a (21 minutes) and 0d8ef72 (19 minutes).
+  they did at commits ddde49a (21 minutes) and 0d8ef72 (19 minutes). At
+  commit 2962f4b, on a clean clone under an empty HOME at 15 cores, 13 of
+  13 passed in 8 minutes.
   On a clean clone of commit 03a1f83 with a planted fault (the reference
   model exits at import), `.ci/run` reported `FAIL model_self_test`, ran
   the other 11 checks to the end and exited with status 2.
@@ -163,8 +168,7 @@ no open item, so there is no tb/pending):
 
 - The top at the head has no sign-off run that passes (above): hold and
   port skew at the loader in T30c, with the tree setting that addresses
-  them judged at global route only. The flat timing check's reading of
-  the `mbist_mode` synchronizer's first stage is not mended.
+  them judged at global route only.
 - `clk` must run from each reset until three `clk` edges after the APB
   bridge's `pclk` end has left reset, at most six `pclk` periods after the
   release. With `clk` stopped across a release, after an even number of
