@@ -251,7 +251,11 @@ The project's checks (``checks-final``) failed two of 14:
   on T30c's netlists in func, the first stage was counted as bounded at
   both corners and no unconstrained endpoint was left; with the lockup
   latches' false path widened (the check's fault case) the unconstrained
-  scan input ``u_loader.write_memory[2]``'s SI was still a problem.
+  scan input ``u_loader.write_memory[2]``'s SI was still a problem. Run
+  by hand in every mode, the check then read hold -37.4 ps at FF in func
+  and mbist, -32.6 ps in shift and -35.6 ps in capture, all at
+  ``u_loader.record_address[2]``, setup +2.4 ps at worst (func at SS,
+  ``u_fetch.window[108]`` of the slices), and no other problem.
 * ``scan_order_top`` wrote no chain: it found each slice flop's group by
   walking its clock up to a cell named after the group's gate, and
   ``u_slice4``'s tap took its clock from the gate's input net, which the
@@ -281,5 +285,3 @@ the hold cells' area (top 7.86%, 1,989 cells).
   (T30p); it has not been detail-routed, extracted or signed off.
 * Why detailed routing in the ECO stops at DRT-1231 on scan pins in its
   first tries is still not found.
-* The flat timing check with commit 7da3da3 in the other modes, mbist,
-  shift and capture.

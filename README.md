@@ -88,7 +88,7 @@ T30a to T30c and the probe T30p (runs/t30_whole_run.rst):
   for `clk` at FF against 44.4 (`u_loader.write_data[16]`). Setup is met
   in every mode and corner (+16.1 ps, func at SS). The routing check
   fails only on the stale pending row for M8: no wire lies above M7. Every
-  other check passes in the same run, the crossing check among them (15
+  other check that applies passes in the same run, the crossing check among them (15
   of 15, with `mbist_mode` judged as a synchronized crossing), and the
   bench, gate-level simulation, DRC (267 of 1,332 windows), LVS, power
   (208.73 mW) and IR drop (0.87%; odd parity 0.86%, shift 0.70% and
@@ -96,7 +96,7 @@ T30a to T30c and the probe T30p (runs/t30_whole_run.rst):
   database, 27 checks).
 - The loader's misses have one cause: the leaf buffer of its registers is
   fed from the far end of a 122 um level of group 3's tree along the spine
-  and takes 75 ps at FF as at SS, so the loader is clocked late at FF and
+  and takes about 75 ps at FF as at SS, so the loader is clocked late at FF and
   the input paths have no setup to give for hold. Commit b20c5d5 makes the
   tree builder place a buffer at least every 60 um along its wires. On the
   same placement (probe T30p) global route after repair then read hold
@@ -111,9 +111,10 @@ T30a to T30c and the probe T30p (runs/t30_whole_run.rst):
   mends the walk: run by hand on T30c's netlists the check then passed,
   with the top's scan flush still passing. Commit 7da3da3 counts an
   endpoint that a set_max_delay bounds as constrained: run by hand on
-  T30c in func, the first stage counted so, and the check's fault case
-  still failed. Neither `checks-final` nor `make handoff`, which stopped
-  at the scan order file, was run again.
+  T30c in every mode, flat timing then fails on hold at the loader alone
+  (-37.4 ps at FF, setup +2.4 ps at SS), and the check's fault case still
+  failed. Neither `checks-final` nor `make handoff`, which stopped at the
+  scan order file, was run again.
 - The M8 wire of T28 and T29 is gone: the slices obstruct M6 over their
   1.08 um side strips, so a top wire on M7 over a strip could step
   sideways only on M8. M7 is now obstructed over those strips (commit
