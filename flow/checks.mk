@@ -156,6 +156,19 @@ fault-top-scan-order:
 	$(call bypassed_latch_fault,bypassed_lockup_latch_order,scan_order_top_bypassed_latch,scan_order_top,\
 	  --order $(FAULTS_DIR)/scan_order.txt,^FAIL scan_order_top [1-9] of 8 chains not written)
 
+# The chain order with u_slice4's tap gated by group 2's enable
+.PHONY: fault-top-scan-order-tap
+checks-faults: fault-top-scan-order-tap
+fault-top-scan-order-tap:
+	@mkdir -p $(FAULTS_DIR)
+	DATABASE="$(TOP_CHECK_DATABASE)" OUTPUT=$(FAULTS_DIR)/tap_wrong_enable.odb \
+	  $(OPENROAD) tests/cases/tap_wrong_enable.tcl > $(FAULTS_DIR)/tap_wrong_enable.log 2>&1
+	$(call expect_failure,scan_order_top_tap_wrong_enable,python3 scripts/check_scan_flush_top.py \
+	  --top-database $(FAULTS_DIR)/tap_wrong_enable.odb --slice-database "$(SLICE_CHECK_DATABASE)" \
+	  --top-chains $(TOP_DIR)/scan_chains.rpt --slice-chains $(SLICE_DIR)/scan_chains.rpt \
+	  --work $(FAULTS_DIR)/scan_order_top_tap --threads $(THREADS) \
+	  --order $(FAULTS_DIR)/scan_order_tap.txt,^FAIL scan_order_top [1-9] of 8 chains not written)
+
 # An unknown value forced on load_ready
 fault-four-state:
 	$(call expect_failure,four_state_forced_unknown,python3 scripts/check_four_state.py \

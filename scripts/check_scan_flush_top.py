@@ -161,24 +161,33 @@ def trace_chain(chain, elements, ports, cells, drivers, liberty, latches, consta
 
 
 def clock_group(net, cells, drivers, liberty, constants):
-    """Shift group whose gate or clock multiplexer drives a clock net,
-    through buffers, clock gates and gates held open by test_mode, or None.
-    The slices' taps are clones of their group's gate that take their clock
-    from the group's multiplexer ahead of the gate, where the tree's own
-    nets, named after the gate's clock input, may be missing (T30c: one
-    slice tap was fed straight from the balance buffers after the
-    multiplexer). Group 0's and 1's gates share one enable net, so a clone
-    cannot be told by its enable."""
+    """Shift group whose gate drives a clock net, through buffers, clock
+    gates and gates held open by test_mode, or None. A clock gate with the
+    enable of a group's gate, clocked from that group's multiplexer ahead
+    of the gate, is a clone of it: the slices' taps are such clones, and
+    the tree's nets named after the gate's clock input may be missing
+    between the multiplexer and a tap (T30c). Group 0's and 1's gates share
+    one enable net, so the multiplexer tells the group, and the enable of
+    the last clock gate before it whether the register is gated as its
+    group is."""
+    last_enable = None
     for _ in range(200):
         driver = drivers.get(net)
         if driver is None or driver[0] == "port":
             return None
         _, name, pin = driver
         master, pins = cells[name]
-        group = re.search(r"u_test_control\.u_group(\d)_(gate|mux)\.", name)
+        group = re.search(r"u_test_control\.u_group(\d)_gate\.", name)
         if group:
             return int(group.group(1))
+        group = re.search(r"u_test_control\.u_group(\d)_mux\.", name)
+        if group:
+            gate = cells.get(f"u_test_control.u_group{group.group(1)}_gate.u_cell")
+            if gate is None or last_enable is None or last_enable != gate[1]["ENA"][1]:
+                return None
+            return int(group.group(1))
         if master.startswith("ICG"):
+            last_enable = pins.get("ENA", (None, None))[1]
             net = pins["CLK"][1]
             continue
         function = (liberty.get(master) or {}).get("outputs", {}).get(pin)
