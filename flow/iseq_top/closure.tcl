@@ -298,11 +298,10 @@ proc slice_side_strips {} {
       }
       set x0 [$obstruction xMin]
       set x1 [$obstruction xMax]
-      if {[$inst getOrient] in {MY R180 MXR90 MYR90 R90 R270}} {
-        if {[$inst getOrient] ni {MY R180}} {
-          error "slice [$inst getName] in orientation [$inst getOrient]"
-        }
+      if {[$inst getOrient] in {MY R180}} {
         lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      } elseif {[$inst getOrient] ni {R0 MX}} {
+        error "slice [$inst getName] in orientation [$inst getOrient]"
       }
       lappend strips [list [expr {[$box xMin] + $x0 + $inset}] [$box yMin] \
                            [expr {[$box xMin] + $x1 - $inset}] [$box yMax]]
