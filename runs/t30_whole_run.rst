@@ -259,13 +259,18 @@ The project's checks (``checks-final``) failed two of 14:
 * ``scan_order_top`` wrote no chain: it found each slice flop's group by
   walking its clock up to a cell named after the group's gate, and
   ``u_slice4``'s tap took its clock from the gate's input net, which the
-  group's balance buffers drive directly. Commit dd72648 lets the walk
-  stop at the group's multiplexer too. Run by hand on T30c's final
-  netlists, the check then wrote all 8 chains; the top's scan flush still
-  passed (20,153 captured bits compared, as in the run), and with chain
-  3's lockup latch bypassed the order check still failed (1 of 8 chains
-  not written). Matching a tap by its gate's enable net was tried first
-  and rejected: groups 0 and 1 share one enable net.
+  group's balance buffers drive directly. Commit dd72648 let the walk
+  stop at the group's multiplexer too; read again, that also passed a tap
+  given group 2's enable (all 8 chains written). Commit 8321ebf takes the
+  group at the multiplexer only when the last clock gate on the walk has
+  that group's gate enable, and adds that case to ``make checks-faults``
+  (``fault-top-scan-order-tap``). Run by hand on T30c's final netlists,
+  the check then wrote all 8 chains; the top's scan flush still passed
+  (20,153 captured bits compared, as in the run); with chain 3's lockup
+  latch bypassed the order check failed (1 of 8 chains not written), and
+  with the tap's wrong enable it failed (8 of 8). Matching a tap by its
+  enable alone was tried first and rejected: groups 0 and 1 share one
+  enable net.
 
 The other checks passed: the scan flush of the slice's and the top's
 chains, four-state simulation of the RTL and the netlists, memory BIST on

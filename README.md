@@ -107,9 +107,11 @@ T30a to T30c and the probe T30p (runs/t30_whole_run.rst):
   same endpoint, and `u_mbist_mode_sync.first_stage` read as
   unconstrained by OpenSTA's `check_setup` though sign-off times it by
   the set_max_delay from `mbist_mode`) and the top's scan order file,
-  whose walk did not recognise one slice tap's clock. Commit dd72648
-  mends the walk: run by hand on T30c's netlists the check then passed,
-  with the top's scan flush still passing. Commit 7da3da3 counts an
+  whose walk did not recognise one slice tap's clock. Commits dd72648
+  and 8321ebf mend the walk (the first also passed a tap with another
+  group's enable, which the second and its new fault case catch): run by
+  hand on T30c's netlists the check then passed, with the top's scan
+  flush still passing. Commit 7da3da3 counts an
   endpoint that a set_max_delay bounds as constrained: run by hand on
   T30c in every mode, flat timing then fails on hold at the loader alone
   (-37.4 ps at FF, setup +2.4 ps at SS), and the check's fault case still
