@@ -240,13 +240,20 @@ failing cases are listed in the following table.
      - bench run ``test=registers``, accepting either outcome
      - T30c
    * - R21
-     - After an odd number of accesses, a short ``presetn`` pulse kept the
-       ``pclk`` end in reset past the third edge, because the acknowledge
-       was cleared only through the ``pclk`` end's release flag.
+     - After an odd number of accesses, a ``presetn`` pulse kept the
+       ``pclk`` end in reset for some edges past the third, because the
+       acknowledge was cleared only through the ``pclk`` end's release
+       flag.
      - minor
-     - ``presetn`` clears the acknowledge at once through a reset
-       synchronizer of its own in the core domain.
-     - bench run ``test=resets``, release edge after each APB reset
+     - ``presetn`` clears the acknowledge at the first rising ``clk`` edge
+       after it falls, through a reset synchronizer of its own in the core
+       domain. The ``pclk`` end then leaves reset at the third rising
+       ``pclk`` edge after ``presetn`` rises, or at the fourth when that
+       ``clk`` edge comes close to or after the first rising ``pclk`` edge
+       after the rise, as interface 7.4 gives.
+     - bench run ``test=resets``, release edge after each APB reset. The
+       bench's ``presetn`` pulses last 11.5 ns or more, so only the third
+       edge is run; the fourth-edge case is not simulated by the project.
      - T30c
    * - R22
      - ``rst_n`` falls 50 ps before a ``clk`` edge. The reset path to the

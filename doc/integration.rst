@@ -369,7 +369,8 @@ release. Memory contents and the slices' head registers are not reset.
 Either reset holds both ends of the APB bridge, so ``clk`` must also run
 from each reset until three ``clk`` edges after the ``pclk`` end of the
 bridge has left reset, at most six ``pclk`` periods after the release
-(interface specification, section 7.4).
+(interface specification, section 7.4, at a ratio of ``clk`` to ``pclk``
+that section 2.1 allows).
 If ``clk`` is stopped across the release of either reset and an even
 number of APB accesses has completed since the reset before, the
 ``pclk`` end leaves reset without the core end. The core end then stays

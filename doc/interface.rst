@@ -122,8 +122,15 @@ the south edge, in slice order from west to east.
 
 The frequencies in the table are the highest at which the block is signed
 off. The interface holds for ``clk``, ``pclk`` and ``test_clk`` at those
-frequencies or any lower ones, and for any ratio between ``clk`` and
-``pclk``, with counts of cycles and edges kept in each clock's own cycles.
+frequencies or any lower ones, with ``clk`` at four or more times the
+frequency of ``pclk``, and with counts of cycles and edges kept in each
+clock's own cycles. The bound comes from the handshake across resets
+(section 7.4): after a core reset the core end clears its acknowledge three
+rising ``clk`` edges after the ``pclk`` end's release flag falls, and the
+``pclk`` end's release counts hold only if those three edges come within
+one ``pclk`` period. The fourth ``clk`` period is margin for the
+synchronizers. Lower ratios are not supported: below that ratio the
+``pclk`` end can leave reset later than section 7.4 gives.
 Section 7.4 gives when ``clk`` must run at a reset. At a lower ``test_clk``
 the shift groups stay a quarter of the shift cycle apart.
 
@@ -437,14 +444,18 @@ across the release, and an even number of accesses completed since the
 reset before, the core end stays in reset and every later access waits
 without ``pready`` until a reset is released with ``clk`` running.
 
-The ``pclk`` end leaves reset at the third rising ``pclk`` edge after
-``presetn`` has risen. After a core reset it leaves reset at the fifth
-rising ``pclk`` edge after ``rst_n`` has risen or, if no rising ``pclk`` edge
-came while ``rst_n`` was low, at the fifth or the sixth. After both resets
-the later edge applies. Until it leaves reset, ``pready`` and ``pslverr``
-are high in every access phase, so an access in that time ends at once with
-an error and no effect. An access whose setup phase is sampled at the edge
-at which the ``pclk`` end leaves reset, or later, completes normally.
+The ``pclk`` end leaves reset at the third or the fourth rising ``pclk``
+edge after ``presetn`` has risen. It is the fourth only if the first rising
+``clk`` edge after ``presetn`` fell comes close to or after the first rising
+``pclk`` edge after ``presetn`` rose, as after a pulse shorter than a
+``clk`` period that ends shortly before a ``pclk`` edge. After a core reset
+it leaves reset at the fifth rising ``pclk`` edge after ``rst_n`` has risen
+or, if no rising ``pclk`` edge came while ``rst_n`` was low, at the fifth or
+the sixth. After both resets the later edge applies. Until it leaves reset,
+``pready`` and ``pslverr`` are high in every access phase, so an access in
+that time ends at once with an error and no effect. An access whose setup
+phase is sampled at the edge at which the ``pclk`` end leaves reset, or
+later, completes normally.
 
 7.5 Test clock domain
 ---------------------

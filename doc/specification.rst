@@ -307,8 +307,9 @@ Clock                             Source     Period                Rising edges 
 
 Setup uncertainty is 3% of each period. In the test modes the ``pclk``
 domain takes group 0's clock. The periods are the shortest at which the
-block is signed off. Every clock may run slower, at any ratio to the others,
-as the interface specification, section 2.1, gives.
+block is signed off. The clocks may run slower within the bounds of the
+interface specification, section 2.1, which also bounds the ratio of
+``clk`` to ``pclk``.
 
 4.2 Modes
 ---------

@@ -343,7 +343,11 @@ module iseq_tb;
   // The pclk end leaves reset at the third rising pclk edge after presetn
   // rises or the fifth after rst_n rises, whichever is later. After a core
   // reset pulse with no rising pclk edge inside it may also leave at the
-  // sixth.
+  // sixth. The third edge after presetn holds because every presetn pulse
+  // of this bench lasts at least 11.5 ns, so the first rising clk edge after
+  // the fall comes long before the first rising pclk edge after the rise;
+  // after a shorter pulse the interface specification, section 7.4, also
+  // allows the fourth.
   function automatic int unsigned apb_release_edge();
     return apb_rise_edge + 3 > core_rise_edge + 5 ? apb_rise_edge + 3 : core_rise_edge + 5;
   endfunction
