@@ -15,7 +15,7 @@ top-final:        $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.png
 $(eval $(call content_stamp,top_tree,flow/iseq_top/cts.tcl flow/iseq_top/clock_reports.tcl $(filter-out %/flow_tree.sdc %/scan_enable.sdc %/capture_clock.sdc,$(TOP_CLOSURE)) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_cts,flow/iseq_top/cts_repair.tcl flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_route,flow/route.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
-$(eval $(call content_stamp,top_eco,flow/iseq_top/eco_extract.tcl flow/iseq_top/eco.tcl constraints/iseq_top/flow_eco.sdc \
+$(eval $(call content_stamp,top_eco,flow/iseq_top/eco_extract.tcl flow/iseq_top/eco.tcl flow/iseq_top/hold_branch.tcl constraints/iseq_top/flow_eco.sdc \
   constraints/iseq_top/slice_view_derates.sdc flow/iseq_top/clock_reports.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 $(eval $(call content_stamp,top_finish,flow/finish.tcl $(TOP_CLOSURE) $(TOP_FLOW)))
 

@@ -160,16 +160,41 @@ def trace_chain(chain, elements, ports, cells, drivers, liberty, latches, consta
     return found, None
 
 
+def buffered_source(net, cells, drivers, liberty, constants):
+    """The net that a chain of plain buffers carries to this net: timing
+    repair buffers a clock gate's enable, so a clone's enable net differs
+    from its gate's (T31). Inverters and any other logic end the walk."""
+    for _ in range(200):
+        driver = drivers.get(net)
+        if driver is None or driver[0] == "port":
+            return net
+        _, name, pin = driver
+        master, pins = cells[name]
+        cell = liberty.get(master)
+        function = (cell or {}).get("outputs", {}).get(pin)
+        if function is None or cell["state"]:
+            return net
+        inputs = constants.inputs(pins)
+        if len(inputs) != 1:
+            return net
+        (input_pin,) = inputs
+        if evaluate(function, {input_pin: 0}) != 0 or evaluate(function, {input_pin: 1}) != 1:
+            return net
+        net = pins[input_pin][1]
+    return net
+
+
 def clock_group(net, cells, drivers, liberty, constants):
     """Shift group whose gate drives a clock net, through buffers, clock
     gates and gates held open by test_mode, or None. A clock gate with the
     enable of a group's gate, clocked from that group's multiplexer ahead
-    of the gate, is a clone of it: the slices' taps are such clones, and
-    the tree's nets named after the gate's clock input may be missing
-    between the multiplexer and a tap (T30c). Group 0's and 1's gates share
-    one enable net, so the multiplexer tells the group, and the enable of
-    the last clock gate before it whether the register is gated as its
-    group is."""
+    of the gate, is a clone of it: the slices' taps and the late leaf taps
+    are such clones, fed from the tree between the multiplexer and the
+    gate, whose buffers and nets may carry the gate's name (T30c, T31).
+    Group 0's and 1's gates share one enable net, so the multiplexer tells
+    the group, and the enable of the last clock gate before it whether the
+    register is gated as its group is. Enables are compared at the net
+    that their buffers carry."""
     last_enable = None
     for _ in range(200):
         driver = drivers.get(net)
@@ -177,13 +202,18 @@ def clock_group(net, cells, drivers, liberty, constants):
             return None
         _, name, pin = driver
         master, pins = cells[name]
-        group = re.search(r"u_test_control\.u_group(\d)_gate\.", name)
-        if group:
+        # The gate itself or a clone made by the tree builder; the tree's
+        # buffers named after the gate's clock input lie ahead of it, and
+        # are walked through (T31)
+        group = re.search(r"(?:^|clone_\d+_)u_test_control\.u_group(\d)_gate\.u_cell$", name)
+        if group and master.startswith("ICG"):
             return int(group.group(1))
         group = re.search(r"u_test_control\.u_group(\d)_mux\.", name)
         if group:
             gate = cells.get(f"u_test_control.u_group{group.group(1)}_gate.u_cell")
-            if gate is None or last_enable is None or last_enable != gate[1]["ENA"][1]:
+            if gate is None or last_enable is None or \
+                    buffered_source(last_enable, cells, drivers, liberty, constants) != \
+                    buffered_source(gate[1]["ENA"][1], cells, drivers, liberty, constants):
                 return None
             return int(group.group(1))
         if master.startswith("ICG"):

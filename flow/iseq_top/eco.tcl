@@ -67,6 +67,15 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
 # run and raised its slew from 0.336 to 0.539 ns.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 
+# Where that repair stops because the endpoint's own net has no setup to
+# give, delay cells go in on a branch of the hold path that has
+# (hold_branch.tcl). The cell's delays are HB1xp67's as read in run T31's
+# final database on the flow's parasitics, driving a pin or a second cell:
+# 9.7 to 11.5 ps at FF and 22.2 to 28.1 ps at SS, taken as 9 and 30 so that
+# the chains run long for hold and short of setup.
+source [file dirname [file normalize [info script]]]/hold_branch.tcl
+repair_hold_on_branches $eco_hold_margin $setup_margin HB1xp67_ASAP7_75t_L 9.0 30.0
+
 # ============================================================================
 # Slew on extracted wires
 # ============================================================================
