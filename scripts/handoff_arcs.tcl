@@ -27,6 +27,16 @@ if {$::env(SIDE) eq "netlist"} {
       puts "unloaded [get_full_name $port]"
     }
   }
+  # Nor do cell outputs that drive nothing: the tree builder's clones of a
+  # group's clock gate can be left with no sink (two in run T32), and
+  # their nets have no wire to extract
+  foreach pin [get_pins -quiet -of_objects [get_cells *] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] &&
+                       ![llength [get_ports -quiet -of_objects $net]])} {
+      puts "unloaded [get_full_name $pin]"
+    }
+  }
 } else {
   read_liberty $::env(MODEL)
   read_verilog $::env(WRAPPER)
