@@ -40,7 +40,7 @@ failing cases are listed in the following table.
        one-hot select at the pointer. ``BUFFER_BITS`` is 384.
      - bench runs ``test=lengths`` and ``test=literals``, each printing
        ``issue_rate_pct``
-     - T27, S16
+     - T32, S18
    * - R2
      - A strobe arrives mid-stream and the first step is four literals.
        Fetching the head again from the SRAMs puts the first instruction at
@@ -50,7 +50,7 @@ failing cases are listed in the following table.
        and copied into the buffer on every strobe. Fetch resumes at the next
        word.
      - bench run ``test=strobes``, printing ``strobe_latency_cycles``
-     - T27, S16
+     - T32, S18
    * - R3
      - The bench goals read the workload run alone, whose short steps never
        stall and whose strobes never come mid-stream, so R1 and R2 would pass
@@ -61,7 +61,7 @@ failing cases are listed in the following table.
        limits hold the minimum rate over all runs at 100% or more and the
        worst strobe latency at 12 cycles or fewer.
      - ``signoff`` bench check, reading both figures from every run
-     - T27
+     - T32
    * - R4
      - After an odd number of APB accesses both handshake toggles are 1. A
        core reset alone clears the acknowledge, so the next write completes
@@ -72,7 +72,7 @@ failing cases are listed in the following table.
        handshake stay in reset while either domain is in reset. An access in
        that time ends at once with ``pslverr`` and has no effect.
      - bench run ``test=resets``
-     - T27, S16
+     - T32, S18
    * - R5
      - With the test clock stopped, the inverted shift clocks of groups 2 and
        3 are high. Switching the group multiplexers to the capture clock
@@ -87,7 +87,7 @@ failing cases are listed in the following table.
      - bench run ``test=capture`` (edge order and counts at every switch),
        and the scan shift, capture and unload netlist simulation through
        every chain
-     - T27
+     - T32
    * - R6
      - A slice reloaded after its stream ended issues the old head at the next
        strobe and then fetches the new stream in mid-step. A record into a
@@ -98,7 +98,7 @@ failing cases are listed in the following table.
        slice waits with ``load_ready`` low and a status bit set. Every write
        to a head word also writes the head register.
      - bench run ``test=loader``
-     - T27, S16
+     - T32, S18
    * - R7
      - ``rst_n`` falls 300 ps before an edge with ``load_valid`` high. The
        registered ``load_ready`` is still 1 at that edge, so the source
@@ -107,7 +107,7 @@ failing cases are listed in the following table.
      - Every ready output is gated by its domain's asynchronously asserted
        reset ahead of the pin.
      - bench run ``test=resets``
-     - T27, S16
+     - T32, S18
    * - R8
      - The SRAM Liberty charges each clock edge whether or not the macro
        reads, 3.03 mW per SRAM with a running clock. At about 1.6 W/mm2 and
@@ -120,7 +120,7 @@ failing cases are listed in the following table.
        budget is split 0.3% to the slice and 2.1% to the top.
      - early IR run of the top grid at functional-peak power with both bump
        parities, recorded in the run records before closure
-     - T27 and its odd-parity variant
+     - T32 and its odd-parity variant
    * - R9
      - The locked cell ceilings are twice the plan's estimates, so a slice of
        66,000 cells would pass the size check.
@@ -129,7 +129,7 @@ failing cases are listed in the following table.
        size itself is held by ``BUFFER_BITS`` and by the project's own count
        against the estimates.
      - cell count against the estimates in the README
-     - T27, S16
+     - T32, S18
    * - R10
      - A 350 um step on a 50 um bump checkerboard puts the origin of the next
        copy on a VSS bump.
@@ -137,7 +137,7 @@ failing cases are listed in the following table.
      - Straps of both rails lie under every bump site, and IR is analysed at
        both parities (with R8).
      - as R8
-     - T27 and its odd-parity variant
+     - T32 and its odd-parity variant
    * - R11
      - A four-literal step at a 60-bit offset, after steps of 28 and 32 bits,
        hangs a 320-bit buffer when the whole step must be present before it
@@ -147,7 +147,7 @@ failing cases are listed in the following table.
        its own bits present.
      - bench run ``test=lengths`` at all 16 nibble offsets, and this exact
        case in ``test=literals``
-     - T27, S16
+     - T32, S18
    * - R12
      - ``scan_enable`` reaches the flops before the group clocks stop. The
        tester lowers ``scan_enable`` at 4.0 ns and group 0 receives a
@@ -158,7 +158,7 @@ failing cases are listed in the following table.
      - bench run ``test=capture``, the scan shift, capture and unload
        netlist simulation, and the scan enable spacing testbench
        (``make check-scan-enable-spacing``)
-     - T27, CI ``scan_enable_spacing``
+     - T32, CI ``scan_enable_spacing``
    * - R13
      - The functional clock passes through the sequencer's gates, whose state
        is undefined until ``test_clk`` has toggled.
@@ -167,7 +167,7 @@ failing cases are listed in the following table.
        are held open by logic that needs no ``test_clk`` edge.
      - bench run ``test=workload``, with ``test_clk`` static from power-up,
        and the four-state simulation
-     - T27, CI ``four_state``
+     - T32, CI ``four_state``
    * - R14
      - A short core reset lets a pending APB write take effect after the
        reset.
@@ -177,7 +177,7 @@ failing cases are listed in the following table.
        the core end likewise.
      - bench run ``test=resets``, with ``rst_n`` low for 3 ns during a
        pending write
-     - T27, S16
+     - T32, S18
    * - R15
      - The scan ports run on a divided clock whose phase is not visible at
        the block boundary.
@@ -185,7 +185,7 @@ failing cases are listed in the following table.
      - The divider is held in reset while ``test_mode`` is low, and the
        ``shift_phase`` output shows the phase.
      - bench run ``test=shift``, checking ``shift_phase``
-     - T27, S16
+     - T32, S18
    * - R16
      - ``rst_n`` falls 100 ps after a ``clk`` edge and rises before the next
        one while every slice streams. The bus registers leave reset at the
@@ -196,7 +196,7 @@ failing cases are listed in the following table.
        reset register, one stage behind the spine's, has cleared the
        slice's outputs.
      - bench run ``test=resets``, five such pulses
-     - T30c
+     - T32
    * - R17
      - ``rst_n`` alone falls while an access waits for ``pready``.
        ``pready`` and ``pslverr`` rise at once, between ``pclk`` edges,
@@ -208,7 +208,7 @@ failing cases are listed in the following table.
        only once the ``pclk`` end is in reset.
      - every bench run, which fails on any change of the pair off a rising
        ``pclk`` edge, and eight such accesses in ``test=registers``
-     - T30c
+     - T32
    * - R18
      - ``presetn`` falls in the ``clk`` cycle in which the core end performs
        a write of ``STEPS_3``. The write enable, cleared through the core
@@ -219,7 +219,7 @@ failing cases are listed in the following table.
        flop alone.
      - ``make check-reset-write-enable``, STEPS_3, ``ENABLE`` and
        ``MBIST_CTRL`` writes
-     - CI at 0d8ef72
+     - CI at d780080
    * - R19
      - A read is performed, then ``rst_n`` falls before the acknowledge has
        crossed back. If the core end's response register were reset, the
@@ -230,7 +230,7 @@ failing cases are listed in the following table.
      - bench run ``test=registers``, a read of ``ID`` met by a core reset
        at four times after its perform cycle, whose OKAY must carry the
        identification value
-     - T30c
+     - T32
    * - R20
      - An access performed before a core reset can still end with OKAY, and
        a disable so written stops a slice before the reset, so "ends with
@@ -238,7 +238,7 @@ failing cases are listed in the following table.
      - minor
      - Interface 7.3 and 7.4 give both outcomes.
      - bench run ``test=registers``, accepting either outcome
-     - T30c
+     - T32
    * - R21
      - After an odd number of accesses, a ``presetn`` pulse kept the
        ``pclk`` end in reset for some edges past the third, because the
@@ -254,7 +254,7 @@ failing cases are listed in the following table.
      - bench run ``test=resets``, release edge after each APB reset. The
        bench's ``presetn`` pulses last 11.5 ns or more, so only the third
        edge is run; the fourth-edge case is not simulated by the project.
-     - T30c
+     - T32
    * - R22
      - ``rst_n`` falls 50 ps before a ``clk`` edge. The reset path to the
        farthest bus register is longer, so that flop can still load a valid
@@ -264,7 +264,7 @@ failing cases are listed in the following table.
        states that an edge count from a reset pin can then come one edge
        later.
      - sign-off's timing of the reset path (``reset_bound``)
-     - T30c
+     - T32
    * - R23
      - With ``clk`` stopped across a release, the outcome depends on the
        acknowledge's parity, which the pins do not show.
@@ -275,30 +275,26 @@ failing cases are listed in the following table.
      - ``make probe-apb-reset-clock`` (not a pass or fail check)
      - not a pass or fail check
 
-The last column names the run that last passed each covering test. S16
-and T27 are the whole run of ``make signoff`` at commit 2f2df51, from a
-clean clone into an empty build folder, in which both levels read SIGNOFF
-PASS. In it every bench run named above passed on the RTL and on the
-synthesized and final netlists of its level, and the top's goals check
-read an issue rate of 100% and a worst strobe latency of 11 cycles over
-all runs. The scan shift, capture and unload simulation passed all eight
-chains of S16's final netlist and of T27's final netlist with the routed
-slices, with 20,021 captured bits compared. The scan enable spacing
-testbench gave 3.750 ns at the closest switch in three seeds, and the
-four-state run found no unknown output or clock on T27's final netlists.
-Both also run on the RTL on every landing, as the CI checks named. For R8
-and R10, T27 gave 0.80% at the functional peak and the even bump parity
-and 0.72% at the odd parity, and 0.70 and 0.71% in shift at the two
-parities, against 2.1%, and S16 gave 0.13% at the slice,
-against 0.3%. These IR figures rest on the SRAM's typical-only model and
-are estimates.
-
-Rows R16 to R23 name T30c, the sign-off run of the head's RTL at commit
-d230208 (runs/t30_whole_run.rst). In it the top's bench passed all
-twelve runs, ``test=resets`` and ``test=registers`` among them, on the
-RTL, and gate-level simulation passed on the synthesized and final
-netlists; for R22, recovery of ``rst_n`` and ``presetn`` was met in every
-mode and corner (worst +821 ps). T30c's sign-off of the top failed on
-hold and port skew at the loader, which no row covers.
-``make check-reset-write-enable`` (R18) last passed in CI at commit
-0d8ef72, 13 of 13 checks under an empty HOME.
+The last column names the run that last passed each covering test. S18
+and T32 are the run of ``make signoff`` at commit cedf6b3
+(runs/t31_whole_run.rst), in which both levels read SIGNOFF PASS; it took
+the slice and the top's placement as built earlier in the same clone and
+redid the top from its ECO stage on T31's routed database. In it every
+bench run named above passed on the RTL and on the synthesized and final
+netlists of its level, ``test=resets`` and ``test=registers`` among them,
+and the top's goals check read an issue rate of 100% and a worst strobe
+latency of 11 cycles over all runs. The scan shift, capture and unload
+simulation passed all eight chains of S18's final netlist and of T32's
+final netlist with the routed slices, with 20,153 captured bits compared.
+The scan enable spacing testbench gave 3.750 ns at the closest switch in
+three seeds, and the four-state run found no unknown output or clock on
+T32's final netlists. Both also run on the RTL on every landing, as the
+CI checks named. For R8 and R10, T32 gave 0.91% at the functional peak
+and the even bump parity and 0.96% at the odd parity, and 0.70 and 0.71%
+in shift at the two parities, against 2.1%, and S18 gave 0.16% at the
+slice, against 0.3%. These IR figures rest on the SRAM's typical-only
+model and are estimates. For R22, recovery of ``rst_n`` and ``presetn``
+was met in every mode and corner (worst +817 ps). ``make
+check-reset-write-enable`` (R18) last passed in CI at commit d780080, 13
+of 13 checks under an empty HOME. S16 and T27 (commit 2f2df51, release
+1.0) passed every row up to R15 before the reset mends.

@@ -15,7 +15,9 @@ specification.
 
 Release 1.0 is the whole run of ``make signoff`` at commit 2f2df51, runs
 S16 and T27, in which both levels are signed off (the release note). The
-IR drop and the open items below come from it. The other figures come
+head, at commit cedf6b3, with the reset mends of the design review's rows
+R16 to R18, is signed off at both levels in runs S18 and T32; the IR drop
+and the open items below come from them. The other figures come
 from the earlier whole run at commit 239d541, run T21 for the block and
 run S13 for the slice, unless another run is named, and have not been
 read again from T27, whose floorplan and pins are T21's and whose slice
@@ -138,17 +140,17 @@ given in the following table for both workloads and both parities.
 ======  ================  ======  ======  ======  ========  ===========================
 Level   Workload          Parity  VDD     VSS     Power     Run
 ======  ================  ======  ======  ======  ========  ===========================
-Top     functional peak   even    0.71%   0.80%   208.5 mW  T27
-Top     functional peak   odd     0.71%   0.72%   208.5 mW  T27, odd-parity variant
-Top     shift             even    0.70%   0.70%   199.5 mW  T27, shift variant
-Top     shift             odd     0.70%   0.71%   199.5 mW  T27, shift and odd variant
-Slice   functional peak   --      0.10%   0.13%   24.69 mW  S16
-Slice   shift             --      0.020%  0.019%  4.86 mW   S16, shift variant
+Top     functional peak   even    0.75%   0.91%   208.4 mW  T32
+Top     functional peak   odd     0.78%   0.96%   208.4 mW  T32, odd-parity variant
+Top     shift             even    0.70%   0.70%   199.5 mW  T32, shift variant
+Top     shift             odd     0.70%   0.71%   199.5 mW  T32, shift and odd variant
+Slice   functional peak   --      0.12%   0.16%   24.70 mW  S18
+Slice   shift             --      0.023%  0.030%  4.83 mW   S18, shift variant
 ======  ================  ======  ======  ======  ========  ===========================
 
-The worst sum of the two levels is 0.93% (VSS, T27 and S16), against
-2.4%. The top's shift figures are an upper bound, because each slice
-counts in them with its functional 24.69 mW. All these figures are
+The worst sum of the two levels is 1.12% (VSS, T32 at the odd parity and
+S18), against 2.4%. The top's shift figures are an upper bound, because
+each slice counts in them with its functional 24.70 mW. All these figures are
 estimates (section 8). The drop in the package and the bumps lies outside
 the block's budget and has not been measured.
 
@@ -417,10 +419,10 @@ pass no SRAM.
 9 Open items
 ============
 
-T27 is routed with no router violation and reads SIGNOFF PASS, with
-setup +22.64 ps, hold +3.87 ps, slew 0.2348 ns against 0.32, DRC on 267
+T32 is routed with no router violation and reads SIGNOFF PASS, with
+setup +16.1 ps, hold +3.7 ps, slew 0.2419 ns against 0.32, DRC on 267
 of the deck's 1,332 windows and LVS clean. The project's checks pass on
-it, flat timing across the hierarchy among them (4.8 ps worst slack).
+it, flat timing across the hierarchy among them (+2.4 ps worst slack).
 signoff/pending is empty. The items below concern integration.
 
 * ``clk`` must run at the release of ``rst_n`` and of ``presetn`` and for

@@ -20,6 +20,14 @@ timing by 6.9 ps. Release 1.0 therefore stays the block as commit
 2f2df51 builds it; a later commit's ``make signoff`` does not rebuild
 it exactly.
 
+Commit cedf6b3 carries the reset mends of design review rows R16 to R18
+and the flow changes that closed the top after them. Its run (S18 and
+T32, runs/t31_whole_run.rst) reads SIGNOFF PASS at both levels, with
+every variant and project check, but took the slice and the top's
+placement as built earlier in the same clone, so it is not a release run
+from an empty build folder. This document gives release 1.0; the README
+gives the head's figures.
+
 1 Status
 ========
 

@@ -77,6 +77,7 @@ T30b  top    0f31346               ECO, stopped     +9.3     0       -33.2    0 
 T30p  top    b20c5d5 tree probe    global route     +8.0     0       +0.1     --          --   1,797     10,550
 T30c  top    d230208 on T30b       route, FAIL      +16.1    0       -32.1    0           0    1,845     11,126
 T31   top    cb10f41 on T30 place  route, FAIL      +14.5    0       -4.2     0           0    1,807     10,694
+T32   top    cedf6b3 on T31        route, PASS      +16.1    0       +3.7     0           0    1,807     10,700
 ====  =====  ====================  ===============  =======  ======  =======  ==========  ===  ========  ======
 
 T12's, T12e's and T13's slack and hold are sign-off's, worst over modes
@@ -119,7 +120,9 @@ sign-off redone on T30b's routed database; its area is sign-off's cell
 area. S18's sign-off ran again in T30b and T30c and passed.
 T31's figures are sign-off's, from the top redone from its tree stage on
 T30's placement; its area is sign-off's cell area and its cells the Vt
-mix check's count. S18's sign-off ran again in T31 and passed.
+mix check's count. S18's sign-off ran again in T31 and passed. T32's
+are sign-off's, from the ECO, finish and sign-off redone on T31's routed
+database; both levels read SIGNOFF PASS in it (S18's sign-off ran again).
 Area is OpenROAD's design area after placement. The slice's includes its
 six SRAMs (4,213 um2). The top's counts its own cells only, and is 104,778
 um2 with the slices. Cells count the level's own placed cells, taps, end caps

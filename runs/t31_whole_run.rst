@@ -164,7 +164,105 @@ Commit cedf6b3:
   timing were taken out, since T31 met port skew and flat timing and the
   slack row's cause is mended above.
 
-6 T32
-=====
+6 T32: the ECO again, and sign-off
+===================================
 
-(The run was in progress when this record was written.)
+At cedf6b3 ``make signoff RECORD=--record THREADS=12`` took T31's routed
+database (the route stage's inputs were unchanged) and redid the ECO, the
+finish and every sign-off step. The ECO read as in T31 up to its hold
+repair, which again stopped at ``u_loader.last_word`` (RSZ-0064); the new
+step then read::
+
+    Hold branch: 2 HB1xp67_ASAP7_75t_L ahead of _8421_/C for u_loader.last_word$_SDFFE_PN0P_/D, setup at the pin 124.7 ps before
+    Hold branch: 1 HB1xp67_ASAP7_75t_L ahead of u_loader.write_data[22]$_DFF_P_/D for u_loader.write_data[22]$_DFF_P_/D, setup at the pin 141.5 ps before
+    Hold branch: 1 HB1xp67_ASAP7_75t_L ahead of _8172_/B for u_loader.record_address[0]$_DFFE_PP_/D, setup at the pin 69.2 ps before
+    Hold branch: 1 HB1xp67_ASAP7_75t_L ahead of u_loader.record_address[5]$_DFFE_PP_/D for u_loader.record_address[5]$_DFFE_PP_/D, setup at the pin 60.3 ps before
+    Hold branch: 1 HB1xp67_ASAP7_75t_L ahead of u_loader.remaining[1]$_DFFE_PP_/D for u_loader.remaining[1]$_DFFE_PP_/D, setup at the pin 56.0 ps before
+    Hold branch: 5 endpoints under 5.0 ps, 6 cells added, 0 without a pin that takes them
+    ECO: 157 new cells, 4 resized, 0 moved, 319 nets with new global routes
+    After the ECO's repairs, before routing them
+    corner  setup WNS  setup TNS   hold WNS   hold TNS
+    slow          6.4        0.0       15.8        0.0
+    fast        194.5        0.0        4.5        0.0
+
+Detailed routing routed in the first try (no DRT-1231), with no wire above
+M7 (10,734 um on M7). After the finish the flow read setup +15.7 ps at SS
+and hold +5.0 ps at FF. top-final took 1,562 s. The step log::
+
+    PASS  slice-final                 1 s
+    PASS  slice-signoff             604 s  SIGNOFF PASS iseq_slice: 27 passed; ...
+    PASS  slice-signoff-shift       325 s  SIGNOFF PARTIAL iseq_slice (not signed off): 2 passed; ...
+    PASS  top-final                1562 s
+    PASS  top-signoff              1289 s  SIGNOFF PASS iseq_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
+    PASS  top-signoff-odd           286 s  SIGNOFF PARTIAL iseq_top (not signed off): 2 passed; ...
+    PASS  checks-final             1650 s
+    PASS  top-signoff-shift         293 s  SIGNOFF PARTIAL iseq_top (not signed off): 2 passed; ...
+    PASS  top-signoff-shift-odd     284 s  SIGNOFF PARTIAL iseq_top (not signed off): 2 passed; ...
+    FAIL  handoff                    48 s
+    1 of 10 steps failed
+
+Both levels read SIGNOFF PASS. The top's figures:
+
+* setup +16.1 ps (func, SS, ``load_valid`` to
+  ``u_loader.record_slice[0]``), hold +3.7 ps (shift, FF, ``load_data[2]``
+  to ``u_loader.write_data[2]``); ``u_loader.last_word`` met at every
+  corner; recovery of the resets +817 ps at worst;
+* port skew for ``clk`` 30.2 ps at SS and 29.8 ps at FF (limit 44.4),
+  clock slew 38.9 ps (limit 60), data slew 0.2419 ns (limit 0.32);
+* crossings 15 of 15, the bench (all twelve runs), gate-level simulation
+  24 of 24, coverage 99.6% of lines and 99.5% of branches, mutants 93.3%
+  and 85.0% in control, the goals (issue rate 100%, strobe latency 11
+  cycles at worst), equivalence, DRC on 267 of 1,332 windows and LVS;
+* power 208.39 mW and IR drop 0.91% at the even bump parity, 0.96% at the
+  odd; 199.47 mW and 0.70% and 0.71% with the shift workload (limit 2.1%).
+
+The slice's sign-off (S18's database) read setup +2.39 ps, hold +11.7 ps,
+24.70 mW and 0.157% IR drop. ``checks-final`` passed all 14 checks: flat
+timing +2.4 ps (setup, func, SS), the scan order file (8 chains written),
+the scan flush of both levels (20,153 captured bits compared at the top),
+four-state simulation of the RTL and the netlists, memory BIST on both
+final netlists with its planted fault, scan enable spacing (3.750 ns
+closest, three seeds), shift-group offsets 65.8 ps (limit 150), Vt mix
+(top 5.5% SLVT, slice 8.5%) and hold cells' area (top 6.47%, slice 4.39%).
+
+The hand-off step stopped at the top's model check: two of the tree's
+clones of the groups' clock gates, ``clone_1_u_test_control.u_group3_gate``
+and ``clone_2_u_test_control.u_group0_gate``, drive nets with no sink and
+no wire, so the SPEF has no parasitics for them, and the check counted
+them as unannotated drivers. Commit 5641dfb lists a cell output that
+drives nothing as unloaded, as an unread input port was; run by hand on
+T32's views the check passed 33 of 33 arcs, and with a loaded clock net's
+parasitics taken out of the SPEF it failed. The two clones are left in
+the layout: each is an ICGx1 with a tie cell on SE, and nothing is clocked
+by them.
+
+7 Hand-off and release bars
+===========================
+
+At commit 5641dfb, ``make handoff THREADS=12`` on the run's build folder
+built every view of both levels; the model checks passed 33 of 33 arcs at
+the top and 27 of 27 at the slice, and the constraint and report checks
+passed. The excerpt is runs/t32_handoff_excerpt.txt.
+
+``signoff run --release`` was then run at each level on the same build
+folder, into folders of their own (the slice at 3 threads, the top at 10,
+side by side). Both read SIGNOFF PASS with the release bars applied::
+
+    SIGNOFF PASS iseq_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iseq_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+the record check among them (22 of 22 figures at the top, 20 of 20 at the
+slice, against runs/signoff.csv as T32 wrote it).
+
+8 What was not run or not traced
+================================
+
+* No run from an empty build folder was made at cedf6b3: the slice and
+  the top's placement were taken as built at 3462e0e and 8001c44.
+* The fourth-edge release of the ``pclk`` end after a short ``presetn``
+  pulse (interface specification, section 7.4) is not simulated by the
+  bench.
+* Why the tree builder left two clones of the group gates without sinks
+  was not traced; they are left in the layout.
+* The ECO's DRT-1231 stops did not occur in T31 or T32; their cause is
+  still not found.
