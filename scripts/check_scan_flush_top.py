@@ -160,16 +160,26 @@ def trace_chain(chain, elements, ports, cells, drivers, liberty, latches, consta
     return found, None
 
 
+def cell_driver(net, cells, drivers):
+    """The cell that drives a net, as (name, pin, master, pins), or None
+    for a port or an undriven net."""
+    driver = drivers.get(net)
+    if driver is None or driver[0] == "port":
+        return None
+    _, name, pin = driver
+    master, pins = cells[name]
+    return name, pin, master, pins
+
+
 def buffered_source(net, cells, drivers, liberty, constants):
     """The net that a chain of plain buffers carries to this net: timing
     repair buffers a clock gate's enable, so a clone's enable net differs
     from its gate's (T31). Inverters and any other logic end the walk."""
     for _ in range(200):
-        driver = drivers.get(net)
-        if driver is None or driver[0] == "port":
+        driver = cell_driver(net, cells, drivers)
+        if driver is None:
             return net
-        _, name, pin = driver
-        master, pins = cells[name]
+        _, pin, master, pins = driver
         cell = liberty.get(master)
         function = (cell or {}).get("outputs", {}).get(pin)
         if function is None or cell["state"]:
@@ -197,11 +207,10 @@ def clock_group(net, cells, drivers, liberty, constants):
     that their buffers carry."""
     last_enable = None
     for _ in range(200):
-        driver = drivers.get(net)
-        if driver is None or driver[0] == "port":
+        driver = cell_driver(net, cells, drivers)
+        if driver is None:
             return None
-        _, name, pin = driver
-        master, pins = cells[name]
+        name, pin, master, pins = driver
         # The gate itself or a clone made by the tree builder; the tree's
         # buffers named after the gate's clock input lie ahead of it, and
         # are walked through (T31)
