@@ -73,8 +73,10 @@ check (5641dfb), documents and run records only.
   flops, and the register file's write enable comes from the bridge's
   perform flop alone. The bench and `make check-reset-write-enable` check
   these cases, and each check was seen failing on the RTL before the mend
-  (runs/t29_whole_run.rst). The slice's RTL is unchanged. T32 is the
-  first run of these mends that passes sign-off at the top.
+  (runs/t29_whole_run.rst). The slice's RTL is unchanged. The mends were
+  laid out by the flow's own stages, with no ECO patch of the netlist or
+  metal, so no such patch scripts exist. T32 is the first run of these
+  mends that passes sign-off at the top.
 - What closed the top since T30c: the tree builder places a buffer at
   least every 60 um along its wires (commit b20c5d5), which took the
   loader's leaf clock off the far end of a 122 um level and met port skew
