@@ -135,7 +135,9 @@ Closed:
   they did at commits ddde49a (21 minutes) and 0d8ef72 (19 minutes). At
   commits 2962f4b, 6671fb8 and 18bd493, on clean clones under an empty
   HOME at 15 cores, 13 of 13 passed in 8 to 9 minutes, and at commit
-  d780080 in 27 minutes at 3 cores beside a whole run.
+  d780080 in 27 minutes at 3 cores beside a whole run. At commits 881e5da
+  and 3e2772f, on clean clones under an empty HOME at 15 cores, 13 of 13
+  passed in 8.5 and 8.2 minutes.
   On a clean clone of commit 03a1f83 with a planted fault (the reference
   model exits at import), `.ci/run` reported `FAIL model_self_test`, ran
   the other 11 checks to the end and exited with status 2.
