@@ -40,7 +40,8 @@ doc/release.rst) is the last whole run from a clean clone. Every power
 and IR variant and all 14 project checks passed in the same run.
 runs/signoff.csv, the top's layout picture and the figures below that
 name S18 or T32 come from it. Later commits change the hand-off model
-check (5641dfb), documents and run records only.
+check (5641dfb), the scan order walk's code with the same chain order on
+T32 (8950cea), documents and run records only.
 
 - The slice (S18) reads SIGNOFF PASS with 27 checks passed: setup
   +2.39 ps, hold +11.7 ps, power 24.70 mW, IR 0.157%. Its shift-workload
