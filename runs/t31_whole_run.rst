@@ -140,13 +140,18 @@ Commit cedf6b3:
   chain's length is the shortfall over 9 ps a cell. Both delays come from
   HB1xp67 read on T31's final database in a scratch session (9.7 to 11.5
   ps at FF, 22.2 to 28.1 ps at SS). Tried there, outside ``make``: the
-  flow's view had 14 endpoints under 5 ps, and 15 cells went in; at
-  ``u_loader.last_word`` two cells ahead of ``_8421_/C`` took the flow's
-  hold from -8.6 to +7.4 ps with setup at the pin +128.4 ps before. An
-  edited net loses its extracted parasitics in that session, so the step
-  reads every slack before its own edit and tries no cell that it would
-  have to take out; a first version that did so left a net without its
-  wire delay and read hold worse than before.
+  flow's view had 14 endpoints under 5 ps, and the step as committed put
+  in 15 cells, two of them ahead of ``_8421_/C`` for
+  ``u_loader.last_word`` (setup at the pin +128.4 ps before). An earlier
+  version of the step, which put cells in one at a time and read the
+  endpoint after each, had read the same two cells there taking the
+  flow's hold at ``u_loader.last_word`` from -8.6 to +7.4 ps. An edited
+  net loses its extracted parasitics in that session, so the committed
+  step reads every slack before its own edit and tries no cell that it
+  would have to take out; a version that took cells out again left a net
+  without its wire delay and read hold worse than before. The step's
+  comment dates the stale worst-slack reading (-6.6 ns) to "run T31": it
+  was seen in that scratch session on T31's final database.
 * ``scripts/check_scan_flush_top.py``: the enable of a slice's tap is a
   copy of its group gate's enable buffered by timing repair, and was
   compared as a net; enables are now compared at the net that their
