@@ -219,7 +219,7 @@ failing cases are listed in the following table.
        flop alone.
      - ``make check-reset-write-enable``, STEPS_3, ``ENABLE`` and
        ``MBIST_CTRL`` writes
-     - CI at d780080
+     - CI at 3e2772f
    * - R19
      - A read is performed, then ``rst_n`` falls before the acknowledge has
        crossed back. If the core end's response register were reset, the
@@ -295,6 +295,6 @@ in shift at the two parities, against 2.1%, and S18 gave 0.16% at the
 slice, against 0.3%. These IR figures rest on the SRAM's typical-only
 model and are estimates. For R22, recovery of ``rst_n`` and ``presetn``
 was met in every mode and corner (worst +817 ps). ``make
-check-reset-write-enable`` (R18) last passed in CI at commit d780080, 13
+check-reset-write-enable`` (R18) last passed in CI at commit 3e2772f, 13
 of 13 checks under an empty HOME. S16 and T27 (commit 2f2df51, release
 1.0) passed every row up to R15 before the reset mends.
